@@ -1,0 +1,170 @@
+// ======================================================================
+// dcmp_lane_input.sv   input buffer and token parser of a lane
+// ======================================================================
+
+module dcmp_lane_input (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         cmd_valid,
+  output logic         cmd_ready,
+  input  logic [10:0]  cmd_length,
+  input  logic [4:0]   cmd_skip,
+  input  logic         cmd_raw,
+  input  logic         cmd_error,
+
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [255:0] in_data,
+  output logic         in_credit,
+
+  output logic         token_valid,
+  input  logic         token_ready,
+  output logic [10:0]  token_literal_length,
+  output logic [10:0]  token_match_length,
+  output logic [9:0]   token_match_offset,
+  output logic         token_last,
+  output logic         token_error,
+
+  output logic [4:0]   literal_count,
+  output logic [63:0]  literal_data,
+  input  logic [3:0]   literal_pop
+);
+
+  // ====================================================================
+  // Input buffer
+  // ====================================================================
+
+  logic [6:0]   read_chunk;
+  logic [127:0] window_low;
+  logic [127:0] window_high;
+  logic [1:0]   window_chunks;
+
+  dcmp_input_buffer u_input_buffer (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_data       (in_data),
+    .in_credit     (in_credit),
+    .read_chunk    (read_chunk),
+    .window_low    (window_low),
+    .window_high   (window_high),
+    .window_chunks (window_chunks)
+  );
+
+  // ====================================================================
+  // Token parser
+  // ====================================================================
+
+  logic         literal_room;
+  logic [4:0]   literal_push_count;
+  logic [127:0] literal_push_data;
+  logic         token_room;
+  logic         abort;
+  logic         candidate_valid;
+  logic [10:0]  candidate_literal_length;
+  logic [10:0]  candidate_match_length;
+  logic [15:0]  candidate_offset;
+  logic         candidate_check;
+  logic [10:0]  candidate_output_left;
+  logic         candidate_last;
+  logic         candidate_error;
+
+  dcmp_token_parser u_token_parser (
+    .clk                      (clk),
+    .rst_n                    (rst_n),
+    .cmd_valid                (cmd_valid),
+    .cmd_ready                (cmd_ready),
+    .cmd_length               (cmd_length),
+    .cmd_skip                 (cmd_skip),
+    .cmd_raw                  (cmd_raw),
+    .cmd_error                (cmd_error),
+    .read_chunk               (read_chunk),
+    .window_low               (window_low),
+    .window_high              (window_high),
+    .window_chunks            (window_chunks),
+    .literal_room             (literal_room),
+    .literal_push_count       (literal_push_count),
+    .literal_push_data        (literal_push_data),
+    .token_room               (token_room),
+    .abort                    (abort),
+    .candidate_valid          (candidate_valid),
+    .candidate_literal_length (candidate_literal_length),
+    .candidate_match_length   (candidate_match_length),
+    .candidate_offset         (candidate_offset),
+    .candidate_check          (candidate_check),
+    .candidate_output_left    (candidate_output_left),
+    .candidate_last           (candidate_last),
+    .candidate_error          (candidate_error)
+  );
+
+  // ====================================================================
+  // Match checks and token FIFO
+  // ====================================================================
+
+  logic        token_push;
+  logic [10:0] push_literal_length;
+  logic [10:0] push_match_length;
+  logic [9:0]  push_match_offset;
+  logic        push_last;
+  logic        push_error;
+  logic [2:0]  token_level;
+
+  dcmp_token_check u_token_check (
+    .clk                      (clk),
+    .rst_n                    (rst_n),
+    .candidate_valid          (candidate_valid),
+    .candidate_literal_length (candidate_literal_length),
+    .candidate_match_length   (candidate_match_length),
+    .candidate_offset         (candidate_offset),
+    .candidate_check          (candidate_check),
+    .candidate_output_left    (candidate_output_left),
+    .candidate_last           (candidate_last),
+    .candidate_error          (candidate_error),
+    .fifo_level               (token_level),
+    .token_room               (token_room),
+    .abort                    (abort),
+    .push                     (token_push),
+    .push_literal_length      (push_literal_length),
+    .push_match_length        (push_match_length),
+    .push_match_offset        (push_match_offset),
+    .push_last                (push_last),
+    .push_error               (push_error)
+  );
+
+  dcmp_token_fifo u_token_fifo (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .push                 (token_push),
+    .push_literal_length  (push_literal_length),
+    .push_match_length    (push_match_length),
+    .push_match_offset    (push_match_offset),
+    .push_last            (push_last),
+    .push_error           (push_error),
+    .level                (token_level),
+    .token_valid          (token_valid),
+    .token_ready          (token_ready),
+    .token_literal_length (token_literal_length),
+    .token_match_length   (token_match_length),
+    .token_match_offset   (token_match_offset),
+    .token_last           (token_last),
+    .token_error          (token_error)
+  );
+
+  // ====================================================================
+  // Literal FIFO
+  // ====================================================================
+
+  dcmp_literal_fifo u_literal_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push_count (literal_push_count),
+    .push_data  (literal_push_data),
+    .push_room  (literal_room),
+    .pop_count  (literal_pop),
+    .level      (literal_count),
+    .head_data  (literal_data)
+  );
+
+endmodule

@@ -1,0 +1,195 @@
+// ======================================================================
+// dcmp_fetch.sv   credit-based fetch requests to memory
+// ======================================================================
+
+module dcmp_fetch (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Loads from dispatch
+  input  logic        load_valid [4],
+  input  logic [35:0] load_slot,
+  input  logic [6:0]  load_beat [4],
+  input  logic [5:0]  load_beats [4],
+  input  logic [1:0]  first_lane,
+  output logic        fetch_idle [4],
+
+  // Header fetch
+  input  logic        header_valid,
+  input  logic [35:0] header_slot,
+  output logic        header_accept,
+
+  // Credits
+  input  logic        in_credit [4],
+
+  // Memory request port
+  output logic        request_valid_q,
+  input  logic        mem_req_valid,
+  input  logic        mem_req_ready,
+  output logic [42:0] mem_req_addr,
+  output logic [4:0]  mem_req_beats,
+  output logic [2:0]  mem_req_id,
+
+  output logic        busy
+);
+
+  // ------------------------------------------------------------------
+  // Lane state
+  // ------------------------------------------------------------------
+
+  logic [35:0] slot [4];
+  logic [6:0]  beat [4];
+  logic [5:0]  beats_left [4];
+  logic [5:0]  credits [4];
+  logic        credit_q [4];
+  logic        eligible_q [4];
+  logic [2:0]  size_q [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        credit_q[lane] <= 1'b0;
+      end
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        credit_q[lane] <= in_credit[lane];
+      end
+    end
+  end
+
+  // Eligibility and size are registered from the state one cycle old.
+  // Requests are at least two cycles apart, because the output flop must
+  // empty first, so the lane state that they used has settled by then.
+  logic [2:0] size [4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      size[lane] = (beats_left[lane] > 6'd4) ? 3'd4 : beats_left[lane][2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        eligible_q[lane] <= 1'b0;
+        size_q[lane]     <= 3'd0;
+      end
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        eligible_q[lane] <= (beats_left[lane] != 6'd0) & (credits[lane] >= {3'd0, size[lane]});
+        size_q[lane]     <= size[lane];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Arbitration
+  // ------------------------------------------------------------------
+
+  logic       free;
+  logic       lane_issue;
+  logic [1:0] chosen;
+  logic [1:0] pointer;
+  logic [1:0] candidate;
+  logic [3:0] grant;
+
+  assign free          = ~request_valid_q;
+  assign header_accept = free & header_valid;
+
+  always_comb begin
+    lane_issue = 1'b0;
+    chosen     = pointer;
+    for (int offset = 3; offset >= 0; offset--) begin
+      candidate = pointer + offset[1:0];
+      if (eligible_q[candidate]) begin
+        lane_issue = 1'b1;
+        chosen     = candidate;
+      end
+    end
+    lane_issue = lane_issue & free & ~header_valid;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      grant[lane] = lane_issue & (chosen == lane[1:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= 2'd0;
+    end else if (load_valid[first_lane]) begin
+      pointer <= first_lane;
+    end else if (lane_issue) begin
+      pointer <= chosen + 2'd1;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Counters
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (load_valid[lane]) begin
+        slot[lane] <= load_slot;
+        beat[lane] <= load_beat[lane];
+      end else if (grant[lane]) begin
+        beat[lane] <= beat[lane] + {4'd0, size_q[lane]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        beats_left[lane] <= 6'd0;
+        credits[lane]    <= 6'd32;
+      end
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (load_valid[lane]) begin
+          beats_left[lane] <= load_beats[lane];
+        end else if (grant[lane]) begin
+          beats_left[lane] <= beats_left[lane] - {3'd0, size_q[lane]};
+        end
+        credits[lane] <= credits[lane] + {5'd0, credit_q[lane]} - (grant[lane] ? {3'd0, size_q[lane]} : 6'd0);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      fetch_idle[lane] = (beats_left[lane] == 6'd0);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Request flops
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid_q <= 1'b0;
+    end else if (header_accept | lane_issue) begin
+      request_valid_q <= 1'b1;
+    end else if (mem_req_valid & mem_req_ready) begin
+      request_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_accept) begin
+      mem_req_addr  <= {header_slot, 7'd0};
+      mem_req_beats <= 5'd1;
+      mem_req_id    <= 3'd4;
+    end else if (lane_issue) begin
+      mem_req_addr  <= {slot[chosen], beat[chosen]};
+      mem_req_beats <= {2'd0, size_q[chosen]};
+      mem_req_id    <= {1'b0, chosen};
+    end
+  end
+
+  assign busy = (beats_left[0] != 6'd0) | (beats_left[1] != 6'd0) | (beats_left[2] != 6'd0) | (beats_left[3] != 6'd0);
+
+endmodule

@@ -1,0 +1,300 @@
+// ======================================================================
+// dcmp_register_block.sv   register map, counters and error capture
+// ======================================================================
+
+module dcmp_register_block (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_enable,
+
+  // Crossing from the register port
+  input  logic        request_level,
+  input  logic        access_write,
+  input  logic [13:0] access_address,
+  input  logic [31:0] access_wdata,
+  output logic        core_ack,
+  output logic [31:0] core_rdata,
+
+  // Cache invalidation
+  output logic        invalidate_valid,
+  output logic        invalidate_all,
+  output logic [7:0]  invalidate_set,
+
+  // Events
+  input  logic        hit,
+  input  logic        miss,
+  input  logic        page_done,
+  input  logic        page_failed,
+  input  logic [2:0]  page_kind,
+  input  logic [3:0]  page_lanes,
+  input  logic [15:0] page_tag,
+  input  logic        busy,
+  input  logic [2:0]  queued,
+
+  // Lane statistics
+  input  logic [3:0]  stat_copy_window [4],
+  input  logic [10:0] stat_decode_cycles [4],
+  input  logic        stat_done [4]
+);
+
+  // ------------------------------------------------------------------
+  // Map
+  // ------------------------------------------------------------------
+
+  localparam logic [3:0] ID          = 4'd0;
+  localparam logic [3:0] STATUS      = 4'd1;
+  localparam logic [3:0] INVALIDATE  = 4'd2;
+  localparam logic [3:0] PAGES       = 4'd3;
+  localparam logic [3:0] HITS        = 4'd4;
+  localparam logic [3:0] MISSES      = 4'd5;
+  localparam logic [3:0] ERRORS      = 4'd6;
+  localparam logic [3:0] ERROR_INFO  = 4'd7;
+  localparam logic [3:0] COPY_WINDOW = 4'd8;
+  localparam logic [3:0] CYCLES_01   = 4'd9;
+  localparam logic [3:0] CYCLES_23   = 4'd10;
+
+  localparam logic [31:0] ID_VALUE = 32'h4443_4D50;
+
+  // ------------------------------------------------------------------
+  // Request crossing
+  // ------------------------------------------------------------------
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ACCESS,
+    ACK
+  } state_t;
+
+  state_t      state;
+  logic        request_sync;
+  logic        capture;
+  logic        write_q;
+  logic [13:0] address_q;
+  logic [31:0] wdata_q;
+
+  dcmp_sync u_request_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (request_level),
+    .data_out (request_sync)
+  );
+
+  // The request fields are held on reg_clk while the request level is
+  // high, and are taken only on the synchronized level. No access starts
+  // while the core reset is asserted, before the fan-out stages act.
+  assign capture = (state == IDLE) & request_sync & core_enable;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      write_q   <= access_write;
+      address_q <= access_address;
+      wdata_q   <= access_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (capture) begin
+            state <= ACCESS;
+          end
+        end
+        ACCESS: begin
+          state <= ACK;
+        end
+        ACK: begin
+          if (~request_sync) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign core_ack = (state == ACK);
+
+  // ------------------------------------------------------------------
+  // Access decode
+  // ------------------------------------------------------------------
+
+  logic       mapped;
+  logic [3:0] offset;
+  logic       perform;
+  logic       write_strobe;
+
+  assign offset       = address_q[3:0];
+  assign mapped       = (address_q[13:4] == 10'd0) & (offset <= CYCLES_23);
+  assign perform      = (state == ACCESS);
+  assign write_strobe = perform & write_q & mapped;
+
+  logic clear_pages;
+  logic clear_hits;
+  logic clear_misses;
+  logic clear_errors;
+  logic clear_info;
+  logic clear_window;
+  logic clear_cycles_01;
+  logic clear_cycles_23;
+
+  assign clear_pages     = write_strobe & (offset == PAGES);
+  assign clear_hits      = write_strobe & (offset == HITS);
+  assign clear_misses    = write_strobe & (offset == MISSES);
+  assign clear_errors    = write_strobe & (offset == ERRORS);
+  assign clear_info      = write_strobe & (offset == ERROR_INFO) & wdata_q[31];
+  assign clear_window    = write_strobe & (offset == COPY_WINDOW);
+  assign clear_cycles_01 = write_strobe & (offset == CYCLES_01);
+  assign clear_cycles_23 = write_strobe & (offset == CYCLES_23);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      invalidate_valid <= 1'b0;
+    end else begin
+      invalidate_valid <= write_strobe & (offset == INVALIDATE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    invalidate_all <= wdata_q[8];
+    invalidate_set <= wdata_q[7:0];
+  end
+
+  // ------------------------------------------------------------------
+  // Counters
+  // ------------------------------------------------------------------
+
+  logic [31:0] pages;
+  logic [31:0] hits;
+  logic [31:0] misses;
+  logic [31:0] errors;
+
+  // A write clears first and the event of the same cycle then counts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pages  <= 32'd0;
+      hits   <= 32'd0;
+      misses <= 32'd0;
+      errors <= 32'd0;
+    end else begin
+      pages  <= (clear_pages  ? 32'd0 : pages)  + {31'd0, page_done};
+      hits   <= (clear_hits   ? 32'd0 : hits)   + {31'd0, hit};
+      misses <= (clear_misses ? 32'd0 : misses) + {31'd0, miss};
+      errors <= (clear_errors ? 32'd0 : errors) + {31'd0, page_done & page_failed};
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Error capture
+  // ------------------------------------------------------------------
+
+  logic        info_valid;
+  logic [2:0]  info_kind;
+  logic [3:0]  info_lanes;
+  logic [15:0] info_tag;
+  logic        info_capture;
+
+  assign info_capture = page_done & page_failed & (~info_valid | clear_info);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      info_valid <= 1'b0;
+      info_kind  <= 3'd0;
+      info_lanes <= 4'd0;
+      info_tag   <= 16'd0;
+    end else if (info_capture) begin
+      info_valid <= 1'b1;
+      info_kind  <= page_kind;
+      info_lanes <= page_lanes;
+      info_tag   <= page_tag;
+    end else if (clear_info) begin
+      info_valid <= 1'b0;
+      info_kind  <= 3'd0;
+      info_lanes <= 4'd0;
+      info_tag   <= 16'd0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Lane statistics
+  // ------------------------------------------------------------------
+
+  logic [3:0]  window_sample [4];
+  logic [10:0] cycles_sample [4];
+  logic        done_sample [4];
+  logic [3:0]  window_max [4];
+  logic [10:0] cycles_max [4];
+  logic        clear_cycles [4];
+
+  assign clear_cycles[0] = clear_cycles_01;
+  assign clear_cycles[1] = clear_cycles_01;
+  assign clear_cycles[2] = clear_cycles_23;
+  assign clear_cycles[3] = clear_cycles_23;
+
+  // Lane outputs are registered in the spine before the compare
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      window_sample[lane] <= stat_copy_window[lane];
+      cycles_sample[lane] <= stat_decode_cycles[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        done_sample[lane] <= 1'b0;
+        window_max[lane]  <= 4'd0;
+        cycles_max[lane]  <= 11'd0;
+      end
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        done_sample[lane] <= stat_done[lane];
+        if (clear_window) begin
+          window_max[lane] <= 4'd0;
+        end else if (window_sample[lane] > window_max[lane]) begin
+          window_max[lane] <= window_sample[lane];
+        end
+        if (clear_cycles[lane]) begin
+          cycles_max[lane] <= 11'd0;
+        end else if (done_sample[lane] & (cycles_sample[lane] > cycles_max[lane])) begin
+          cycles_max[lane] <= cycles_sample[lane];
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Read data
+  // ------------------------------------------------------------------
+
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (offset)
+      ID:          read_value = ID_VALUE;
+      STATUS:      read_value = {28'd0, queued, busy};
+      PAGES:       read_value = pages;
+      HITS:        read_value = hits;
+      MISSES:      read_value = misses;
+      ERRORS:      read_value = errors;
+      ERROR_INFO:  read_value = {info_valid, info_kind, info_lanes, 8'd0, info_tag};
+      COPY_WINDOW: read_value = {16'd0, window_max[3], window_max[2], window_max[1], window_max[0]};
+      CYCLES_01:   read_value = {5'd0, cycles_max[1], 5'd0, cycles_max[0]};
+      CYCLES_23:   read_value = {5'd0, cycles_max[3], 5'd0, cycles_max[2]};
+      default:     read_value = 32'd0;
+    endcase
+  end
+
+  // Held until the next access, so the port can take it at any time after
+  // the acknowledge crosses
+  always_ff @(posedge clk) begin
+    if (perform) begin
+      core_rdata <= (write_q | ~mapped) ? 32'd0 : read_value;
+    end
+  end
+
+endmodule

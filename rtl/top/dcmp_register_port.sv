@@ -1,0 +1,106 @@
+// ======================================================================
+// dcmp_register_port.sv   four-phase register handshake on reg_clk
+// ======================================================================
+
+module dcmp_register_port (
+  input  logic        reg_clk,
+  input  logic        rst_n,
+
+  // Pins
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        ack_q,
+  output logic [31:0] rdata_q,
+
+  // Crossing to the core
+  output logic        request_level,
+  output logic        access_write,
+  output logic [13:0] access_address,
+  output logic [31:0] access_wdata,
+  input  logic        core_ack,
+  input  logic [31:0] core_rdata
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT,
+    ACK
+  } state_t;
+
+  state_t state;
+  logic   ack_sync;
+
+  dcmp_sync u_ack_sync (
+    .clk      (reg_clk),
+    .rst_n    (rst_n),
+    .data_in  (core_ack),
+    .data_out (ack_sync)
+  );
+
+  // ------------------------------------------------------------------
+  // Request capture
+  // ------------------------------------------------------------------
+
+  // The pins are sampled only while idle, so the core reads held values
+  // for as long as the request level is high.
+  always_ff @(posedge reg_clk) begin
+    if (state == IDLE) begin
+      access_write   <= reg_write;
+      access_address <= reg_addr[15:2];
+      access_wdata   <= reg_wdata;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Handshake
+  // ------------------------------------------------------------------
+
+  // A new request starts only after the core has dropped the acknowledge
+  // of the previous one, which also covers the cycles after this port
+  // leaves reset while the core still holds an old acknowledge.
+  always_ff @(posedge reg_clk) begin
+    if (!rst_n) begin
+      state         <= IDLE;
+      request_level <= 1'b0;
+      ack_q         <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (reg_req & ~ack_sync) begin
+            request_level <= 1'b1;
+            state         <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (ack_sync) begin
+            request_level <= 1'b0;
+            ack_q         <= 1'b1;
+            state         <= ACK;
+          end
+        end
+        ACK: begin
+          if (~reg_req) begin
+            ack_q <= 1'b0;
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Core read data is held while the acknowledge crosses, so it is taken
+  // only on the synchronized acknowledge.
+  always_ff @(posedge reg_clk) begin
+    if (!rst_n) begin
+      rdata_q <= 32'd0;
+    end else if ((state == WAIT) & ack_sync) begin
+      rdata_q <= core_rdata;
+    end
+  end
+
+endmodule

@@ -1,0 +1,59 @@
+# ------------------------------------------------------------------
+# dcmp_lane.toml   sign-off configuration of the decoder lane
+# ------------------------------------------------------------------
+
+include  = "signoff/dcmp_lane.limits.toml"
+design   = "designs/dcmp_lane.json"
+patience = 3
+
+[files]
+synth = "build/dcmp_lane/1_synth.v"
+odb   = "build/dcmp_lane/6_final.odb"
+gds   = "build/dcmp_lane/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dcmp_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dcmp_lane.sdc"]
+
+# ------------------------------------------------------------------
+# Port budgets, derived from the top's spine registers
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["cmd_*", "in_*", "drain_*", "stat_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
