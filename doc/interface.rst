@@ -18,7 +18,7 @@ the hardened partition ``dcmp_lane`` (``u_lane0`` to ``u_lane3``), and lane
 ``k`` always decodes sub-block ``k``.
 
 This document gives everything that is seen at the ports and registers. The
-plan (doc/plan.rst) gives the units behind them.
+Kington-DCMP design specification gives the units behind them.
 
 2 Clocks and resets
 ===================
@@ -114,7 +114,7 @@ Port                         Dir    Width  Description
 ``mem_req_valid``            out    1      fetch request valid
 ``mem_req_ready``            in     1      fetch request accepted
 ``mem_req_addr``             out    43     address of the first 32-byte beat, bits 47:5
-``mem_req_beats``            out    5      number of beats, 1 to 4 (the port allows up to 32)
+``mem_req_beats``            out    5      number of beats; the block issues 1 to 4
 ``mem_req_id``               out    3      0 to 3 for lane data, 4 for a header
 ``mem_rsp_valid``            in     1      data beat valid
 ``mem_rsp_ready``            out    1      data beat accepted, from a flop
@@ -195,24 +195,24 @@ passed a two-flop synchronizer. A transfer takes about 3 ``reg_clk`` cycles.
 Addresses are byte addresses. Reads of an unmapped address return 0 and writes
 to it are ignored. Both are acknowledged.
 
-=======  =================  ====  ==========================================================
-Offset   Name               Type  Contents
-=======  =================  ====  ==========================================================
-0x000    ``ID``             RO    0x4443_4D50
-0x004    ``STATUS``         RO    bit 0: a request is in the block; bits 3:1: requests queued
-0x008    ``INVALIDATE``     WO    bit 8 set: invalidate all 256 sets; else bits 7:0 name one set
-0x00C    ``PAGES``          RC    pages returned whole (64 returns), wraps at 2^32
-0x010    ``HITS``           RC    header cache hits
-0x014    ``MISSES``         RC    header cache misses
-0x018    ``ERRORS``         RC    requests with at least one error return
-0x01C    ``ERROR_INFO``     RW1C  first error since cleared: bit 31 valid, bits 30:28 kind,
-                                  bits 27:24 lanes in error, bits 15:0 tag
-0x020    ``COPY_WINDOW``    RC    lane ``k`` in bits ``4k+3:4k``: largest history round trip
-                                  seen since cleared, in cycles
-0x024    ``LANE_CYCLES_01`` RC    largest decode time of one sub-block since cleared, lane 0
-                                  in bits 10:0, lane 1 in bits 26:16
-0x028    ``LANE_CYCLES_23`` RC    the same for lane 2 (bits 10:0) and lane 3 (bits 26:16)
-=======  =================  ====  ==========================================================
+=======  ====================  ====  ==========================================================
+Offset   Name                  Type  Contents
+=======  ====================  ====  ==========================================================
+0x000    ``ID``                RO    0x4443_4D50
+0x004    ``STATUS``            RO    bit 0: a request is in the block; bits 3:1: requests queued
+0x008    ``INVALIDATE``        WO    bit 8 set: invalidate all 256 sets; else bits 7:0 name one set
+0x00C    ``PAGES``             RC    pages returned whole (64 returns), wraps at 2^32
+0x010    ``HITS``              RC    header cache hits
+0x014    ``MISSES``            RC    header cache misses
+0x018    ``ERRORS``            RC    requests with at least one error return
+0x01C    ``ERROR_INFO``        RW1C  first error since cleared: bit 31 valid, bits 30:28 kind,
+                                     bits 27:24 lanes in error, bits 15:0 tag
+0x020    ``COPY_WINDOW``       RC    lane ``k`` in bits ``4k+3:4k``: largest history round trip
+                                     seen since cleared, in cycles
+0x024    ``LANE_CYCLES_01``    RC    largest decode time of one sub-block since cleared, lane 0
+                                     in bits 10:0, lane 1 in bits 26:16
+0x028    ``LANE_CYCLES_23``    RC    the same for lane 2 (bits 10:0) and lane 3 (bits 26:16)
+=======  ====================  ====  ==========================================================
 
 The decode time of a sub-block is the number of cycles from its first decoded
 write into the history buffer to its last, both included. A lane that decodes
@@ -283,8 +283,13 @@ sequence of tokens, each laid out as follows:
 The match copies ``length`` bytes, byte by byte, from ``offset`` bytes back in
 the decoded output of the same sub-block, so that an offset below the length
 repeats a pattern. The last token is the one whose literals bring the output to
-exactly 1024 bytes, and its match nibble is ignored. Decoding ends there, and
-the input must then end exactly at the sub-block's end.
+exactly 1024 bytes, and its match nibble is ignored. Decoding ends as soon as
+the output reaches exactly 1024 bytes, and the input must then end exactly at
+the sub-block's end. A match that ends at byte 1024 therefore ends the
+sub-block too, and any byte after its offset is input left over.
+
+Because a match copies bytes already decoded, the first token of a sub-block
+needs at least one literal, and an offset above 1020 is never valid.
 
 5.3 Decode errors
 -----------------
@@ -316,8 +321,9 @@ so the order is fully defined for every page and every requested line.
 7 Requests that meet
 ====================
 
-The table below gives the outcome wherever two requests can meet on one
-address or resource.
+Software that rewrites a compressed page in memory must complete the
+rewrite before it writes ``INVALIDATE`` for the page's set. The table below
+gives the outcome wherever two requests can meet on one address or resource.
 
 ===============================================  ==================================================
 Case                                             Outcome
@@ -330,13 +336,13 @@ invalidation of a set while a miss fill for      the fill serves its own request
 that set is in flight                            left invalid
 invalidation of a set that an accepted request   the request uses the header it already read;
 has already looked up                            later requests miss
-a register write racing a lookup of the same    the lookup sees the state either before or after
+a register write racing a lookup of the same     the lookup sees the state either before or after
 set                                              the write; the order is free
 two register accesses                            never overlap (four-phase handshake)
-``rst_n`` during a host request or return         the request and its returns are lost
-``rst_n`` during a fetch or data beat             the fetch is lost; no beat arrives after reset
-``rst_n`` during a register transfer              the access waits and is performed after reset
-``reg_rst_n`` during a register transfer          the transfer is abandoned (section 2.2)
+``rst_n`` during a host request or return        the request and its returns are lost
+``rst_n`` during a fetch or data beat            the fetch is lost; no beat arrives after reset
+``rst_n`` during a register transfer             the access waits and is performed after reset
+``reg_rst_n`` during a register transfer         the transfer is abandoned (section 2.2)
 ===============================================  ==================================================
 
 8 Ports of the partition
@@ -409,10 +415,13 @@ other cycle, since it writes a beat in two cycles.
 The lane drains a sub-block once it is decoded completely. It sends the line
 named by ``cmd_first`` first, when bit 4 is set, then the other lines in
 ascending order. It starts a line only when that line's ``drain_free`` bit is
-1. A line takes four transfers in four consecutive cycles. The
-``drain_pair`` of each transfer equals the ``drain_phase`` that the lane saw
-in the cycle before it, since the drain outputs come from flops. The top
-drives ``drain_phase`` of lane ``k`` with ``(t + k) mod 4`` from a
-free-running cycle counter ``t``, so that the four lanes write different
-column pairs of the return buffer in every cycle. ``drain_error`` is the same on every transfer of a
-sub-block.
+set. The top clears the bit from the first transfer of the line and sets it
+again once the line has left on the host return, so the lane never sees a
+stale free bit for a line it has just started.
+
+A line takes four transfers in four consecutive cycles. The ``drain_pair`` of
+each transfer equals the ``drain_phase`` that the lane saw in the cycle before
+it, since the drain outputs come from flops. The top drives ``drain_phase`` of
+lane ``k`` with ``(t + k) mod 4`` from a free-running cycle counter ``t``, so
+the four lanes write different column pairs of the return buffer in every
+cycle. ``drain_error`` is the same on every transfer of a sub-block.

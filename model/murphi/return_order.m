@@ -71,7 +71,7 @@ type
     first      : local_t;
   end;
 
-  lane_t_state : record
+  lane_state_t : record
     current    : lane_command_t;
     next       : lane_command_t;
     position   : drain_pos_t;
@@ -87,7 +87,7 @@ var
   slot           : array [line_t] of slot_t;
   order_pages    : page_queue_t;
   order_position : position_t;
-  lane           : array [lane_t] of lane_t_state;
+  lane           : array [lane_t] of lane_state_t;
   drain_channel  : array [lane_t] of drain_channel_t;
   free_channel   : array [line_t] of free_channel_t;
   host_channel   : host_channel_t;

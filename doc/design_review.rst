@@ -1,0 +1,170 @@
+.. ======================================================================
+.. design_review.rst   faults found in the plan and their fixes
+.. ======================================================================
+
+=================================
+Kington-DCMP design review
+=================================
+
+1 Findings on the plan
+======================
+
+The plan was worked through against the requirements on concrete cases before
+design work began. Every finding below was shown with a failing case. Its fix
+is part of the Kington-DCMP design specification, and the last column names
+the testbench run (``+test=NAME``) or flow stage that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A lane with 32 credits gets one 32-beat fetch, returned on 32
+       consecutive cycles. The lane takes 16 B a cycle, so about 14 beats have
+       nowhere to go while ``mem_rsp_ready`` stays high.
+     - high
+     - Fetches of at most 4 beats by credit, rotated over the lanes, a
+       two-entry skid at the east edge, landing space for each lane in the
+       spine, and ``mem_rsp_ready`` allowed to fall outside reset.
+     - ``+test=backpressure``
+   * - 2
+     - Back-to-back pages that all request line 63. A drain of 8 B a cycle
+       that reads the active slot makes the next page's line 48 wait for this
+       page's, and a page takes about 179 cycles.
+     - high
+     - Each lane drains only finished slots at 16 B a cycle, the requested
+       line first, and the drains write column pairs on a fixed rotation. A
+       page's lines have all left before the next page's drains start.
+     - ``+test=workload`` (``page_cycles`` at most 128), ``+test=lines``,
+       return ordering model
+   * - 3
+     - 304 literal bytes, then 8 B matches at offset 300. The copy engine reads
+       both banks from cycle 38 to 127, so the requested line 8 cannot drain
+       until cycle 128 and the drain trails by a page.
+     - medium
+     - The drain never reads the active slot (as in finding 2).
+     - ``+test=workload``, ``+test=lines``
+   * - 4
+     - Match A at output 800 with offset 297 and match B at 812 with offset
+       701. Output word 808 to 815 needs two words of the even bank in one
+       cycle, and the stream runs at about 7.2 B a cycle.
+     - high
+     - Independent bank addresses, the previous read kept, and the next
+       segment's first words fetched a cycle early on the free bank, within a
+       round trip of 5 cycles.
+     - read schedule cycle model, ``+test=far_pairs``, ``+test=workload``
+       (``lane_bytes_per_cycle``, ``copy_window_cycles``)
+   * - 5
+     - With a copy width of 16, offsets 65 to 79 read history words that are
+       written in the same cycle and return stale bytes.
+     - medium
+     - ``NEAR_BYTES`` at least 8 x ``COPY_BYTES`` and at least 64. A width
+       above 8 is reviewed again before its RTL.
+     - ``+test=offsets``
+   * - 6
+     - Three raw sub-blocks and a 1016 B coded one make a 4096-byte image
+       whose last end offset wraps to 0, so a valid page returns errors.
+     - medium
+     - End offsets reach at most 4095, and a page that would need 4096 bytes
+       is kept uncompressed by the expander.
+     - ``+test=limits``
+   * - 7
+     - The valid bit lived in the tag macro, which reset does not clear. The
+       first lookup after power-up reads X, and after a core reset a page
+       rewritten meanwhile is served from its stale header.
+     - high
+     - The 256 valid bits are flops cleared by ``rst_n``.
+     - ``+test=cache``, ``+test=resets``, the four-state reset simulation,
+       header cache model
+   * - 8
+     - ``host_req_ready`` stays high for the synchronizer and fan-out edges
+       after ``rst_n`` falls, so a request is accepted and lost. A register
+       read during a core reset can be acknowledged with cleared data.
+     - medium
+     - Every ready and valid output is gated by the asynchronously asserted
+       reset. ``reg_ack`` and ``reg_rdata`` come from ``reg_clk`` flops and
+       hold while ``reg_ack`` is high, and a core reset never acknowledges
+       wrong data.
+     - ``+test=resets``, ``+test=registers``
+   * - 9
+     - About 880 nets must cross a 48 um spine at the return buffer, which
+       has fewer usable horizontal tracks than that, because no signal
+       crosses a lane east to west. The skid buffer was counted at 531 flops instead of 1,072.
+     - high
+     - A spine of 72 um with the return buffer in two rows of four, the host
+       pins on the spine's west edge, and the skid counted at 2 x 536 flops.
+     - top global route (overflow 0), floorplan check in CI
+   * - 10
+     - Three stacked 28 um macros take 84 um, and the halos and block ring
+       need 88 to 92 um of an 88 um lane, leaving no rows at the pin edge.
+     - medium
+     - The lane is first sized 96 um high, and the top's outline is derived
+       from the grown lane, the spine and the edge margin.
+     - lane floorplan and placement runs
+
+Hold at the fast corner needs delay cells on about 850 macro inputs in each
+lane and 1,250 in the top, roughly 2,000 and 3,000 added cells. This is
+growth to plan for, not a fault of the plan.
+
+2 Later cases
+=============
+
+The cases below were found after the plan was fixed, in the throughput
+analysis of the lane, the memory path, the power analysis and the return
+ordering model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 11
+     - 256 literal bytes, then 10 B far matches with sources at bytes 7, 39,
+       71 and 103 in turn. Each source straddles three words, two of them in
+       the even bank, so two banks give about 5 B a cycle.
+     - medium
+     - Open. A fix needs a second read of one bank in a cycle, which the
+       two-port macros do not give. The rate is measured.
+     - ``+test=short_tokens`` (``far10_bytes_per_cycle``)
+   * - 12
+     - Tokens of 4 literals and a 5 B match. Some output words hold parts of
+       three segments, so the two-segment merge writes 8, 5, 8 and 6 bytes in
+       four cycles, about 6.75 B a cycle.
+     - medium
+     - Open. The merge takes at most two segments a cycle, and a third would
+       widen the byte rotation. The rate is measured.
+     - ``+test=short_tokens`` (``short_token_bytes_per_cycle``)
+   * - 13
+     - A burst of 4 beats to one lane with a one-beat landing register holds
+       the memory channel for 7 cycles. Sparse pages of 88 beats then take
+       154 cycles against 128.
+     - high
+     - A four-beat landing FIFO for each lane in the spine, so a burst lands
+       in 4 cycles.
+     - ``+test=backpressure`` (sparse pages, uninterleaved 4-beat bursts,
+       ``sparse_page_cycles``)
+   * - 14
+     - The top's IR-drop analysis with the lanes as empty abstracts leaves out
+       the current of four lanes, which flows through the top's grid.
+     - high
+     - Handled. The sign-off command loads each hardened block instance with
+       its own run's full power, cells and macros, by default, and the design
+       specification says so.
+     - top IR-drop analysis at sign-off
+   * - 15
+     - A lane that ends page N with line 63 and starts page N+1 with line 63
+       still sees ``drain_free`` high from before its own write, and
+       overwrites page N's line 63 before it is sent.
+     - high
+     - The top counts a line as taken from its first drain transfer, so the
+       lane sees ``drain_free`` of the line low before it can start it again.
+     - return ordering model, ``+test=lines``

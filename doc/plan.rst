@@ -1,0 +1,641 @@
+.. ======================================================================
+.. plan.rst   design specification, floorplan and clocking of Kington-DCMP
+.. ======================================================================
+
+====================================
+Kington-DCMP design specification
+====================================
+
+1 Design
+========
+
+Kington-DCMP is the page decompressor of one DDR5 channel of the memory
+expander. A host request names the slot of a compressed 4 KB page and one
+64-byte line of it. The block looks up the page header in its header cache,
+fetches the four coded 1 KB sub-blocks, decodes them on four decoder lanes in
+parallel and returns the 64 lines, the requested line first. It is built on
+ASAP7 at 1.0 GHz as the top level ``dcmp`` with four instances of the hardened
+partition ``dcmp_lane`` (``u_lane0`` to ``u_lane3``). It holds 34 SRAM macros,
+ten in the top and six in each lane.
+
+Data flows from east to west. Compressed beats enter from memory on the east
+edge, pass through the fetch and steering logic in the spine and are written
+into the input buffer of the lane that decodes their sub-block (lane ``k``
+always decodes sub-block ``k``). Each lane parses tokens, copies literals and
+matches into its history buffer at 8 bytes a cycle and drains every finished
+line into the top's return buffer. Return ordering reads the lines out in host
+order into the host return stage on the west edge.
+
+Ports, registers, the compressed format and the transfer rules are given in
+the Kington-DCMP interface specification. This document gives the units behind
+them, their pipelines and the physical plan.
+
+2 Formats
+=========
+
+The host request and return fields are those of the Kington-DCMP interface
+specification, sections 3.1 and 3.2. The page header, the token layout and the
+decode errors are those of its section 5, and the return order that of its
+section 6. The lanes' ports and transfers are those of its sections 8 and 9.
+None of these is repeated here.
+
+3 Units of the top
+==================
+
+The top holds the units listed below. Each unit is one file, and every SRAM,
+clock gate and synchronizer sits behind a wrapper. Flop counts are estimates
+made before synthesis and are replaced by the synthesized counts in the runs
+table.
+
+=====================  ===============================================  ==============================  ======
+Unit                   Function                                         Macros                          Flops
+=====================  ===============================================  ==============================  ======
+request queue          registers the host request at the west edge,     none                            300
+                       four entries, registered ``host_req_ready``
+header cache           direct mapped, 256 sets, index slot address      ``fakeram_256x64`` (data),      530
+                       bits 19:12, tag bits 47:20, valid bits in        ``fakeram7_256x32`` (tags)
+                       flops, one-beat miss fill with id 4
+dispatch               one command a lane a page, the requested         none                            220
+                       line's sub-block fetched first
+fetch and steering     fetch requests of at most 4 beats by credit,     none                            4,800
+                       two-entry skid at the east edge, a four-beat
+                       landing FIFO for each lane
+return buffer          one page of lines, written by the drains on a    8 x ``fakeregfile_64x64``       570
+                       fixed rotation, with the drain stage
+return ordering        slot states, host order, slot release            none                            200
+host return stage      two-entry skid of 536 bits at the west edge      none                            1,073
+register block         register map, counters, invalidation, error      none                            310
+                       capture, ``reg_clk`` port flops
+=====================  ===============================================  ==============================  ======
+
+The top therefore holds about 8,000 flops. The landing FIFOs alone are 4,096
+of them, which makes the top's own cell count the figure to watch against the
+estimate of 15,000 cells.
+
+3.1 Request queue
+-----------------
+
+``host_req_data`` and ``host_req_valid`` go straight into flops at the west
+edge. The queue holds four requests of 58 bits (tag, slot address, requested
+line) and offers them to the header cache in the order accepted.
+``host_req_ready`` is the registered "not full" of the queue and is forced low
+by the reset gate while ``rst_n`` is low.
+
+3.2 Header cache
+----------------
+
+The cache is direct mapped with 256 sets. The index is slot address bits
+19:12 and the tag is bits 47:20. The 64-bit header of a set is in
+``fakeram_256x64`` and its tag in ``fakeram7_256x32``. The 256 valid bits are
+flops that ``rst_n`` clears, because the macros keep their contents through a
+reset and power up with any contents.
+
+One request is looked up at a time. The lookup reads both macros on the edge
+that issues it. On the next edge the macros' words and the set's valid flop
+are registered together, and the cycle after that compares them. The edge at
+which the valid flop is registered is the request's lookup in the sense of the
+Kington-DCMP interface specification, section 7. A hit puts the header into
+the header register towards dispatch. A miss fetches one beat with
+``mem_req_id`` 4 at the slot address, writes both macros with the header when
+the beat arrives, passes the header to dispatch and sets the valid flop.
+
+No lookup is issued while a miss is open or while the header register is full.
+A request behind a miss therefore looks up after the fill has been written,
+and there is no bypass from the fill to a lookup. An invalidation of the set
+being looked up, or of all sets, in any cycle after the lookup was issued, up
+to and including the cycle in which the fill is written, marks the lookup as
+raced. A raced fill still serves its own request and writes the macros, but
+leaves the valid flop clear. An invalidation in the same cycle as a fill write
+wins over the fill.
+
+Software must have completed a page's rewrite in memory before it writes
+``INVALIDATE`` for that page. The block relies on it, because a fetch issued
+after the invalidation must read the new header.
+
+3.3 Dispatch
+------------
+
+Dispatch takes a header from the header cache, checks it (header errors of the
+Kington-DCMP interface specification, section 5.1) and sends one command to
+each lane with the sub-block's length, the skip into its first beat, the raw
+and error flags and, for the lane holding the requested line, that line. The
+fetch of the requested line's sub-block is started first.
+
+3.4 Fetch and steering
+----------------------
+
+The top holds 32 credits for each lane, one per beat of its input buffer. A
+fetch request covers at most 4 beats and is issued only when the lane has a
+credit for every one of them. Requests are rotated over the lanes that have
+beats left, starting with the lane of the requested line. ``mem_rsp_*`` is
+registered into a two-entry skid buffer at the east edge, and each beat is
+forwarded by ``mem_rsp_id`` to a four-beat landing FIFO of its lane in the
+spine. ``mem_rsp_ready`` falls only while a beat waits for a full landing
+FIFO.
+
+Each landing FIFO holds four beats because a lane writes a beat in two
+cycles. With one beat of landing space a burst of 4 beats to one lane would
+hold the memory channel for 7 cycles. Sparse pages of
+about 88 beats then need 22 bursts of 7 cycles, which is 154 cycles against a
+page time of 128. With four beats a burst lands in 4 cycles while the lane
+empties its FIFO over the next 8, so 88 beats take 88 cycles of the channel.
+
+3.5 Return buffer
+-----------------
+
+The return buffer holds one page in eight ``fakeregfile_64x64``. Column ``m``
+holds bytes ``8m`` to ``8m+7`` of every line at word address equal to the
+line number. A drain transfer of lane ``k`` in cycle ``t`` writes the column
+pair ``2((t + k) mod 4)`` and ``2((t + k) mod 4) + 1``, so the four lanes use
+all eight write ports in every cycle without an arbiter and never collide.
+Each lane's drain bus is registered once in the spine before the buffer,
+because the lanes sit far from the west end. Return ordering reads all eight
+columns at one address in one cycle and passes the 512-bit line to the host
+return stage.
+
+3.6 Return ordering
+-------------------
+
+Every line slot is free, written or sent. A slot becomes written when the last
+transfer of its line has been written, and sent when return ordering reads it
+out. It becomes free in the cycle after the read, so the next page may write
+it. Return ordering keeps the requested line, tag and error flags of the page
+it is returning and of the next one, and reads the page's lines in host order
+(the requested line, then the others in ascending order), each as soon as it
+is written and the one before it has left.
+
+``drain_free`` of a line is high while its slot is free and no transfer of
+the line is on its way. The top counts a line as taken from its first drain
+transfer, both at the lane's output and in the drain stage of the spine, so
+``drain_free`` of the line is low at the lane within two cycles of the start
+of the line and stays low until the line has been sent. A line takes four
+cycles, so the lane always sees its own start of a line before it can start
+the same line again. Without this a lane that finishes one page with line 63
+and starts the next page with line 63 would read the stale high level and
+overwrite a line that has not been sent. The return ordering model checks the
+rule in its general form: a lane starts a line only after it has seen
+``drain_free`` of that line low since it last started it.
+
+3.7 Host return stage
+---------------------
+
+The stage is a two-entry skid buffer of 536 bits (512 data, 16 tag, 6 line,
+last and error), 1,072 flops in all, against the west edge. ``host_rsp_*``
+come straight from its output flops and ``host_rsp_ready`` goes straight into
+a flop, so the ready seen by return ordering is one cycle late and the second
+entry takes the line already in flight.
+
+3.8 Register block
+------------------
+
+The register map, counters, invalidation and error capture are in the ``clk``
+domain. The four-phase port is in the ``reg_clk`` domain. ``reg_req`` crosses
+into ``clk`` through a two-flop synchronizer and the core's acknowledge
+crosses back through another. ``reg_ack`` and ``reg_rdata`` come from
+``reg_clk`` flops and stay still while ``reg_ack`` is high.
+
+4 Units of the partition
+========================
+
+Each lane holds the units listed below. Flop counts are estimates, as in
+section 3.
+
+=====================  ===============================================  ==============================  ======
+Unit                   Function                                         Macros                          Flops
+=====================  ===============================================  ==============================  ======
+input buffer           1 KB circular buffer, even and odd words in      2 x ``fakeregfile_64x64``       150
+                       separate banks, a beat written in two cycles,
+                       one credit a freed beat
+token parser           16 B window a cycle, one token header a cycle,   none                            660
+                       command and literal FIFOs
+copy engine            ``COPY_BYTES`` output bytes a cycle from at      none                            660
+                       most two segments, near-copy register of
+                       ``NEAR_BYTES``
+byte aligner           independent bank addresses, held and early       none                            330
+                       words of each bank, byte rotation
+history buffer         two slots of one sub-block, each in an even      4 x ``fakeregfile_64x64``       80
+                       and an odd bank
+line drain             reads a finished slot at 16 B a cycle, the       none                            190
+                       requested line first, then ascending
+=====================  ===============================================  ==============================  ======
+
+A lane therefore holds about 2,100 flops and six macros.
+
+``COPY_BYTES`` is 8 and ``NEAR_BYTES`` is 64. Both are to be confirmed from
+the first synthesis, which may set ``COPY_BYTES`` between 4 and 16 to bring
+the lane nearest 25,000 cells. The throughput targets need 8 or more.
+``NEAR_BYTES`` is at least 8 x ``COPY_BYTES`` and at least 64. A width above 8
+needs the banking, the drain rate and section 6 worked out again and reviewed
+before its RTL is written.
+
+4.1 Input buffer
+----------------
+
+The buffer holds 32 beats. Even words go to one bank and odd words to the
+other, so a 32-byte beat is written as two 16-byte halves in two cycles and
+``in_ready`` is high at most every other cycle. A credit pulse is sent when
+the parser has consumed a whole beat.
+
+4.2 Token parser
+----------------
+
+The parser reads an aligned 16-byte window from the input buffer every cycle
+and decodes one token header a cycle, with one cycle more for each extension
+byte. It pushes commands (literal run, match offset, match length) and the
+literal bytes into small FIFOs for the copy engine.
+
+4.3 Copy engine and byte aligner
+--------------------------------
+
+The copy engine merges literals, near copies and far copies into
+``COPY_BYTES`` output bytes a cycle, from at most two segments. A copy with an
+offset of ``NEAR_BYTES`` or less is served from a register of the latest
+``NEAR_BYTES`` of output and needs no read. An offset below ``COPY_BYTES`` is
+served by pattern replication. A far copy reads the history through the byte
+aligner, which addresses the two banks of the active slot independently, keeps
+the word of each bank's previous read and fetches the next segment's first
+words a cycle early on a free bank (section 6).
+
+4.4 History buffer
+------------------
+
+Each of the two slots holds one sub-block in an even and an odd word bank. The
+active slot belongs to the copy engine alone. The other slot holds the
+finished sub-block while the line drain reads it.
+
+4.5 Line drain
+--------------
+
+The drain reads only a finished slot, both banks at once, so it moves 16 bytes
+a cycle and a line in four cycles. It sends the requested line first when the
+slot holds it, then the other lines in ascending order, under the
+``drain_free`` rule of section 3.6.
+
+5 Pipelines and cycle budgets
+=============================
+
+5.1 History round trip
+----------------------
+
+The history round trip of a far copy is given in the table below. The base
+pipeline takes 4 cycles and the early fetch of a segment's first words adds at
+most one, so a write-back lands at most 5 cycles after the first read of its
+match.
+
+=====  ====================================================================
+Cycle  Step
+=====  ====================================================================
+0      read addresses registered into the even and odd banks of the active
+       slot
+1      218 ps access, registered with no logic after it
+2      bank select, byte rotation and merge with literals or near copy,
+       registered as the output word
+3      masked write into the history banks
+=====  ====================================================================
+
+The bank select of the rebanked history comes in cycle 2, after the access has
+been registered, so the 218 ps access keeps the rest of cycle 1 as margin. A
+source byte more than ``NEAR_BYTES`` back was produced at least 8 cycles
+earlier at 8 bytes a cycle, so it has been written back before any read of it.
+
+5.2 Token boundary step
+-----------------------
+
+The parser's loop of header decode, run length and next header position closes
+in one cycle. It works on the 16-byte window alone, and no literal byte is
+shifted through it. Extension bytes add one cycle each.
+
+5.3 Port budgets
+----------------
+
+The budgets at the ports are given in the table below. Uncertainty is 30 ps
+for setup.
+
+=================  =============  ========  ===================================================
+Port group         External       Left      Structure
+=================  =============  ========  ===================================================
+host               650 ps         320 ps    ``host_rsp_*`` and ``host_req_ready`` from flops,
+                                            ``host_rsp_ready`` and ``host_req_*`` into flops,
+                                            at the west edge
+memory             450 ps         520 ps    ``mem_req_*`` from flops, ``mem_rsp_*`` into the
+                                            east skid
+register port      4 ns           6 ns      ``reg_clk`` flops on both sides
+=================  =============  ========  ===================================================
+
+The host figure is 1000 - 650 - 30 ps, and it must cover the clock to output
+time and the wire from the flop to the pin, so no logic is allowed on these
+paths. The four lane drains converge on the return buffer, but the buffer's
+read is registered into the host return stage, which sits against the pins.
+
+6 Copy engine read schedule
+===========================
+
+6.1 Banks and words
+-------------------
+
+Output word ``k`` holds decoded bytes ``8k`` to ``8k+7`` of the sub-block.
+Source word ``w`` holds bytes ``8w`` to ``8w+7`` and lies in the even bank
+when ``w`` is even and in the odd bank when ``w`` is odd, at address
+``w / 2`` of the active slot. Each bank performs one read a cycle. The aligner
+keeps the last word read from each bank (the held word) and has one early
+word register for each bank.
+
+A far segment in steady state needs, for each output word, the held word and
+the next source word. The next word alternates between the banks from one
+output word to the next, so a sequential copy reads one bank a cycle and
+leaves the other bank free.
+
+6.2 Two far segments in one output word
+---------------------------------------
+
+Let segment A end and segment B begin in output word ``k``, with A giving
+bytes 0 to ``m - 1`` of the word and B bytes ``m`` to 7 (``m`` from 1 to 7).
+The reads follow these rules:
+
+1. A needs at most one new word for output word ``k``, in bank ``a``, or none
+   when its last bytes lie in its held word.
+2. B needs its first word ``floor(sB / 8)``, where ``sB`` is its first source
+   byte, and the word after it when ``(sB mod 8) + 8 - m`` is above 8. Two such
+   words lie in different banks.
+3. When A reads bank ``a`` for word ``k``, B's word in bank ``a`` is read one
+   cycle early, in the cycle of word ``k - 1``. A read the other bank in that
+   cycle, so bank ``a`` was free. B's word in the other bank is read in the
+   cycle of word ``k``.
+4. When A needs no new word for word ``k``, both of B's words are read in the
+   cycle of word ``k`` and nothing is read early.
+5. From word ``k + 1`` on, B is in steady state and reads one new word a
+   cycle, in the bank opposite to its latest word.
+
+The early read is the one extra cycle of the round trip in section 5.1. The
+rules hold for every alignment of A and B as long as A read at most one bank
+in the cycle of word ``k - 1``. That is not the case when A itself began in
+word ``k - 1`` with two reads, that is, when far segments shorter than about
+two words follow each other. The copy engine then stalls a cycle, and
+section 13 gives the two streams where this limits throughput.
+
+6.3 Read schedule for every pair of alignments
+----------------------------------------------
+
+This section is filled from the copy engine's cycle model, which must run
+before the copy engine's RTL is written. For every end alignment of A, start
+alignment of B and split ``m`` (8 x 8 x 7 cases) it gives the bank, word and
+cycle of every read of A and B from word ``k - 1`` to word ``k + 1``, and it
+marks the cases that stall. The table is not yet part of this document.
+
+7 Floorplan
+===========
+
+7.1 Lane
+--------
+
+The lane is a rectangle of about 90 um by 96 um, to be resized from the first
+synthesis to 53% starting utilization of its rows. Its pins sit on the south
+edge, which faces the spine. The six ``fakeregfile_64x64`` (8.36 um by
+28 um, pins on one long edge on M4) stand in two columns of three along the
+west and east edges, pins facing inward. From the pin edge outward each column
+holds an input buffer bank, then the even (west) or odd (east) bank of each
+history slot. The parser sits behind the pin edge and the copy engine and
+aligner in the middle between the history banks. Routing uses M1 to M6.
+
+The height is set by the macro columns, as shown in the table below.
+
+===================================================  ==========
+Item                                                 Height
+===================================================  ==========
+three stacked macros, 3 x 28 um                      84 um
+halos at both ends of a column, 2 x 2 um             4 um
+block ring and its core offset, both edges           3 um
+rows at the pin edge for the port flops              5 um
+total                                                96 um
+===================================================  ==========
+
+The width follows from the cell area ``A`` of the first synthesis. The
+columns take 2 x (8.36 + 2 x 2) = 24.7 um and the ring 3 um, and the rows
+between the columns, 93 um high, must hold ``A / 0.53``. At the estimated
+25,000 cells of about 0.12 um² each, with the hold buffers, ``A`` is about
+3,100 um², so the rows need 63 um and the lane about 91 um. The 463 pins fit
+on the 73 um of the south edge that the macro columns leave free, on M3 and M5
+at two tracks apart.
+
+7.2 Top
+-------
+
+The top is a rectangle of about 200 um by 274 um with a margin of 5 um at
+every edge. A spine 72 um high runs west to east through its middle. Two lanes
+stand north of it in orientation R0 (``u_lane0`` west, ``u_lane1`` east) and
+two south in orientation MX (``u_lane2`` west, ``u_lane3`` east), each with its
+pin edge against the spine, and the channels between west and east lanes are
+10 um wide. From west to east the spine holds the host pins and the host
+return stage, the request queue, the return buffer, the header cache macros
+and dispatch, the register block and the fetch and steering logic with the
+memory pins. The return buffer's eight macros and the two header cache macros
+lie on their long side along the spine's north and south edges with their pins
+toward its middle. The register port, clock, reset and scan pins enter on the
+south edge through the channel between ``u_lane2`` and ``u_lane3``. Signals
+route up to M7, and the grid uses M8 and M9.
+
+The outline is derived in the table below.
+
+=========================================  ====================================
+Dimension                                  Derivation
+=========================================  ====================================
+width, 200 um                              5 + 90 + 10 + 90 + 5 um
+height, 274 um                             5 + 96 + 72 + 96 + 5 um
+=========================================  ====================================
+
+The floorplan script places every edge on a 0.576 um grid, a multiple of the
+M1 to M7 track pitches, so the final outline follows from the lane's final
+size rounded up to that grid.
+
+7.3 Spine height
+----------------
+
+No signal can cross a lane from east to west, because the lanes use M1 to M6
+and M7 runs north to south. Every east-west net therefore passes through the
+spine, and the spine's height is set by the count of crossing nets, about 880
+at the return buffer, more than by its cells. The horizontal layers in the
+spine are M4 (48 nm pitch) and M6 (64 nm pitch). The spine macros block M1 to
+M4 along the north and south edges over 2 x (8.36 + 2) = 20.7 um, so M4 is
+open over ``H - 20.7`` um and M6 over the whole height ``H``. Half of these
+tracks are left to local nets, pin access and the power via stacks, so the
+crossing nets get ``((H - 20.7) / 0.048 + H / 0.064) / 2`` tracks. At
+``H`` = 72 um that is 1,097 tracks, of which the 880 crossing nets take 80%.
+At 48 um it would be 660 tracks, fewer than the nets.
+
+All 604 host pins (66 of the request, 538 of the return) sit on the spine's
+west edge, on M4 and M6 at two tracks apart, which offers about 1,300 places
+on 72 um. The host return stage of 2 x 536 = 1,072 flops stands directly
+behind them.
+
+8 Clocks and resets
+===================
+
+8.1 Clocks
+----------
+
+``clk`` (1.000 ns) drives every flop except the register port's
+request/acknowledge flops, which run on ``reg_clk`` (10 ns, asynchronous). The
+two domains meet only at the register port's synchronizers. Clock gates use
+the ICG cell behind a wrapper, with the test enable on ``scan_en``. The clock
+tree of the top is built with the lanes as hardened blocks, and each lane's
+``clk`` pin is a sink whose insertion delay comes from the lane's own run.
+
+8.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer on its own clock. The synchronizer output clears the port gates
+at once, so every ready and valid output of the domain is low before any clock
+edge. The reset is then distributed as a synchronous reset through registered
+fan-out stages (two for ``rst_n``, one for ``reg_rst_n``), because ASAP7 scan
+flops have no asynchronous reset. A lane's ``rst_n`` port is the output of the
+top's fan-out, so it is synchronous to ``clk``.
+
+The minimum lengths are those of the Kington-DCMP interface specification,
+section 2. ``rst_n`` needs 16 ``clk`` cycles. The synchronizer (2 cycles) and
+the fan-out stages (2 cycles) bring the reset to every flop that has one.
+Pipelines whose data flops have no reset (skid buffers, landing FIFOs, the
+drain stage) are then flushed behind their cleared valid flops, and the RTL
+keeps each of them at 8 stages or fewer, which leaves 4 cycles of margin.
+``reg_rst_n`` needs 4 ``reg_clk`` cycles, for its synchronizer (2) and
+fan-out stage (1) with one cycle of margin.
+
+What each domain sees when the other resets alone is given in the Kington-DCMP
+interface specification, sections 2.1 and 2.2. Behind it the crossing works as
+follows. When ``rst_n`` is asserted alone, the core's request synchronizer and
+acknowledge flop are cleared, the ``reg_clk`` side keeps waiting with its
+request high, and the core performs the access once it has left reset. When
+``reg_rst_n`` is asserted alone, the ``reg_clk`` side drops its request and the
+core closes its side of the handshake when it sees the request low. A new
+request after ``reg_rst_n`` is passed to the core only once the synchronized
+acknowledge of the core is low, so it cannot be taken as acknowledged by the
+previous transfer.
+
+In ``scan_mode`` the reset synchronizers are bypassed from the pins.
+
+9 Scan
+======
+
+Scan chains are inserted after synthesis by the project's own script and kept
+within one clock. The chains are listed in the table below, with their
+assignment to ``scan_in`` and ``scan_out`` given in the Kington-DCMP interface
+specification, section 3.
+
+=================  ======  ===========  ================  =============
+Domain             Chains  Clock        Flops (estimate)  Flops a chain
+=================  ======  ===========  ================  =============
+each lane          2       ``clk``      2,100             1,050
+top                7       ``clk``      8,000             1,150
+register port      1       ``reg_clk``  40                40
+=================  ======  ===========  ================  =============
+
+Seven chains keep the top's chains near the length of the lanes' chains, so a
+shift at 100 MHz takes about 12 us. Every flop is on a chain except the flops
+of the reset synchronizers, which need an asynchronous clear that no ASAP7
+scan flop has. No chain ends on the first stage of a synchronizer, because the
+``scan_out`` wire and pin would load that flop and take resolution time from
+it.
+
+10 Power
+========
+
+10.1 IR-drop budget
+-------------------
+
+The static IR-drop limit of 2% per rail is shared as 1.5% for the top and 0.5%
+inside each lane, because the drops of the two levels add. At 0.70 V this is
+10.5 mV for the top and 3.5 mV for a lane. The macro power used in the
+analysis is given in the table below.
+
+======================  ========  =====  ===========  ===========
+Macro                   Power     Count  Lane total   Top total
+======================  ========  =====  ===========  ===========
+``fakeregfile_64x64``   1.2 mW    32     7.2 mW       9.6 mW
+``fakeram_256x64``      1.5 mW    1      --           1.5 mW
+``fakeram7_256x32``     1.0 mW    1      --           1.0 mW
+======================  ========  =====  ===========  ===========
+
+Each lane's analysis covers its cells and its six macros. The top's analysis
+loads each lane instance with that lane run's full power, cells and macros,
+which is the sign-off command's default for a hardened block. The lanes'
+current is thus part of the top's drop and is not left out.
+
+10.2 Grid
+---------
+
+The top's grid uses M8 and M9 straps, joined to the spine's rails by via
+stacks and to each lane's M6 power pins. The grid is fed at points on the M9
+straps on a regular pitch that stands for the chip grid above. The pitch is
+stated in the Kington-DCMP integration notes, section 4, and the IR-drop
+analysis of the top uses those points.
+
+11 The memory release
+=====================
+
+The memory release withdraws ``fakeregfile_128x64``, on which the history,
+input and return buffers were first planned. Every buffer is rebanked onto
+``fakeregfile_64x64`` at the same latency and the same bytes a cycle: the
+history slots and input buffer as even and odd word banks, the return buffer
+as eight columns of 8 bytes. The project's build script makes a run-time copy
+of the ASAP7 platform outside the repository, without the withdrawn shape's
+LEF, Liberty, model and GDS and with the project's own model of
+``fakeregfile_64x64``. A project script checks that no level's netlist or DEF
+instantiates the withdrawn shape.
+
+12 Throughput
+=============
+
+Each lane writes 8 decoded bytes a cycle on tokens of 8 bytes or more, so a
+1 KB sub-block takes 128 cycles, a page takes 128 cycles with the four lanes in
+parallel, and the block sustains 32 bytes a cycle. The largest image of 4095
+bytes is 128 beats, which the memory channel delivers in 128 cycles at one
+beat a cycle, so on such pages memory back-pressure or a header miss lengthens
+the page. Each drain moves 16 bytes a cycle, twice the decode rate, so a lane
+catches up after host back-pressure, and the lines of one page have all left
+before the next page's drains start.
+
+13 Known limits
+===============
+
+The two limits below are open. The testbench measures both in
+``+test=short_tokens`` (``FIGURE far10_bytes_per_cycle`` and
+``FIGURE short_token_bytes_per_cycle``).
+
+(a) A far match of 10 to 15 bytes whose source straddles three words needs
+two reads of one bank. For example, 256 literal bytes followed by 10-byte
+matches with sources at bytes 7, 39, 71 and 103 in turn read words 0 to 2,
+4 to 6, 8 to 10 and 12 to 14, two even words and one odd word each. The two
+banks then give about 5 bytes a cycle on such a stream.
+
+(b) A token of 8 bytes or more built from short parts, such as 4 literals and
+a 5-byte match, puts three segments into some output words. The two-segment
+engine then writes 8, 5, 8 and 6 bytes in four cycles, about 6.75 bytes a
+cycle.
+
+14 Protocol models
+==================
+
+Two Murphi models check the return ordering with slot reuse across pages and
+the header cache's miss fill racing an invalidation, for ownership, data,
+order and deadlock. They are run by ``make model`` and described, with what
+they leave out, in the Kington-DCMP protocol models, sections 2 and 3. The
+rules that they required are listed in the table below, and each is part of
+the section named.
+
+==============================================================  ===========
+Rule                                                            Section
+==============================================================  ===========
+a line counts as taken from its first drain transfer, so a      3.6
+lane sees ``drain_free`` of the line low before it can start
+it again
+a slot is freed in the cycle after its line is read out         3.6
+the header cache's lookup is the edge at which the valid flop   3.2
+is registered with the macros' words
+an invalidation from the cycle after the lookup is issued       3.2
+through the cycle of the fill write leaves the set invalid,
+and wins over a fill in the same cycle
+software completes a page's rewrite in memory before it writes  3.2
+``INVALIDATE``
+no lookup is issued while a miss is open or the header          3.2
+register is full, and there is no bypass from the fill
+==============================================================  ===========
