@@ -39,6 +39,15 @@ if {$mode eq "shift"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# Flow mode only: scan_en is held at 0 in functional operation and changes
+# only between shift cycles of the 10 ns shift clock, which the shift mode
+# times exactly. Give its 4,000-pin fan-out the shift period here, so that
+# placement does not chain buffers to meet 1 ns on a static signal.
+if {$mode eq "flow"} {
+    set_multicycle_path 10 -setup -from [get_ports scan_en]
+    set_multicycle_path 9  -hold  -from [get_ports scan_en]
+}
+
 # ----------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------

@@ -2,41 +2,60 @@
 # lane.mk   make rules of the decoder lane through placement
 # ======================================================================
 
-FLOW_HOME     ?= /opt/orfs/flow
-PROJECT_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-BUILD_DIR     ?= $(PROJECT_ROOT)/build
-PLATFORM_DIR  ?= $(BUILD_DIR)/platform/asap7
-LANE_DIR      ?= $(BUILD_DIR)/dcmp_lane
-LANE_RTL_DIR  ?= $(PROJECT_ROOT)/rtl/lane
-NUM_CORES     ?= 4
-OPENROAD      ?= openroad -exit -no_init -threads $(NUM_CORES)
+FLOW_HOME      ?= /opt/orfs/flow
+LANE_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LANE_BUILD     ?= $(LANE_ROOT)/build
+LANE_PLATFORM  ?= $(LANE_BUILD)/platform/asap7
+LANE_DIR       ?= $(LANE_BUILD)/dcmp_lane
+LANE_RTL_DIR   ?= $(LANE_ROOT)/rtl/lane
+LANE_CORES     ?= $(or $(THREADS),4)
+LANE_OPENROAD  ?= openroad -exit -no_init -threads $(LANE_CORES)
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 has no scan twin.
-LANE_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+LANE_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Signals route on M2 to M6 (M1 holds the cell pins), the clock from M4
+LANE_LAYERS     = MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M6
 
 LANE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=$(PROJECT_ROOT)/flow/lane/config.mk \
-            PROJECT_ROOT=$(PROJECT_ROOT) \
-            PLATFORM_DIR=$(PLATFORM_DIR) \
+            DESIGN_CONFIG=$(LANE_ROOT)/flow/lane/config.mk \
+            PROJECT_ROOT=$(LANE_ROOT) \
+            PLATFORM_DIR=$(LANE_PLATFORM) \
             LANE_RTL_DIR=$(LANE_RTL_DIR) \
             WORK_HOME=$(LANE_DIR) \
             FLOW_VARIANT=base \
-            NUM_CORES=$(NUM_CORES) \
-            DONT_USE_CELLS="$(LANE_DONT_USE)"
+            NUM_CORES=$(LANE_CORES) \
+            DONT_USE_CELLS="$(LANE_DONT_USE)" \
+            $(LANE_LAYERS)
 
 LANE_RESULTS = $(LANE_DIR)/results/asap7/dcmp_lane/base
 
-# Settings shared by the project's own stages
-export PLATFORM_DIR
-export FLOW_VTS        = L R SL
-export MACRO_LEFS      = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-export MACRO_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-export STAGE_SDC       = $(PROJECT_ROOT)/constraints/dcmp_lane.sdc
-export STAGE_DIR       = $(LANE_DIR)
-export COMMON_DIR      = $(PROJECT_ROOT)/flow/common
+# Settings of the project's own stages, given to each command so that
+# they never reach another level's rules
+LANE_STAGE_ENV = PLATFORM_DIR=$(LANE_PLATFORM) \
+                 FLOW_VTS="L R SL" \
+                 MACRO_LIBS=$(LANE_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib \
+                 STAGE_SDC=$(LANE_ROOT)/constraints/dcmp_lane.sdc \
+                 STAGE_DIR=$(LANE_DIR) \
+                 COMMON_DIR=$(LANE_ROOT)/flow/common \
+                 DONT_USE_CELLS="$(LANE_DONT_USE)" \
+                 SCAN_ENABLE_PORT=scan_en \
+                 SCAN_CHAINS="clk scan_in[0] scan_out[0] clk scan_in[1] scan_out[1]" \
+                 $(LANE_LAYERS)
 
-CHECK_SHAPES = $(PROJECT_ROOT)/scripts/check_macro_shapes
+LANE_CHECK_SHAPES = $(LANE_ROOT)/scripts/check_macro_shapes
+
+# A stage reads $< and writes $@, with its log written without a pipe so
+# that a failing tool fails the rule. The top's rules can rebuild the lane
+# from another make, so each stage holds a lock on the lane folder.
+LANE_LOCK  = flock $(LANE_DIR)/.stage.lock
+
+lane_stage = $(LANE_STAGE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
+             $(LANE_LOCK) $(LANE_OPENROAD) $(LANE_ROOT)/flow/lane/$(1) > $(LANE_DIR)/$(2) 2>&1 \
+             || { tail -n 40 $(LANE_DIR)/$(2); exit 1; }
+
+LANE_COMMON = $(LANE_ROOT)/flow/common/open_stage.tcl
 
 .PHONY: platform lane-synth lane-floorplan lane-place lane-check-floorplan
 
@@ -44,10 +63,10 @@ CHECK_SHAPES = $(PROJECT_ROOT)/scripts/check_macro_shapes
 # Platform
 # ----------------------------------------------------------------------
 
-platform: $(PLATFORM_DIR)/.made
+platform: $(LANE_PLATFORM)/.made
 
-$(PLATFORM_DIR)/.made: $(PROJECT_ROOT)/flow/common/make_platform.sh $(wildcard $(PROJECT_ROOT)/macros/*.v)
-	$(PROJECT_ROOT)/flow/common/make_platform.sh $(PLATFORM_DIR) $(PROJECT_ROOT)/macros
+$(LANE_PLATFORM)/.made: $(LANE_ROOT)/flow/common/make_platform.sh $(wildcard $(LANE_ROOT)/macros/*.v)
+	$(LANE_ROOT)/flow/common/make_platform.sh $(LANE_PLATFORM) $(LANE_ROOT)/macros
 	touch $@
 
 # ----------------------------------------------------------------------
@@ -56,11 +75,12 @@ $(PLATFORM_DIR)/.made: $(PROJECT_ROOT)/flow/common/make_platform.sh $(wildcard $
 
 lane-synth: $(LANE_DIR)/1_synth.odb
 
-$(LANE_DIR)/1_synth.odb: $(PLATFORM_DIR)/.made $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv $(LANE_RTL_DIR)/*.sv) \
-                         $(STAGE_SDC) $(PROJECT_ROOT)/flow/lane/config.mk
-	$(LANE_ORFS) clean_synth
-	$(LANE_ORFS) synth
-	$(CHECK_SHAPES) $(LANE_RESULTS)/1_2_yosys.v
+$(LANE_DIR)/1_synth.odb: $(LANE_PLATFORM)/.made $(LANE_ROOT)/flow/lane/config.mk \
+                         $(wildcard $(LANE_ROOT)/rtl/common/*.sv $(LANE_RTL_DIR)/*.sv)
+	mkdir -p $(LANE_DIR)
+	$(LANE_LOCK) $(LANE_ORFS) clean_synth
+	$(LANE_LOCK) $(LANE_ORFS) synth
+	$(LANE_CHECK_SHAPES) $(LANE_RESULTS)/1_2_yosys.v
 	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_DIR)/1_synth.v
 	cp $(LANE_RESULTS)/1_synth.odb $@
 
@@ -70,16 +90,14 @@ $(LANE_DIR)/1_synth.odb: $(PLATFORM_DIR)/.made $(wildcard $(PROJECT_ROOT)/rtl/co
 
 lane-floorplan: $(LANE_DIR)/2_floorplan.odb
 
-$(LANE_DIR)/2_1_floorplan.odb: $(LANE_DIR)/1_synth.odb $(PROJECT_ROOT)/flow/lane/floorplan.tcl \
-                               $(COMMON_DIR)/open_stage.tcl $(COMMON_DIR)/scan_swap.tcl
-	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) $(PROJECT_ROOT)/flow/lane/floorplan.tcl \
-	    2>&1 | tee $(LANE_DIR)/2_1_floorplan.log
-	$(CHECK_SHAPES) $(basename $@).v
+$(LANE_DIR)/2_1_floorplan.odb: $(LANE_DIR)/1_synth.odb $(LANE_ROOT)/flow/lane/floorplan.tcl \
+                               $(LANE_ROOT)/flow/common/scan_swap.tcl $(LANE_COMMON)
+	$(call lane_stage,floorplan.tcl,2_1_floorplan.log)
+	$(LANE_CHECK_SHAPES) $(LANE_DIR)/2_1_floorplan.v $(LANE_DIR)/2_1_floorplan.def
 
-$(LANE_DIR)/2_floorplan.odb: $(LANE_DIR)/2_1_floorplan.odb $(PROJECT_ROOT)/flow/lane/pdn.tcl
-	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) $(PROJECT_ROOT)/flow/lane/pdn.tcl \
-	    2>&1 | tee $(LANE_DIR)/2_2_pdn.log
-	$(CHECK_SHAPES) $(basename $@).def
+$(LANE_DIR)/2_floorplan.odb: $(LANE_DIR)/2_1_floorplan.odb $(LANE_ROOT)/flow/lane/pdn.tcl
+	$(call lane_stage,pdn.tcl,2_2_pdn.log)
+	$(LANE_CHECK_SHAPES) $(LANE_DIR)/2_floorplan.v $(LANE_DIR)/2_floorplan.def
 
 # ----------------------------------------------------------------------
 # Placement
@@ -87,21 +105,22 @@ $(LANE_DIR)/2_floorplan.odb: $(LANE_DIR)/2_1_floorplan.odb $(PROJECT_ROOT)/flow/
 
 lane-place: $(LANE_DIR)/3_place.odb
 
-$(LANE_DIR)/3_1_global.odb: $(LANE_DIR)/2_floorplan.odb $(PROJECT_ROOT)/flow/lane/global_place.tcl \
-                            $(COMMON_DIR)/scan_stitch.tcl
-	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) $(PROJECT_ROOT)/flow/lane/global_place.tcl \
-	    2>&1 | tee $(LANE_DIR)/3_1_global.log
-	$(CHECK_SHAPES) $(basename $@).v
+$(LANE_DIR)/3_1_global.odb: $(LANE_DIR)/2_floorplan.odb $(LANE_ROOT)/flow/lane/global_place.tcl \
+                            $(LANE_ROOT)/flow/common/scan_stitch.tcl $(LANE_COMMON) \
+                            $(LANE_ROOT)/constraints/dcmp_lane.sdc
+	$(call lane_stage,global_place.tcl,3_1_global.log)
+	$(LANE_CHECK_SHAPES) $(LANE_DIR)/3_1_global.v $(LANE_DIR)/3_1_global.def
 
-$(LANE_DIR)/3_place.odb: $(LANE_DIR)/3_1_global.odb $(PROJECT_ROOT)/flow/lane/place.tcl
-	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) $(PROJECT_ROOT)/flow/lane/place.tcl \
-	    2>&1 | tee $(LANE_DIR)/3_place.log
-	$(CHECK_SHAPES) $(basename $@).v $(basename $@).def
+$(LANE_DIR)/3_place.odb: $(LANE_DIR)/3_1_global.odb $(LANE_ROOT)/flow/lane/place.tcl \
+                         $(LANE_ROOT)/flow/common/report_stage.tcl
+	$(call lane_stage,place.tcl,3_place.log)
+	$(LANE_CHECK_SHAPES) $(LANE_DIR)/3_place.v $(LANE_DIR)/3_place.def
 
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
 lane-check-floorplan: $(LANE_DIR)/3_place.odb
-	CHECK_DB=$< CHECK_LIMITS=$(PROJECT_ROOT)/flow/lane/floorplan_targets.tcl \
-	    $(OPENROAD) $(PROJECT_ROOT)/scripts/check_floorplan
+	CHECK_FLOORPLAN_DB=$(LANE_DIR)/2_floorplan.odb CHECK_DB=$< \
+	CHECK_TARGETS=$(LANE_ROOT)/flow/lane/floorplan_targets.tcl $(LANE_LAYERS) \
+	    $(LANE_OPENROAD) $(LANE_ROOT)/scripts/check_floorplan

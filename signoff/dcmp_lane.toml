@@ -28,10 +28,20 @@ sdc  = ["constraints/dcmp_lane.sdc"]
 # ------------------------------------------------------------------
 
 [[timing.port]]
-name      = ["cmd_*", "in_*", "drain_*", "stat_*"]
+name      = ["*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 3
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 3
 
 # ------------------------------------------------------------------
 # Macros
