@@ -32,12 +32,16 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Test mode
 # ----------------------------------------------------------------------
 
+# SDFH checks SI against the clock whatever SE holds, so shift paths keep
+# their hold checks while scan_en is held.
 if {$mode eq "func"} {
     # Functional operation keeps scan_mode low, so the reset synchronizers
-    # are in the path. scan_en stays free to let shift paths get hold repair.
+    # are in the path
     set_case_analysis 0 [get_ports scan_mode]
+    # No shift in functional operation
+    set_case_analysis 0 [get_ports scan_en]
 } else {
-    # Scan shift: chains shift on both clocks, reset synchronizers bypassed
+    # Scan shift: reset synchronizers bypassed
     set_case_analysis 1 [get_ports scan_mode]
     # Shift enable held for the whole shift mode
     set_case_analysis 1 [get_ports scan_en]
@@ -88,7 +92,7 @@ set_input_delay  {*}$core_clock -min 0   $memory_inputs
 set_output_delay {*}$core_clock -max 450 $memory_outputs
 set_output_delay {*}$core_clock -min 0   $memory_outputs
 
-# Scan chains 0 to 14 and the shift enable
+# Scan chains 0 to 14
 set scan_delay     [expr {0.4 * $core_period}]
 set core_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                                scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
@@ -100,10 +104,6 @@ set_input_delay  {*}$core_clock -max $scan_delay $core_scan_in
 set_input_delay  {*}$core_clock -min 0           $core_scan_in
 set_output_delay {*}$core_clock -max $scan_delay $core_scan_out
 set_output_delay {*}$core_clock -min 0           $core_scan_out
-if {$mode eq "func"} {
-    set_input_delay {*}$core_clock -max $scan_delay [get_ports scan_en]
-    set_input_delay {*}$core_clock -min 0           [get_ports scan_en]
-}
 
 # ----------------------------------------------------------------------
 # reg_clk interfaces
@@ -119,20 +119,19 @@ set_input_delay  {*}$port_clock -min 0    $register_inputs
 set_output_delay {*}$port_clock -max 4000 $register_outputs
 set_output_delay {*}$port_clock -min 0    $register_outputs
 
-# Scan chain 15 and the shift enable
+# Scan chain 15
 set port_scan_delay [expr {0.4 * $port_period}]
 set_input_delay  {*}$port_clock -max $port_scan_delay [get_ports {scan_in[15]}]
 set_input_delay  {*}$port_clock -min 0                [get_ports {scan_in[15]}]
 set_output_delay {*}$port_clock -max $port_scan_delay [get_ports {scan_out[15]}]
 set_output_delay {*}$port_clock -min 0                [get_ports {scan_out[15]}]
-if {$mode eq "func"} {
-    set_input_delay {*}$port_clock -max $port_scan_delay -add_delay [get_ports scan_en]
-    set_input_delay {*}$port_clock -min 0                -add_delay [get_ports scan_en]
-}
 
 # ----------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------
+
+set_input_delay 0 {*}$core_clock [get_ports rst_n]
+set_input_delay 0 {*}$port_clock [get_ports reg_rst_n]
 
 # rst_n is asynchronous to clk. It clears the two-flop synchronizer and
 # closes the ready and valid gates at once, which must happen within one

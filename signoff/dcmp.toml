@@ -24,6 +24,20 @@ name = "shift"
 sdc  = ["constraints/dcmp.sdc"]
 
 # ------------------------------------------------------------------
+# Drivers, loads and scan port budgets
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+# ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
 

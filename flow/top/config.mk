@@ -4,7 +4,6 @@
 
 export PROJECT_ROOT  ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export TOP_RTL_DIR   ?= $(PROJECT_ROOT)/rtl/top
-export LANE_RTL_DIR  ?= $(PROJECT_ROOT)/rtl/lane
 export LANE_VIEWS    ?= $(PROJECT_ROOT)/build/dcmp/lane_views
 
 # ----------------------------------------------------------------------
@@ -16,10 +15,8 @@ export DESIGN_NICKNAME    = dcmp
 export PLATFORM           = asap7
 export PLATFORM_DIR      ?= $(PROJECT_ROOT)/build/platform/asap7
 
-# The lane's RTL gives slang its ports. Its body is never synthesized here.
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES      = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
-                            $(sort $(wildcard $(LANE_RTL_DIR)/*.sv)) \
                             $(sort $(wildcard $(TOP_RTL_DIR)/*.sv))
 export SDC_FILE           = $(PROJECT_ROOT)/constraints/dcmp.sdc
 
@@ -27,14 +24,10 @@ SRAM_NAMES                = fakeregfile_64x64 fakeram_256x64 fakeram7_256x32
 export ADDITIONAL_LEFS    = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 export ADDITIONAL_LIBS    = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 
-# The lane is a hardened block. Once its views exist, its Liberty makes it
-# a black box by itself; before that it is black-boxed by name.
-ifneq ($(wildcard $(LANE_VIEWS)/dcmp_lane.lef),)
+# The lane is a hardened block. Its RTL stays out, so that slang takes
+# the Liberty cell with its ports and without the RTL's parameters.
 export ADDITIONAL_LEFS   += $(LANE_VIEWS)/dcmp_lane.lef
 export ADDITIONAL_LIBS   += $(LANE_VIEWS)/dcmp_lane_slow.lib
-else
-export SYNTH_BLACKBOXES   = dcmp_lane
-endif
 
 # ----------------------------------------------------------------------
 # Synthesis

@@ -1,0 +1,79 @@
+# ======================================================================
+# pdn.tcl   top power grid, M8 and M9 mesh with via stacks
+# ======================================================================
+
+source $::env(COMMON_DIR)/open_stage.tcl
+
+# ----------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Cut pitches of 0.114 um keep the V6 to V8 arrays within the deck's
+# spacing, which pdngen's default arrays break above M6.
+set cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------
+
+# M1 to M7 stay free for signals. The rails reach each M9 strap through a
+# stack two cuts wide, so that M3, M5 and M7 keep most of their tracks
+# under the strap.
+# The M9 pitch is 10.8 um, so a pair straddles the middle of the channels
+# between the lanes, whose rows would otherwise miss one supply.
+set block [ord::get_db_block]
+set core_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set lane_x {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dcmp_lane"} continue
+    lappend lane_x [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] xMax]]
+}
+set lane_x [lsort -real $lane_x]
+set channel_middle [expr {([lindex $lane_x 3] + [lindex $lane_x 4]) / 2}]
+set strap_offset [expr {fmod($channel_middle - 2.7 - 0.8 - $core_x0, 10.8)}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.800 -pitch 10.80 -offset $strap_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch -max_columns 2
+
+# ----------------------------------------------------------------------
+# Lanes and spine macros
+# ----------------------------------------------------------------------
+
+# M8 straps are drawn over the lanes and the SRAMs only. Core grid straps
+# on M8 lie parallel to the rails, and pdngen then fails to repair the
+# spine as a channel (PDN-0179).
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells dcmp_lane \
+    -orient {R0 MX} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid lanes -layer M8 -width 1.000 -spacing 3.000 -pitch 8.00 -offset 1.0
+# The lanes' wide M6 pins take bar cuts 0.288 um long on V6, which overlap
+# unless their pitch is at least 0.34 um.
+add_pdn_connect -grid lanes -layers {M6 M9} -cut_pitch {0.34 0.114}
+add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch $cut_pitch
+
+# The SRAMs lie rotated, so their M4 supply bars run north to south. M8
+# straps every 4 um cross each of them at least twice, once on each net.
+define_pdn_grid -name srams -voltage_domains CORE -macro \
+    -cells {fakeregfile_64x64 fakeram_256x64 fakeram7_256x32} \
+    -orient {R90 R270} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid srams -layer M8 -width 1.000 -spacing 3.000 -pitch 8.00 -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M8} -cut_pitch $cut_pitch
+add_pdn_connect -grid srams -layers {M8 M9} -cut_pitch $cut_pitch
+
+# ----------------------------------------------------------------------
+# Build and check
+# ----------------------------------------------------------------------
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_stage
