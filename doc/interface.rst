@@ -419,9 +419,10 @@ set. The top clears the bit from the first transfer of the line and sets it
 again once the line has left on the host return, so the lane never sees a
 stale free bit for a line it has just started.
 
-A line takes four transfers in four consecutive cycles. The ``drain_pair`` of
-each transfer equals the ``drain_phase`` that the lane saw in the cycle before
-it, since the drain outputs come from flops. The top drives ``drain_phase`` of
-lane ``k`` with ``(t + k) mod 4`` from a free-running cycle counter ``t``, so
-the four lanes write different column pairs of the return buffer in every
-cycle. ``drain_error`` is the same on every transfer of a sub-block.
+A line takes four transfers in four consecutive cycles. The top drives
+``drain_phase`` of lane ``k`` with ``(t + k) mod 4`` from a free-running cycle
+counter ``t``, so it advances by one in every cycle. The ``drain_pair`` of
+each transfer equals ``drain_phase`` in the cycle of the transfer, which the
+lane predicts from the phase it saw two cycles earlier, since its read of the
+history and its output register take those two cycles. The four lanes
+therefore write different column pairs of the return buffer in every cycle. ``drain_error`` is the same on every transfer of a sub-block.

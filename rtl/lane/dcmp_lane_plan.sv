@@ -19,6 +19,7 @@ module dcmp_lane_plan (
   output logic [3:0]  literal_pop,
 
   input  logic        plan_enable,
+  input  logic        sub_block_drained,
 
   output logic        window_valid,
   output logic        window_slot,
@@ -36,7 +37,7 @@ module dcmp_lane_plan (
   output logic [3:0]  window_b_count,
   output logic        window_b_first,
   output logic [9:0]  window_b_offset,
-  output logic [9:0]  window_b_base,
+  output logic [9:0]  window_b_source,
   output logic [63:0] window_literal
 );
 
@@ -70,7 +71,23 @@ module dcmp_lane_plan (
   logic        has_match;
   logic [1:0]  match_kind;
 
-  assign token_ready = entry_count <= 3'(DEPTH - 2);
+  // Sub-blocks from their last token to the end of their drain
+  logic [1:0] open_count;
+  logic       token_closes;
+
+  assign token_closes = token_take && (token_last || token_error);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_count <= 2'd0;
+    end else begin
+      open_count <= open_count + 2'(token_closes) - 2'(sub_block_drained);
+    end
+  end
+
+  // Three open sub-blocks fill both slots and the window pipeline. The
+  // limit bounds the commands that wait for their drain.
+  assign token_ready = (entry_count <= 3'(DEPTH - 2)) && (open_count != 2'd3);
   assign token_take  = token_valid && token_ready;
   assign has_literal = token_literal_length != 11'd0;
   assign has_match   = token_match_length != 11'd0;
@@ -279,7 +296,7 @@ module dcmp_lane_plan (
       window_b_count  <= take_b_count;
       window_b_first  <= entry_first[1];
       window_b_offset <= entry_offset[1];
-      window_b_base   <= position - entry_offset[1];
+      window_b_source <= position + {6'd0, take_a} - entry_offset[1];
       window_literal  <= literal_data;
     end
   end
