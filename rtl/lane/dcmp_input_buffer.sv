@@ -2,9 +2,7 @@
 // dcmp_input_buffer.sv   lane input buffer and chunk read queue
 // ======================================================================
 
-module dcmp_input_buffer #(
-  parameter int QUEUE_DEPTH = 5
-) (
+module dcmp_input_buffer (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -13,7 +11,7 @@ module dcmp_input_buffer #(
   input  logic [255:0] in_data,
   output logic         in_credit,
 
-  input  logic [6:0]   read_chunk,
+  input  logic         advance,
   output logic [127:0] window_low,
   output logic [127:0] window_high,
   output logic [1:0]   window_chunks
@@ -24,29 +22,28 @@ module dcmp_input_buffer #(
   // ====================================================================
 
   logic         beat_accept;
-  logic [255:0] beat_data;
-  logic         write_low;
+  logic [127:0] beat_high;
   logic         write_high;
 
   assign beat_accept = in_valid && in_ready;
 
   always_ff @(posedge clk) begin
     if (beat_accept) begin
-      beat_data <= in_data;
+      beat_high <= in_data[255:128];
     end
   end
 
-  // A beat takes two write cycles, so the port is ready every other cycle
-  // at most. The top reserves space by credit, so no fill check is needed.
+  // The first half of a beat is written from the port in the cycle it is
+  // accepted and the second half from its register in the next, so the
+  // port is ready every other cycle at most. The top reserves space by
+  // credit, so no fill check is needed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready   <= 1'b0;
-      write_low  <= 1'b0;
       write_high <= 1'b0;
     end else begin
       in_ready   <= !beat_accept;
-      write_low  <= beat_accept;
-      write_high <= write_low;
+      write_high <= beat_accept;
     end
   end
 
@@ -59,9 +56,9 @@ module dcmp_input_buffer #(
   logic [63:0] write_even;
   logic [63:0] write_odd;
 
-  assign write_enable = write_low || write_high;
-  assign write_even   = write_high ? beat_data[191:128] : beat_data[63:0];
-  assign write_odd    = write_high ? beat_data[255:192] : beat_data[127:64];
+  assign write_enable = beat_accept || write_high;
+  assign write_even   = write_high ? beat_high[63:0] : in_data[63:0];
+  assign write_odd    = write_high ? beat_high[127:64] : in_data[127:64];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -75,21 +72,27 @@ module dcmp_input_buffer #(
   // Chunk fetch
   // ====================================================================
 
-  logic [6:0]   fetched_chunks;
-  logic [6:0]   head_chunk;
-  logic [6:0]   chunks_held;
-  logic         fetch;
-  logic [63:0]  read_even;
-  logic [63:0]  read_odd;
+  // Every chunk read is counted until the parser moves past it, whether
+  // in flight, queued or in the window.
+  localparam int CHUNKS_HELD = 4;
 
-  assign chunks_held = fetched_chunks - head_chunk;
-  assign fetch       = (fetched_chunks != written_chunks) && (chunks_held < 7'(QUEUE_DEPTH));
+  logic [6:0]  fetched_chunks;
+  logic [2:0]  chunks_held;
+  logic [2:0]  held_after_fetch;
+  logic        fetch;
+  logic [63:0] read_even;
+  logic [63:0] read_odd;
+
+  assign fetch            = (fetched_chunks != written_chunks) && (chunks_held < 3'(CHUNKS_HELD));
+  assign held_after_fetch = chunks_held + 3'(fetch);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetched_chunks <= 7'd0;
-    end else if (fetch) begin
-      fetched_chunks <= fetched_chunks + 7'd1;
+      chunks_held    <= 3'd0;
+    end else begin
+      fetched_chunks <= fetched_chunks + 7'(fetch);
+      chunks_held    <= advance ? held_after_fetch - 3'd1 : held_after_fetch;
     end
   end
 
@@ -139,37 +142,40 @@ module dcmp_input_buffer #(
   // Chunk queue
   // ====================================================================
 
-  logic [QUEUE_DEPTH-1:0][127:0] queue_data;
-  logic [3:0]                    queue_level;
-  logic [6:0]                    distance;
-  logic                          queue_pop;
-  logic [3:0]                    insert_slot;
+  // Every landed chunk is written here. When the queue is empty the
+  // window takes the landing register directly and the entry is skipped.
+  logic [1:0][127:0] queue_data;
+  logic              queue_write;
+  logic              queue_read;
+  logic [1:0]        queue_level;
+  logic              queue_take;
+  logic              source_valid;
+  logic [127:0]      source_data;
+  logic [1:0]        level_after_landing;
 
-  // The parser names its chunk. Chunks behind it are popped one a cycle,
-  // which also drops the tail of a sub-block and the rest of one in error.
-  assign distance    = read_chunk - head_chunk;
-  assign queue_pop   = (queue_level != 4'd0) && (distance != 7'd0);
-  assign insert_slot = queue_pop ? queue_level - 4'd1 : queue_level;
+  assign level_after_landing = queue_level + 2'(landing_valid);
+  assign source_valid        = (queue_level != 2'd0) || landing_valid;
+  assign source_data         = (queue_level != 2'd0) ? queue_data[queue_read] : landing_data;
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      if (landing_valid && (4'(slot) == insert_slot)) begin
-        queue_data[slot] <= landing_data;
-      end else if (queue_pop && (slot < QUEUE_DEPTH - 1)) begin
-        queue_data[slot] <= queue_data[slot + 1];
-      end
+    if (landing_valid) begin
+      queue_data[queue_write] <= landing_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_level <= 4'd0;
-      head_chunk  <= 7'd0;
-      in_credit   <= 1'b0;
+      queue_write <= 1'b0;
+      queue_read  <= 1'b0;
+      queue_level <= 2'd0;
     end else begin
-      queue_level <= queue_level + 4'(landing_valid) - 4'(queue_pop);
-      head_chunk  <= head_chunk + 7'(queue_pop);
-      in_credit   <= queue_pop && head_chunk[0];
+      if (landing_valid) begin
+        queue_write <= !queue_write;
+      end
+      if (queue_take) begin
+        queue_read <= !queue_read;
+      end
+      queue_level <= queue_take ? level_after_landing - 2'd1 : level_after_landing;
     end
   end
 
@@ -177,30 +183,54 @@ module dcmp_input_buffer #(
   // Parser window
   // ====================================================================
 
-  // The pop lags the parser by a cycle, so the window starts at the
-  // second entry while the chunk just left is still queued.
-  logic at_head;
-  logic one_behind;
-
-  assign at_head    = (distance == 7'd0);
-  assign one_behind = (distance == 7'd1);
-  assign window_low  = one_behind ? queue_data[1] : queue_data[0];
-  assign window_high = one_behind ? queue_data[2] : queue_data[1];
+  // The parser pops the first chunk in the cycle it moves past it. Both
+  // outcomes are prepared, so that the late advance only selects.
+  logic [127:0] window_low_next;
+  logic [127:0] window_high_next;
+  logic [1:0]   window_chunks_next;
+  logic         odd_chunk;
 
   always_comb begin
-    window_chunks = 2'd0;
-    if (at_head) begin
-      if (queue_level >= 4'd2) begin
-        window_chunks = 2'd2;
-      end else if (queue_level == 4'd1) begin
-        window_chunks = 2'd1;
+    window_low_next    = window_low;
+    window_high_next   = window_high;
+    window_chunks_next = window_chunks;
+    queue_take         = 1'b0;
+    if (advance) begin
+      if (window_chunks == 2'd2) begin
+        window_low_next    = window_high;
+        window_high_next   = source_data;
+        window_chunks_next = source_valid ? 2'd2 : 2'd1;
+      end else begin
+        window_low_next    = source_data;
+        window_chunks_next = source_valid ? 2'd1 : 2'd0;
       end
-    end else if (one_behind) begin
-      if (queue_level >= 4'd3) begin
-        window_chunks = 2'd2;
-      end else if (queue_level == 4'd2) begin
-        window_chunks = 2'd1;
-      end
+      queue_take = source_valid;
+    end else if (window_chunks == 2'd0) begin
+      window_low_next    = source_data;
+      window_chunks_next = source_valid ? 2'd1 : 2'd0;
+      queue_take         = source_valid;
+    end else if (window_chunks == 2'd1) begin
+      window_high_next   = source_data;
+      window_chunks_next = source_valid ? 2'd2 : 2'd1;
+      queue_take         = source_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_low  <= window_low_next;
+    window_high <= window_high_next;
+  end
+
+  // One credit when the second chunk of a beat leaves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_chunks <= 2'd0;
+      odd_chunk     <= 1'b0;
+      in_credit     <= 1'b0;
+    end else begin
+      window_chunks <= window_chunks_next;
+      odd_chunk     <= odd_chunk ^ advance;
+      in_credit     <= advance && odd_chunk;
     end
   end
 

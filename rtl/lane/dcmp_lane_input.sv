@@ -35,7 +35,7 @@ module dcmp_lane_input (
   // Input buffer
   // ====================================================================
 
-  logic [6:0]   read_chunk;
+  logic         advance;
   logic [127:0] window_low;
   logic [127:0] window_high;
   logic [1:0]   window_chunks;
@@ -47,7 +47,7 @@ module dcmp_lane_input (
     .in_ready      (in_ready),
     .in_data       (in_data),
     .in_credit     (in_credit),
-    .read_chunk    (read_chunk),
+    .advance       (advance),
     .window_low    (window_low),
     .window_high   (window_high),
     .window_chunks (window_chunks)
@@ -57,9 +57,12 @@ module dcmp_lane_input (
   // Token parser
   // ====================================================================
 
-  logic         literal_room;
-  logic [4:0]   literal_push_count;
-  logic [127:0] literal_push_data;
+  logic [4:0]   literal_free;
+  logic [4:0]   literal_push_start;
+  logic         literal_push_short;
+  logic         literal_push_run;
+  logic [3:0]   literal_short_count;
+  logic [4:0]   literal_run_count;
   logic         token_room;
   logic         abort;
   logic         candidate_valid;
@@ -80,13 +83,16 @@ module dcmp_lane_input (
     .cmd_skip                 (cmd_skip),
     .cmd_raw                  (cmd_raw),
     .cmd_error                (cmd_error),
-    .read_chunk               (read_chunk),
+    .advance                  (advance),
     .window_low               (window_low),
     .window_high              (window_high),
     .window_chunks            (window_chunks),
-    .literal_room             (literal_room),
-    .literal_push_count       (literal_push_count),
-    .literal_push_data        (literal_push_data),
+    .literal_free             (literal_free),
+    .literal_push_start       (literal_push_start),
+    .literal_push_short       (literal_push_short),
+    .literal_push_run         (literal_push_run),
+    .literal_short_count      (literal_short_count),
+    .literal_run_count        (literal_run_count),
     .token_room               (token_room),
     .abort                    (abort),
     .candidate_valid          (candidate_valid),
@@ -157,14 +163,18 @@ module dcmp_lane_input (
   // ====================================================================
 
   dcmp_literal_fifo u_literal_fifo (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push_count (literal_push_count),
-    .push_data  (literal_push_data),
-    .push_room  (literal_room),
-    .pop_count  (literal_pop),
-    .level      (literal_count),
-    .head_data  (literal_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .window      ({window_high, window_low}),
+    .push_start  (literal_push_start),
+    .push_short  (literal_push_short),
+    .push_run    (literal_push_run),
+    .short_count (literal_short_count),
+    .run_count   (literal_run_count),
+    .free        (literal_free),
+    .pop_count   (literal_pop),
+    .level       (literal_count),
+    .head_data   (literal_data)
   );
 
 endmodule

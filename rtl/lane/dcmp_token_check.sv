@@ -66,8 +66,13 @@ module dcmp_token_check (
   // Token FIFO push
   // ====================================================================
 
+  // A candidate with nothing to check skips the register when it is empty
+  logic bypass;
+
+  assign bypass = candidate_valid && !candidate_check && !held_valid;
+
   always_comb begin
-    push                = held_valid;
+    push                = held_valid || bypass;
     push_literal_length = held_literal_length;
     push_match_length   = held_match_length;
     push_match_offset   = held_offset[9:0];
@@ -82,6 +87,13 @@ module dcmp_token_check (
         push_literal_length = 11'd0;
         push_error          = 1'b1;
       end
+    end
+    if (!held_valid) begin
+      push_literal_length = candidate_literal_length;
+      push_match_length   = candidate_match_length;
+      push_match_offset   = candidate_offset[9:0];
+      push_last           = candidate_last;
+      push_error          = candidate_error;
     end
   end
 
@@ -99,7 +111,7 @@ module dcmp_token_check (
     end else if (held_valid && split) begin
       held_split <= 1'b1;
     end else begin
-      held_valid <= candidate_valid;
+      held_valid <= candidate_valid && !bypass;
       held_split <= 1'b0;
     end
   end

@@ -32,7 +32,10 @@ module dcmp_token_fifo (
   logic [1:0]       read_pointer;
   logic             pop;
 
-  assign pop = token_valid && token_ready;
+  logic [2:0]       level_after_pop;
+
+  assign pop             = token_valid && token_ready;
+  assign level_after_pop = level - 3'(pop);
 
   // Entries
   always_ff @(posedge clk) begin
@@ -52,9 +55,13 @@ module dcmp_token_fifo (
       read_pointer  <= 2'd0;
       level         <= 3'd0;
     end else begin
-      write_pointer <= write_pointer + 2'(push);
       read_pointer  <= read_pointer + 2'(pop);
-      level         <= level + 3'(push) - 3'(pop);
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+        level         <= level_after_pop + 3'd1;
+      end else begin
+        level         <= level_after_pop;
+      end
     end
   end
 

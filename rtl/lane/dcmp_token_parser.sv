@@ -13,14 +13,17 @@ module dcmp_token_parser (
   input  logic         cmd_raw,
   input  logic         cmd_error,
 
-  output logic [6:0]   read_chunk,
+  output logic         advance,
   input  logic [127:0] window_low,
   input  logic [127:0] window_high,
   input  logic [1:0]   window_chunks,
 
-  input  logic         literal_room,
-  output logic [4:0]   literal_push_count,
-  output logic [127:0] literal_push_data,
+  input  logic [4:0]   literal_free,
+  output logic [4:0]   literal_push_start,
+  output logic         literal_push_short,
+  output logic         literal_push_run,
+  output logic [3:0]   literal_short_count,
+  output logic [4:0]   literal_run_count,
 
   input  logic         token_room,
   input  logic         abort,
@@ -87,10 +90,19 @@ module dcmp_token_parser (
   // Sub-block and token state
   // ====================================================================
 
-  logic [10:0] position;
+  // The input and output counts lag by one cycle: the amount taken in the
+  // last cycle is kept apart and subtracted in the next, so that no wide
+  // subtraction follows the header decode.
+  logic [6:0]  chunk;
+  logic [3:0]  byte_offset;
+  logic [6:0]  beat_end;
+  logic [6:0]  start_chunk;
+  logic        seeking;
+  logic        before_start;
   logic [10:0] input_left;
-  logic [10:0] beat_end;
+  logic [4:0]  input_taken;
   logic [10:0] output_left;
+  logic [5:0]  output_taken;
   logic [10:0] literal_length;
   logic [10:0] match_length;
   logic        match_extended;
@@ -99,93 +111,146 @@ module dcmp_token_parser (
   logic        literals_last;
   logic [10:0] match_output_left;
 
-  assign read_chunk = position[10:4];
-
   // ====================================================================
   // Window
   // ====================================================================
 
-  logic [3:0]        offset_in_chunk;
-  logic [17:0][7:0]  view;
-  logic [7:0]        header;
-  logic [3:0]        literal_nibble;
-  logic [3:0]        match_nibble;
-  logic [4:0]        consume_limit;
-  logic              byte_present;
+  logic [31:0][7:0] window;
+  logic [7:0]       header;
+  logic [7:0]       next_byte;
+  logic [3:0]       literal_nibble;
+  logic [3:0]       match_nibble;
+  logic             first_present;
+  logic             second_present;
+  logic [4:0]       consume_limit;
 
-  assign offset_in_chunk = position[3:0];
-  assign view            = 144'({window_high, window_low} >> {offset_in_chunk, 3'b000});
-
-  // The boundary step reads the header straight from the first chunk
-  assign header         = window_low[{offset_in_chunk, 3'b000} +: 8];
+  assign window         = {window_high, window_low};
+  assign before_start   = seeking && (chunk != start_chunk);
+  assign header         = window[{1'b0, byte_offset}];
+  assign next_byte      = window[{1'b0, byte_offset} + 5'd1];
   assign literal_nibble = header[7:4];
   assign match_nibble   = header[3:0];
-  assign byte_present   = (window_chunks != 2'd0);
+  assign first_present  = (window_chunks != 2'd0);
+  assign second_present = (window_chunks == 2'd2);
 
-  // Bytes that may be consumed this cycle, leaving at most one chunk behind
+  // Bytes that may be taken this cycle with at most one chunk popped
   always_comb begin
-    case (window_chunks)
-      2'd2:    consume_limit = 5'd31 - {1'b0, offset_in_chunk};
-      2'd1:    consume_limit = 5'd16 - {1'b0, offset_in_chunk};
-      default: consume_limit = 5'd0;
-    endcase
-  end
-
-  // ====================================================================
-  // Header checks, from registers only
-  // ====================================================================
-
-  logic        input_empty;
-  logic        literals_last_now;
-  logic        literals_error;
-  logic [11:0] literal_length_plus_two;
-
-  assign input_empty             = (input_left == 11'd0);
-  assign literals_last_now       = (literal_length == output_left);
-  assign literal_length_plus_two = {1'b0, literal_length} + 12'd2;
-
-  always_comb begin
-    if (literal_length > output_left) begin
-      literals_error = 1'b1;
-    end else if (literals_last_now) begin
-      literals_error = (input_left != literal_length);
+    if (second_present) begin
+      consume_limit = 5'd31 - {1'b0, byte_offset};
+    end else if (first_present) begin
+      consume_limit = 5'd16 - {1'b0, byte_offset};
     end else begin
-      literals_error = ({1'b0, input_left} < literal_length_plus_two);
+      consume_limit = 5'd0;
     end
   end
 
   // ====================================================================
-  // Single-header token in one cycle
+  // Remaining input and output
   // ====================================================================
 
-  logic [4:0]  short_size;
-  logic        short_token;
+  logic [10:0] input_exact;
+  logic        input_far;
+  logic [5:0]  input_near;
+  logic [10:0] output_exact;
+  logic        output_far;
+  logic [5:0]  output_near;
 
-  assign short_size = {1'b0, literal_nibble} + 5'd3;
+  assign input_exact  = input_left - {6'd0, input_taken};
+  assign output_exact = output_left - {5'd0, output_taken};
+
+  // Far from either end, every comparison of the header step holds. Near
+  // it, a 6-bit difference is enough.
+  assign input_far   = (input_left[10:6] != 5'd0);
+  assign input_near  = input_left[5:0] - {1'b0, input_taken};
+  assign output_far  = (output_left[10:6] != 5'd0);
+  assign output_near = output_left[5:0] - output_taken;
+
+  // ====================================================================
+  // Header step
+  // ====================================================================
+
+  logic [5:0] short_end;
+  logic       short_window;
+  logic       input_empty;
+  logic       output_full;
+  logic       literals_below_output;
+  logic       short_input;
+  logic       short_token;
+  logic       first_extension;
+
+  assign input_empty           = !input_far && (input_near == 6'd0);
+  assign output_full           = !output_far && (output_near == 6'd0);
+  assign literals_below_output = output_far || ({2'd0, literal_nibble} < output_near);
+  assign short_input           = input_far || ({2'd0, literal_nibble} + 6'd3 <= input_near);
+  assign short_end             = {2'd0, byte_offset} + {2'd0, literal_nibble} + 6'd3;
+  assign short_window          = second_present ? !short_end[5] : (first_present && (short_end <= 6'd16));
 
   assign short_token = (literal_nibble != 4'd15)
                     && (match_nibble != 4'd15)
-                    && ({7'd0, literal_nibble} < output_left)
-                    && ({6'd0, short_size} <= input_left)
-                    && (short_size <= consume_limit)
-                    && ((literal_nibble == 4'd0) || literal_room)
+                    && literals_below_output
+                    && short_input
+                    && short_window
+                    && ({1'b0, literal_nibble} <= literal_free)
                     && token_room;
+
+  // A single extension byte below 255 is taken with its header, which
+  // saves a cycle on runs of 15 to 269 bytes.
+  assign first_extension = (second_present || (byte_offset != 4'd15))
+                        && (input_far || (input_near >= 6'd2))
+                        && (next_byte != 8'd255);
 
   // ====================================================================
   // Literal run
   // ====================================================================
 
+  logic        run_last_now;
+  logic        literals_error;
   logic [10:0] run_left;
   logic        run_last;
-  logic [11:0] run_tail;
+  logic [4:0]  run_tail;
   logic        run_fits;
   logic [4:0]  run_step;
   logic        run_ready;
+  logic        run_move;
+  logic        run_start;
 
-  assign run_left = literals_first ? literal_length : literals_left;
-  assign run_last = literals_first ? literals_last_now : literals_last;
-  assign run_tail = {1'b0, run_left} + (run_last ? 12'd0 : 12'd2);
-  assign run_fits = (run_left <= 11'd16) && (run_tail <= {7'd0, consume_limit});
+  logic [10:0] literal_length_plus_one;
+  logic        input_within_run;
+  logic        input_one_over;
+
+  // Neither count lags here, since the cycle before a run starts takes
+  // only header bytes. The input is short of the run and its offset when
+  // it holds at most the run, or one byte more.
+  assign run_last_now            = (literal_length == output_left);
+  assign literal_length_plus_one = literal_length + 11'd1;
+  assign input_within_run        = (input_left <= literal_length);
+  assign input_one_over          = (input_left == literal_length_plus_one);
+
+  always_comb begin
+    if (literal_length > output_left) begin
+      literals_error = 1'b1;
+    end else if (run_last_now) begin
+      literals_error = (input_left != literal_length);
+    end else begin
+      literals_error = input_within_run || input_one_over;
+    end
+  end
+
+  logic [4:0]  run_tail_more;
+  logic        run_short;
+  logic        fits_last;
+  logic        fits_more;
+
+  // Both outcomes of the last-token compare are prepared, so that the
+  // compare only selects.
+  assign run_left      = literals_first ? literal_length : literals_left;
+  assign run_last      = literals_first ? run_last_now : literals_last;
+  assign run_short     = (run_left <= 11'd16);
+  assign run_tail_more = run_left[4:0] + 5'd2;
+  assign fits_last     = run_short && (run_left[4:0] <= consume_limit);
+  assign fits_more     = run_short && (run_tail_more <= consume_limit);
+  assign run_fits      = run_last ? fits_last : fits_more;
+  assign run_tail      = run_last ? run_left[4:0] : run_tail_more;
 
   always_comb begin
     if (run_left < {6'd0, consume_limit}) begin
@@ -198,13 +263,11 @@ module dcmp_token_parser (
     end
   end
 
-  assign run_ready = ((run_left == 11'd0) || literal_room)
+  // A run goes on in pieces of 16 bytes, and its tail goes in whenever
+  // it fits.
+  assign run_ready = ((run_left == 11'd0) || (literal_free >= 5'd16) || (run_short && (run_left[4:0] <= literal_free)))
                   && (token_room || (!literals_first && (run_left > 11'd16)));
-
-  logic run_move;
-  logic run_start;
-
-  assign run_move  = (state == LITERALS) && !(literals_first && literals_error) && run_ready;
+  assign run_move  = (state == LITERALS) && !before_start && !(literals_first && literals_error) && run_ready;
   assign run_start = run_move && literals_first;
 
   // ====================================================================
@@ -213,31 +276,46 @@ module dcmp_token_parser (
 
   logic [4:0] offset_index;
 
-  assign offset_index     = (state == HEADER) ? short_size - 5'd2 : run_left[4:0];
-  assign candidate_offset = {view[offset_index + 5'd1], view[offset_index]};
+  assign offset_index     = (state == HEADER) ? short_end[4:0] - 5'd2 : {1'b0, byte_offset} + run_left[4:0];
+  assign candidate_offset = {window[offset_index + 5'd1], window[offset_index]};
 
   // ====================================================================
   // Step
   // ====================================================================
 
-  logic [4:0]  consume;
-  logic        finish;
-  logic        header_taken;
-  logic [7:0]  extension;
-  logic [11:0] literal_sum;
-  logic [11:0] match_sum;
+  logic [4:0] consume;
+  logic [4:0] offset_next;
+  logic       drain;
+  logic       finish;
+  logic       header_taken;
+  logic [7:0] extension;
+  logic [4:0] plus_one;
+  logic [4:0] plus_two;
+  logic [4:0] run_end_last;
+  logic [4:0] run_end_more;
+  logic [4:0] run_end;
+  logic [4:0] step_end;
 
-  assign extension   = header;
-  assign literal_sum = {1'b0, literal_length} + {4'd0, extension};
-  assign match_sum   = {1'b0, match_length} + {4'd0, extension};
+  assign extension = header;
+
+  // Position after each kind of step, from early operands only
+  assign plus_one     = {1'b0, byte_offset} + 5'd1;
+  assign plus_two     = {1'b0, byte_offset} + 5'd2;
+  assign run_end_last = {1'b0, byte_offset} + run_left[4:0];
+  assign run_end_more = {1'b0, byte_offset} + run_tail_more;
+  assign run_end      = run_last ? run_end_last : run_end_more;
+  assign step_end     = {1'b0, byte_offset} + run_step;
 
   always_comb begin
     state_next               = state;
     consume                  = 5'd0;
+    offset_next              = {1'b0, byte_offset};
+    drain                    = 1'b0;
     finish                   = 1'b0;
     command_load             = 1'b0;
     header_taken             = 1'b0;
-    literal_push_count       = 5'd0;
+    literal_push_short       = 1'b0;
+    literal_push_run         = 1'b0;
     candidate_valid          = 1'b0;
     candidate_literal_length = 11'd0;
     candidate_match_length   = 11'd0;
@@ -248,7 +326,14 @@ module dcmp_token_parser (
 
     case (state)
 
+      // Drop the rest of the last sub-block up to its beat end. The next
+      // command loads meanwhile, and its own first chunk is found by the
+      // same drain in the state it starts in.
       IDLE: begin
+        if (chunk != beat_end) begin
+          drain       = first_present;
+          offset_next = 5'd0;
+        end
         if (pending_valid) begin
           if (pending_error || (pending_length == 11'd0)) begin
             if (token_room) begin
@@ -256,43 +341,62 @@ module dcmp_token_parser (
               candidate_valid = 1'b1;
               candidate_error = 1'b1;
             end
-          end else if (pending_raw) begin
-            if (token_room) begin
-              command_load             = 1'b1;
-              state_next               = LITERALS;
-              candidate_valid          = 1'b1;
-              candidate_literal_length = 11'd1024;
-              candidate_last           = 1'b1;
-            end
           end else begin
-            command_load = 1'b1;
-            state_next   = HEADER;
+            if (pending_raw) begin
+              if (token_room) begin
+                command_load             = 1'b1;
+                state_next               = LITERALS;
+                candidate_valid          = 1'b1;
+                candidate_literal_length = 11'd1024;
+                candidate_last           = 1'b1;
+              end
+            end else begin
+              command_load = 1'b1;
+              state_next   = HEADER;
+            end
           end
         end
       end
 
+      // A match that fills the sub-block ends it, and the input must end
+      // with its offset. A last token with no literals closes it.
       HEADER: begin
-        if (input_empty) begin
+        if (before_start) begin
+          drain = first_present;
+        end else if (output_full || input_empty) begin
           if (token_room) begin
             finish          = 1'b1;
             candidate_valid = 1'b1;
-            candidate_error = 1'b1;
+            candidate_last  = output_full && input_empty;
+            candidate_error = !(output_full && input_empty);
           end
         end else if (short_token) begin
-          consume                  = short_size;
-          literal_push_count       = {1'b0, literal_nibble};
+          consume                  = {1'b0, literal_nibble} + 5'd3;
+          offset_next              = short_end[4:0];
+          literal_push_short       = 1'b1;
           candidate_valid          = 1'b1;
           candidate_literal_length = {7'd0, literal_nibble};
           candidate_match_length   = {7'd0, match_nibble} + 11'd4;
           candidate_check          = 1'b1;
-          candidate_output_left    = output_left - {7'd0, literal_nibble};
-        end else if (byte_present) begin
+          candidate_output_left    = output_exact - {7'd0, literal_nibble};
+        end else if (first_present) begin
           consume      = 5'd1;
+          offset_next  = plus_one;
           header_taken = 1'b1;
           if (literal_nibble == 4'd15) begin
             state_next = LITERAL_EXTENSION;
+            if (first_extension) begin
+              consume     = 5'd2;
+              offset_next = plus_two;
+              state_next  = (match_nibble == 4'd15) ? MATCH_EXTENSION : LITERALS;
+            end
           end else if (match_nibble == 4'd15) begin
             state_next = MATCH_EXTENSION;
+            if (first_extension) begin
+              consume     = 5'd2;
+              offset_next = plus_two;
+              state_next  = LITERALS;
+            end
           end else begin
             state_next = LITERALS;
           end
@@ -306,27 +410,26 @@ module dcmp_token_parser (
             candidate_valid = 1'b1;
             candidate_error = 1'b1;
           end
-        end else if (byte_present) begin
-          consume = 5'd1;
+        end else if (first_present) begin
+          consume     = 5'd1;
+          offset_next = plus_one;
           if (extension != 8'd255) begin
             state_next = match_extended ? MATCH_EXTENSION : LITERALS;
           end
         end
       end
 
-      // The last token carries no match, so its match nibble is ignored
-      // and no extension bytes are read for it.
+      // The last token reads its match extension too, and ignores it
       MATCH_EXTENSION: begin
-        if (literal_length >= output_left) begin
-          state_next = LITERALS;
-        end else if (input_empty) begin
+        if (input_empty) begin
           if (token_room) begin
             finish          = 1'b1;
             candidate_valid = 1'b1;
             candidate_error = 1'b1;
           end
-        end else if (byte_present) begin
-          consume = 5'd1;
+        end else if (first_present) begin
+          consume     = 5'd1;
+          offset_next = plus_one;
           if (extension != 8'd255) begin
             state_next = LITERALS;
           end
@@ -334,7 +437,9 @@ module dcmp_token_parser (
       end
 
       LITERALS: begin
-        if (literals_first && literals_error) begin
+        if (before_start) begin
+          drain = first_present;
+        end else if (literals_first && literals_error) begin
           if (token_room) begin
             finish          = 1'b1;
             candidate_valid = 1'b1;
@@ -342,8 +447,9 @@ module dcmp_token_parser (
           end
         end else if (run_ready) begin
           if (run_fits) begin
-            consume            = run_tail[4:0];
-            literal_push_count = run_left[4:0];
+            consume            = run_tail;
+            offset_next        = run_end;
+            literal_push_run   = 1'b1;
             if (run_last) begin
               finish = 1'b1;
             end else begin
@@ -351,7 +457,8 @@ module dcmp_token_parser (
             end
           end else begin
             consume            = run_step;
-            literal_push_count = run_step;
+            offset_next        = step_end;
+            literal_push_run   = 1'b1;
           end
 
           if (literals_first) begin
@@ -382,67 +489,134 @@ module dcmp_token_parser (
     // A failed match check of the previous token ends the sub-block
     if (abort) begin
       state_next         = IDLE;
-      finish             = 1'b1;
-      literal_push_count = 5'd0;
+      consume            = 5'd0;
+      offset_next        = {1'b0, byte_offset};
+      literal_push_short = 1'b0;
+      literal_push_run   = 1'b0;
       candidate_valid    = 1'b0;
     end
   end
 
-  assign literal_push_data = (state == HEADER) ? view[16:1] : view[15:0];
+  // ====================================================================
+  // Window and literal FIFO controls
+  // ====================================================================
+
+  logic [10:0] command_span;
+  logic [5:0]  command_beats;
+  logic        command_reads;
+
+  assign command_span  = {6'd0, pending_skip} + pending_length;
+  assign command_beats = command_span[10:5] + 6'(command_span[4:0] != 5'd0);
+  assign command_reads = !pending_error && (pending_length != 11'd0);
+
+  assign advance = offset_next[4] || drain;
+
+  assign literal_push_start  = {1'b0, byte_offset} + {4'd0, (state == HEADER)};
+  assign literal_short_count = literal_nibble;
+  assign literal_run_count   = run_fits ? run_left[4:0] : run_step;
 
   // ====================================================================
   // Registers
   // ====================================================================
 
-  logic [10:0] command_span;
-  logic [5:0]  command_beats;
+  // Header and extension steps take at most two bytes. Their count is
+  // subtracted at once, so a run starts with an exact input count.
+  logic        header_step;
+  logic [10:0] input_less_one;
+  logic [10:0] input_less_two;
+  logic [10:0] input_after_header;
 
-  assign command_span  = {6'd0, pending_skip} + pending_length;
-  assign command_beats = command_span[10:5] + 6'(command_span[4:0] != 5'd0);
+  assign header_step    = ((state == HEADER) && !short_token) || (state == LITERAL_EXTENSION) || (state == MATCH_EXTENSION);
+  assign input_less_one = input_left - ({6'd0, input_taken} + 11'd1);
+  assign input_less_two = input_left - ({6'd0, input_taken} + 11'd2);
+
+  always_comb begin
+    case (consume[1:0])
+      2'd1:    input_after_header = input_less_one;
+      2'd2:    input_after_header = input_less_two;
+      default: input_after_header = input_exact;
+    endcase
+  end
+
+  logic [6:0] chunk_next;
+
+  assign chunk_next = chunk + 7'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state    <= IDLE;
-      position <= 11'd0;
+      state       <= IDLE;
+      chunk       <= 7'd0;
+      byte_offset <= 4'd0;
+      beat_end    <= 7'd0;
+      start_chunk <= 7'd0;
+      seeking     <= 1'b0;
     end else begin
       state <= state_next;
-      if (finish) begin
-        position <= beat_end;
-      end else if (command_load) begin
-        if (!pending_error && (pending_length != 11'd0)) begin
-          position <= position + {6'd0, pending_skip};
-        end
+      if (advance) begin
+        chunk <= chunk_next;
+      end
+      if (command_load && command_reads) begin
+        byte_offset <= pending_skip[3:0];
+        beat_end    <= beat_end + {command_beats, 1'b0};
+        start_chunk <= beat_end + {6'd0, pending_skip[4]};
+        seeking     <= 1'b1;
       end else begin
-        position <= position + {6'd0, consume};
+        byte_offset <= offset_next[3:0];
+        if (!before_start) begin
+          seeking <= 1'b0;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (command_load) begin
-      input_left  <= pending_length;
-      beat_end    <= {position[10:5] + command_beats, 5'd0};
-      output_left <= 11'd1024;
+      input_left   <= pending_length;
+      input_taken  <= 5'd0;
+      output_left  <= 11'd1024;
+      output_taken <= 6'd0;
     end else begin
-      input_left <= input_left - {6'd0, consume};
-      if ((state == HEADER) && short_token) begin
-        output_left <= output_left - {7'd0, literal_nibble} - {7'd0, match_nibble} - 11'd4;
-      end else if (run_start) begin
+      input_left   <= input_exact;
+      input_taken  <= consume;
+      if (header_step) begin
+        input_left  <= input_after_header;
+        input_taken <= 5'd0;
+      end
+      output_taken <= 6'd0;
+      if (run_start) begin
         output_left <= output_left - literal_length - match_length;
+      end else begin
+        output_left <= output_exact;
+      end
+      if (literal_push_short) begin
+        output_taken <= {2'd0, literal_nibble} + {2'd0, match_nibble} + 6'd4;
       end
     end
   end
 
   // Token under decode
+  logic [10:0] header_literal_length;
+  logic [10:0] header_match_length;
+  logic        literal_extension_taken;
+  logic        match_extension_taken;
+
+  assign header_literal_length = (literal_nibble == 4'd15) && first_extension ? 11'd15 + {3'd0, next_byte} : {7'd0, literal_nibble};
+  assign header_match_length   = (literal_nibble != 4'd15) && (match_nibble == 4'd15) && first_extension
+                               ? 11'd19 + {3'd0, next_byte}
+                               : {7'd0, match_nibble} + 11'd4;
+
+  assign literal_extension_taken = (state == LITERAL_EXTENSION) && !input_empty && first_present;
+  assign match_extension_taken   = (state == MATCH_EXTENSION) && !input_empty && first_present;
+
   always_ff @(posedge clk) begin
     if (header_taken) begin
-      literal_length <= {7'd0, literal_nibble};
-      match_length   <= {7'd0, match_nibble} + 11'd4;
+      literal_length <= header_literal_length;
+      match_length   <= header_match_length;
       match_extended <= (match_nibble == 4'd15);
-    end else if ((state == LITERAL_EXTENSION) && (consume != 5'd0)) begin
-      literal_length <= literal_sum[11] ? 11'h7ff : literal_sum[10:0];
-    end else if ((state == MATCH_EXTENSION) && (consume != 5'd0)) begin
-      match_length <= match_sum[11] ? 11'h7ff : match_sum[10:0];
+    end else if (literal_extension_taken) begin
+      literal_length <= saturate({1'b0, literal_length} + {4'd0, extension});
+    end else if (match_extension_taken) begin
+      match_length <= saturate({1'b0, match_length} + {4'd0, extension});
     end
   end
 
@@ -454,13 +628,17 @@ module dcmp_token_parser (
     end else if (header_taken) begin
       literals_first <= 1'b1;
     end else if (run_move) begin
-      literals_left  <= run_left - {6'd0, literal_push_count};
+      literals_left  <= run_left - {6'd0, run_step};
       literals_first <= 1'b0;
       if (literals_first) begin
-        literals_last     <= literals_last_now;
+        literals_last     <= run_last_now;
         match_output_left <= output_left - literal_length;
       end
     end
   end
+
+  function automatic logic [10:0] saturate(input logic [11:0] sum);
+    saturate = sum[11] ? 11'h7ff : sum[10:0];
+  endfunction
 
 endmodule
