@@ -199,7 +199,8 @@ to it are ignored. Both are acknowledged.
 Offset   Name                  Type  Contents
 =======  ====================  ====  ==========================================================
 0x000    ``ID``                RO    0x4443_4D50
-0x004    ``STATUS``            RO    bit 0: a request is in the block; bits 3:1: requests queued
+0x004    ``STATUS``            RO    bit 0: an accepted request is not yet returned whole;
+                                     bits 3:1: further such requests, held at 7
 0x008    ``INVALIDATE``        WO    bit 8 set: invalidate all 256 sets; else bits 7:0 name one set
 0x00C    ``PAGES``             RC    pages returned whole (64 returns), wraps at 2^32
 0x010    ``HITS``              RC    header cache hits

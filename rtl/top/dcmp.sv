@@ -58,6 +58,17 @@ module dcmp (
     .reset_out_n (core_reset_n)
   );
 
+  // The core reset seen on reg_clk, asserted at once, so the register
+  // port never acknowledges while the core is in reset
+  logic core_ready_reg;
+
+  dcmp_reset_sync u_core_reset_reg_sync (
+    .clk         (reg_clk),
+    .reset_in_n  (rst_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (core_ready_reg)
+  );
+
   dcmp_reset_sync u_reg_reset_sync (
     .clk         (reg_clk),
     .reset_in_n  (reg_rst_n),
@@ -104,7 +115,7 @@ module dcmp (
   logic [35:0] head_slot;
   logic [5:0]  head_line;
   logic        head_pop;
-  logic [2:0]  queued;
+  logic        request_accepted;
 
   // Port gate
   assign host_req_ready = queue_ready_q & core_reset_n;
@@ -121,7 +132,7 @@ module dcmp (
     .head_slot      (head_slot),
     .head_line      (head_line),
     .head_pop       (head_pop),
-    .queued         (queued)
+    .accepted       (request_accepted)
   );
 
   // ==================================================================
@@ -146,7 +157,6 @@ module dcmp (
   logic        page_error;
   logic        cache_hit;
   logic        cache_miss;
-  logic        cache_busy;
 
   dcmp_header_cache u_header_cache (
     .clk              (clk),
@@ -173,8 +183,7 @@ module dcmp (
     .page_length      (page_length),
     .page_error       (page_error),
     .hit              (cache_hit),
-    .miss             (cache_miss),
-    .busy             (cache_busy)
+    .miss             (cache_miss)
   );
 
   // ==================================================================
@@ -199,7 +208,6 @@ module dcmp (
   logic [6:0]  load_beat [4];
   logic [5:0]  load_beats [4];
   logic [1:0]  first_lane;
-  logic        dispatch_busy;
 
   dcmp_dispatch u_dispatch (
     .clk          (clk),
@@ -229,8 +237,7 @@ module dcmp (
     .load_slot    (load_slot),
     .load_beat    (load_beat),
     .load_beats   (load_beats),
-    .first_lane   (first_lane),
-    .busy         (dispatch_busy)
+    .first_lane   (first_lane)
   );
 
   // ==================================================================
@@ -239,7 +246,6 @@ module dcmp (
 
   logic         in_credit [4];
   logic         request_valid_q;
-  logic         fetch_busy;
   logic         skid_ready_q;
   logic         landing_space [4];
   logic         landing_valid [4];
@@ -267,8 +273,7 @@ module dcmp (
     .mem_req_ready   (mem_req_ready),
     .mem_req_addr    (mem_req_addr),
     .mem_req_beats   (mem_req_beats),
-    .mem_req_id      (mem_req_id),
-    .busy            (fetch_busy)
+    .mem_req_id      (mem_req_id)
   );
 
   dcmp_response_skid u_response_skid (
@@ -467,6 +472,7 @@ module dcmp (
   // Return path
   // ==================================================================
 
+  logic         stage_busy [4];
   logic         done_valid [4];
   logic [3:0]   done_line [4];
   logic         done_error [4];
@@ -482,9 +488,8 @@ module dcmp (
   logic [2:0]   page_kind;
   logic [3:0]   page_lanes;
   logic [15:0]  done_tag;
-  logic         order_busy;
   logic         output_valid_q;
-  logic         host_busy;
+  logic         request_returned;
 
   dcmp_return_buffer u_return_buffer (
     .clk          (clk),
@@ -495,6 +500,7 @@ module dcmp (
     .drain_data   (drain_data),
     .drain_last   (drain_last),
     .drain_error  (drain_error),
+    .stage_busy   (stage_busy),
     .done_valid   (done_valid),
     .done_line    (done_line),
     .done_error   (done_error),
@@ -511,6 +517,9 @@ module dcmp (
     .record_tag   (record_tag),
     .record_line  (record_line),
     .record_error (record_error),
+    .drain_valid  (drain_valid),
+    .drain_line   (drain_line),
+    .stage_busy   (stage_busy),
     .done_valid   (done_valid),
     .done_line    (done_line),
     .done_error   (done_error),
@@ -525,8 +534,7 @@ module dcmp (
     .page_failed  (page_failed),
     .page_kind    (page_kind),
     .page_lanes   (page_lanes),
-    .page_tag     (done_tag),
-    .busy         (order_busy)
+    .page_tag     (done_tag)
   );
 
   // Port gate
@@ -550,7 +558,7 @@ module dcmp (
     .host_rsp_line  (host_rsp_line),
     .host_rsp_last  (host_rsp_last),
     .host_rsp_error (host_rsp_error),
-    .busy           (host_busy)
+    .returned       (request_returned)
   );
 
   // ==================================================================
@@ -560,22 +568,20 @@ module dcmp (
   logic        request_level;
   logic        access_write;
   logic [13:0] access_address;
-  logic [31:0] access_wdata;
+  logic [9:0]  access_wdata;
   logic        core_ack;
   logic [31:0] core_rdata;
   logic        port_ack_q;
   logic [31:0] port_rdata_q;
-  logic        block_busy;
 
   // Port gates
   assign reg_ack   = port_ack_q & reg_reset_n;
   assign reg_rdata = port_rdata_q & {32{reg_reset_n}};
 
-  assign block_busy = (queued != 3'd0) | cache_busy | dispatch_busy | order_busy | host_busy;
-
   dcmp_register_port u_register_port (
     .reg_clk        (reg_clk),
     .rst_n          (port_rst_n),
+    .core_ready     (core_ready_reg),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
@@ -610,8 +616,8 @@ module dcmp (
     .page_kind          (page_kind),
     .page_lanes         (page_lanes),
     .page_tag           (done_tag),
-    .busy               (block_busy),
-    .queued             (queued),
+    .accepted           (request_accepted),
+    .returned           (request_returned),
     .stat_copy_window   (stat_copy_window),
     .stat_decode_cycles (stat_decode_cycles),
     .stat_done          (stat_done)

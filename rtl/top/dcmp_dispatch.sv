@@ -38,9 +38,7 @@ module dcmp_dispatch (
   output logic [35:0] load_slot,
   output logic [6:0]  load_beat [4],
   output logic [5:0]  load_beats [4],
-  output logic [1:0]  first_lane,
-
-  output logic        busy
+  output logic [1:0]  first_lane
 );
 
   typedef enum logic [1:0] {
@@ -166,7 +164,5 @@ module dcmp_dispatch (
       load_valid[lane] = cmd_valid[lane] & cmd_ready[lane];
     end
   end
-
-  assign busy = (state != IDLE);
 
 endmodule

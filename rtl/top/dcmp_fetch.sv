@@ -28,9 +28,7 @@ module dcmp_fetch (
   input  logic        mem_req_ready,
   output logic [42:0] mem_req_addr,
   output logic [4:0]  mem_req_beats,
-  output logic [2:0]  mem_req_id,
-
-  output logic        busy
+  output logic [2:0]  mem_req_id
 );
 
   // ------------------------------------------------------------------
@@ -189,7 +187,5 @@ module dcmp_fetch (
       mem_req_id    <= {1'b0, chosen};
     end
   end
-
-  assign busy = (beats_left[0] != 6'd0) | (beats_left[1] != 6'd0) | (beats_left[2] != 6'd0) | (beats_left[3] != 6'd0);
 
 endmodule

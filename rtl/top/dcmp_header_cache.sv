@@ -36,14 +36,14 @@ module dcmp_header_cache (
   output logic        page_error,
 
   output logic        hit,
-  output logic        miss,
-  output logic        busy
+  output logic        miss
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     READ,
     COMPARE,
+    DECIDE,
     FETCH,
     FILL,
     LENGTH,
@@ -139,8 +139,15 @@ module dcmp_header_cache (
   // ------------------------------------------------------------------
 
   logic tag_match;
+  logic match_q;
 
   assign tag_match = valid_read_q & (tag_read_q == {4'd0, slot_q[35:8]});
+
+  // The compare gets a cycle of its own, ahead of the header and state
+  // flops that it selects
+  always_ff @(posedge clk) begin
+    match_q <= tag_match;
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -151,7 +158,7 @@ module dcmp_header_cache (
   end
 
   always_ff @(posedge clk) begin
-    if ((state == COMPARE) & tag_match) begin
+    if ((state == DECIDE) & match_q) begin
       page_header <= header_read_q;
     end else if ((state == FILL) & fill_valid) begin
       page_header <= fill_data;
@@ -187,7 +194,10 @@ module dcmp_header_cache (
           state <= COMPARE;
         end
         COMPARE: begin
-          if (tag_match) begin
+          state <= DECIDE;
+        end
+        DECIDE: begin
+          if (match_q) begin
             hit   <= 1'b1;
             state <= LENGTH;
           end else begin
@@ -227,7 +237,6 @@ module dcmp_header_cache (
   end
 
   assign fetch_slot = slot_q;
-  assign busy       = (state != IDLE);
 
   // ------------------------------------------------------------------
   // Header checks

@@ -25,7 +25,7 @@ module dcmp_host_return (
   output logic         host_rsp_last,
   output logic         host_rsp_error,
 
-  output logic         busy
+  output logic         returned
 );
 
   // ------------------------------------------------------------------
@@ -41,13 +41,14 @@ module dcmp_host_return (
 
   assign transfer     = host_rsp_valid & host_rsp_ready;
   assign send_allowed = (in_flight != 2'd3);
-  assign busy         = (in_flight != 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight <= 2'd0;
+      returned  <= 1'b0;
     end else begin
       in_flight <= in_flight + {1'b0, send} - {1'b0, transfer};
+      returned  <= transfer & host_rsp_last;
     end
   end
 
@@ -95,14 +96,19 @@ module dcmp_host_return (
   logic [535:0] output_entry;
   logic         load_output;
 
+  // Outside reset the pin valid equals the output flag, so the late ready
+  // meets one gate before the output entry.
   assign push        = read_valid & ~skid_valid;
-  assign load_output = ~output_valid_q | transfer;
+  assign load_output = ~output_valid_q | host_rsp_ready;
 
+  // Only the output entry waits on host_rsp_ready. The skid entry takes
+  // the read stage whenever it is empty, which halves the load on that
+  // late input.
   always_ff @(posedge clk) begin
     if (load_output) begin
       output_entry <= skid_valid ? skid : {read_meta, read_data_q};
     end
-    if (push & ~load_output) begin
+    if (~skid_valid) begin
       skid <= {read_meta, read_data_q};
     end
   end

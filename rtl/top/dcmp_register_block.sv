@@ -11,7 +11,7 @@ module dcmp_register_block (
   input  logic        request_level,
   input  logic        access_write,
   input  logic [13:0] access_address,
-  input  logic [31:0] access_wdata,
+  input  logic [9:0]  access_wdata,
   output logic        core_ack,
   output logic [31:0] core_rdata,
 
@@ -28,8 +28,8 @@ module dcmp_register_block (
   input  logic [2:0]  page_kind,
   input  logic [3:0]  page_lanes,
   input  logic [15:0] page_tag,
-  input  logic        busy,
-  input  logic [2:0]  queued,
+  input  logic        accepted,
+  input  logic        returned,
 
   // Lane statistics
   input  logic [3:0]  stat_copy_window [4],
@@ -61,6 +61,7 @@ module dcmp_register_block (
 
   typedef enum logic [1:0] {
     IDLE,
+    DECODE,
     ACCESS,
     ACK
   } state_t;
@@ -70,7 +71,7 @@ module dcmp_register_block (
   logic        capture;
   logic        write_q;
   logic [13:0] address_q;
-  logic [31:0] wdata_q;
+  logic [9:0]  wdata_q;
 
   dcmp_sync u_request_sync (
     .clk      (clk),
@@ -99,8 +100,11 @@ module dcmp_register_block (
       case (state)
         IDLE: begin
           if (capture) begin
-            state <= ACCESS;
+            state <= DECODE;
           end
+        end
+        DECODE: begin
+          state <= ACCESS;
         end
         ACCESS: begin
           state <= ACK;
@@ -123,15 +127,20 @@ module dcmp_register_block (
   // Access decode
   // ------------------------------------------------------------------
 
-  logic       mapped;
-  logic [3:0] offset;
-  logic       perform;
-  logic       write_strobe;
+  // The address is decoded into one-hot flops a cycle ahead, so the clear
+  // strobes and the read select come from flops.
+  logic [10:0] target;
+  logic        perform;
+  logic        write_strobe;
 
-  assign offset       = address_q[3:0];
-  assign mapped       = (address_q[13:4] == 10'd0) & (offset <= CYCLES_23);
+  always_ff @(posedge clk) begin
+    for (int offset = 0; offset < 11; offset++) begin
+      target[offset] <= (address_q == offset[13:0]);
+    end
+  end
+
   assign perform      = (state == ACCESS);
-  assign write_strobe = perform & write_q & mapped;
+  assign write_strobe = perform & write_q;
 
   logic clear_pages;
   logic clear_hits;
@@ -142,20 +151,20 @@ module dcmp_register_block (
   logic clear_cycles_01;
   logic clear_cycles_23;
 
-  assign clear_pages     = write_strobe & (offset == PAGES);
-  assign clear_hits      = write_strobe & (offset == HITS);
-  assign clear_misses    = write_strobe & (offset == MISSES);
-  assign clear_errors    = write_strobe & (offset == ERRORS);
-  assign clear_info      = write_strobe & (offset == ERROR_INFO) & wdata_q[31];
-  assign clear_window    = write_strobe & (offset == COPY_WINDOW);
-  assign clear_cycles_01 = write_strobe & (offset == CYCLES_01);
-  assign clear_cycles_23 = write_strobe & (offset == CYCLES_23);
+  assign clear_pages     = write_strobe & target[PAGES];
+  assign clear_hits      = write_strobe & target[HITS];
+  assign clear_misses    = write_strobe & target[MISSES];
+  assign clear_errors    = write_strobe & target[ERRORS];
+  assign clear_info      = write_strobe & target[ERROR_INFO] & wdata_q[9];
+  assign clear_window    = write_strobe & target[COPY_WINDOW];
+  assign clear_cycles_01 = write_strobe & target[CYCLES_01];
+  assign clear_cycles_23 = write_strobe & target[CYCLES_23];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       invalidate_valid <= 1'b0;
     end else begin
-      invalidate_valid <= write_strobe & (offset == INVALIDATE);
+      invalidate_valid <= write_strobe & target[INVALIDATE];
     end
   end
 
@@ -173,18 +182,62 @@ module dcmp_register_block (
   logic [31:0] misses;
   logic [31:0] errors;
 
-  // A write clears first and the event of the same cycle then counts
+  dcmp_event_counter u_pages (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (clear_pages),
+    .event_valid (page_done),
+    .count       (pages)
+  );
+
+  dcmp_event_counter u_hits (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (clear_hits),
+    .event_valid (hit),
+    .count       (hits)
+  );
+
+  dcmp_event_counter u_misses (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (clear_misses),
+    .event_valid (miss),
+    .count       (misses)
+  );
+
+  dcmp_event_counter u_errors (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (clear_errors),
+    .event_valid (page_done & page_failed),
+    .count       (errors)
+  );
+
+  // ------------------------------------------------------------------
+  // Requests in the block
+  // ------------------------------------------------------------------
+
+  // Accepted and not yet returned whole. The one being returned is not
+  // counted as queued.
+  logic [3:0] outstanding;
+  logic [2:0] queued;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pages  <= 32'd0;
-      hits   <= 32'd0;
-      misses <= 32'd0;
-      errors <= 32'd0;
+      outstanding <= 4'd0;
     end else begin
-      pages  <= (clear_pages  ? 32'd0 : pages)  + {31'd0, page_done};
-      hits   <= (clear_hits   ? 32'd0 : hits)   + {31'd0, hit};
-      misses <= (clear_misses ? 32'd0 : misses) + {31'd0, miss};
-      errors <= (clear_errors ? 32'd0 : errors) + {31'd0, page_done & page_failed};
+      outstanding <= outstanding + {3'd0, accepted} - {3'd0, returned};
+    end
+  end
+
+  always_comb begin
+    if (outstanding > 4'd7) begin
+      queued = 3'd7;
+    end else if (outstanding == 4'd0) begin
+      queued = 3'd0;
+    end else begin
+      queued = outstanding[2:0] - 3'd1;
     end
   end
 
@@ -226,6 +279,8 @@ module dcmp_register_block (
   logic [3:0]  window_sample [4];
   logic [10:0] cycles_sample [4];
   logic        done_sample [4];
+  logic [3:0]  window_previous [4];
+  logic        window_update [4];
   logic [3:0]  window_max [4];
   logic [10:0] cycles_max [4];
   logic        clear_cycles [4];
@@ -243,19 +298,30 @@ module dcmp_register_block (
     end
   end
 
+  // A lane holds the round trip of its latest far match and gives no
+  // strobe with it. The value is taken when it changes and at the end of
+  // every sub-block, so a clear is not undone by a value held from before.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      window_update[lane] = (window_sample[lane] != window_previous[lane]) | done_sample[lane];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
-        done_sample[lane] <= 1'b0;
-        window_max[lane]  <= 4'd0;
+        done_sample[lane]     <= 1'b0;
+        window_previous[lane] <= 4'd0;
+        window_max[lane]      <= 4'd0;
         cycles_max[lane]  <= 11'd0;
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        done_sample[lane] <= stat_done[lane];
+        done_sample[lane]     <= stat_done[lane];
+        window_previous[lane] <= window_sample[lane];
         if (clear_window) begin
           window_max[lane] <= 4'd0;
-        end else if (window_sample[lane] > window_max[lane]) begin
+        end else if (window_update[lane] & (window_sample[lane] > window_max[lane])) begin
           window_max[lane] <= window_sample[lane];
         end
         if (clear_cycles[lane]) begin
@@ -274,26 +340,44 @@ module dcmp_register_block (
   logic [31:0] read_value;
 
   always_comb begin
-    case (offset)
-      ID:          read_value = ID_VALUE;
-      STATUS:      read_value = {28'd0, queued, busy};
-      PAGES:       read_value = pages;
-      HITS:        read_value = hits;
-      MISSES:      read_value = misses;
-      ERRORS:      read_value = errors;
-      ERROR_INFO:  read_value = {info_valid, info_kind, info_lanes, 8'd0, info_tag};
-      COPY_WINDOW: read_value = {16'd0, window_max[3], window_max[2], window_max[1], window_max[0]};
-      CYCLES_01:   read_value = {5'd0, cycles_max[1], 5'd0, cycles_max[0]};
-      CYCLES_23:   read_value = {5'd0, cycles_max[3], 5'd0, cycles_max[2]};
-      default:     read_value = 32'd0;
-    endcase
+    read_value = 32'd0;
+    if (target[ID]) begin
+      read_value = read_value | ID_VALUE;
+    end
+    if (target[STATUS]) begin
+      read_value = read_value | {28'd0, queued, (outstanding != 4'd0)};
+    end
+    if (target[PAGES]) begin
+      read_value = read_value | pages;
+    end
+    if (target[HITS]) begin
+      read_value = read_value | hits;
+    end
+    if (target[MISSES]) begin
+      read_value = read_value | misses;
+    end
+    if (target[ERRORS]) begin
+      read_value = read_value | errors;
+    end
+    if (target[ERROR_INFO]) begin
+      read_value = read_value | {info_valid, info_kind, info_lanes, 8'd0, info_tag};
+    end
+    if (target[COPY_WINDOW]) begin
+      read_value = read_value | {16'd0, window_max[3], window_max[2], window_max[1], window_max[0]};
+    end
+    if (target[CYCLES_01]) begin
+      read_value = read_value | {5'd0, cycles_max[1], 5'd0, cycles_max[0]};
+    end
+    if (target[CYCLES_23]) begin
+      read_value = read_value | {5'd0, cycles_max[3], 5'd0, cycles_max[2]};
+    end
   end
 
   // Held until the next access, so the port can take it at any time after
   // the acknowledge crosses
   always_ff @(posedge clk) begin
     if (perform) begin
-      core_rdata <= (write_q | ~mapped) ? 32'd0 : read_value;
+      core_rdata <= write_q ? 32'd0 : read_value;
     end
   end
 

@@ -5,6 +5,7 @@
 module dcmp_register_port (
   input  logic        reg_clk,
   input  logic        rst_n,
+  input  logic        core_ready,
 
   // Pins
   input  logic        reg_req,
@@ -18,7 +19,7 @@ module dcmp_register_port (
   output logic        request_level,
   output logic        access_write,
   output logic [13:0] access_address,
-  output logic [31:0] access_wdata,
+  output logic [9:0]  access_wdata,
   input  logic        core_ack,
   input  logic [31:0] core_rdata
 );
@@ -26,6 +27,7 @@ module dcmp_register_port (
   typedef enum logic [1:0] {
     IDLE,
     WAIT,
+    RETRY,
     ACK
   } state_t;
 
@@ -44,12 +46,13 @@ module dcmp_register_port (
   // ------------------------------------------------------------------
 
   // The pins are sampled only while idle, so the core reads held values
-  // for as long as the request level is high.
+  // for as long as the request level is high. Only the write data bits
+  // that some register uses cross (bit 31 and bits 8:0).
   always_ff @(posedge reg_clk) begin
     if (state == IDLE) begin
       access_write   <= reg_write;
       access_address <= reg_addr[15:2];
-      access_wdata   <= reg_wdata;
+      access_wdata   <= {reg_wdata[31], reg_wdata[8:0]};
     end
   end
 
@@ -60,6 +63,12 @@ module dcmp_register_port (
   // A new request starts only after the core has dropped the acknowledge
   // of the previous one, which also covers the cycles after this port
   // leaves reset while the core still holds an old acknowledge.
+  //
+  // core_ready falls as soon as rst_n is asserted. A transfer waiting for
+  // the core then withdraws its request, because an acknowledge already
+  // on its way through the synchronizer would carry data read before the
+  // reset. The request is raised again once the core has left reset and
+  // its acknowledge is seen low.
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       state         <= IDLE;
@@ -68,16 +77,25 @@ module dcmp_register_port (
     end else begin
       case (state)
         IDLE: begin
-          if (reg_req & ~ack_sync) begin
+          if (reg_req & ~ack_sync & core_ready) begin
             request_level <= 1'b1;
             state         <= WAIT;
           end
         end
         WAIT: begin
-          if (ack_sync) begin
+          if (~core_ready) begin
+            request_level <= 1'b0;
+            state         <= RETRY;
+          end else if (ack_sync) begin
             request_level <= 1'b0;
             ack_q         <= 1'b1;
             state         <= ACK;
+          end
+        end
+        RETRY: begin
+          if (core_ready & ~ack_sync) begin
+            request_level <= 1'b1;
+            state         <= WAIT;
           end
         end
         ACK: begin
@@ -98,7 +116,7 @@ module dcmp_register_port (
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       rdata_q <= 32'd0;
-    end else if ((state == WAIT) & ack_sync) begin
+    end else if ((state == WAIT) & ack_sync & core_ready) begin
       rdata_q <= core_rdata;
     end
   end

@@ -17,7 +17,7 @@ module dcmp_request_queue (
   output logic [5:0]  head_line,
   input  logic        head_pop,
 
-  output logic [2:0]  queued
+  output logic        accepted
 );
 
   // ------------------------------------------------------------------
@@ -29,7 +29,6 @@ module dcmp_request_queue (
   logic        capture_valid;
   logic [57:0] capture_data;
   logic        capture_ready;
-  logic        accepted;
 
   always_ff @(posedge clk) begin
     capture_valid <= host_req_valid;
@@ -109,6 +108,5 @@ module dcmp_request_queue (
   assign head_tag   = head[57:42];
   assign head_slot  = head[41:6];
   assign head_line  = head[5:0];
-  assign queued     = count;
 
 endmodule

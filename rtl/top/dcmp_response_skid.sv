@@ -24,37 +24,65 @@ module dcmp_response_skid (
 );
 
   // ------------------------------------------------------------------
-  // Entries
+  // Destination
   // ------------------------------------------------------------------
 
-  logic [255:0] data [2];
-  logic [2:0]   id [2];
-  logic         write_pointer;
-  logic         read_pointer;
-  logic [1:0]   count;
+  // The id is decoded on the way in, so the head drives the landing
+  // buffer enables from flops. Ids above 4 have no destination and are
+  // dropped.
+  logic [4:0] destination;
+
+  always_comb begin
+    for (int target = 0; target < 5; target++) begin
+      destination[target] = (mem_rsp_id == target[2:0]);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Head and spare entries
+  // ------------------------------------------------------------------
+
   logic         push;
   logic         pop;
+  logic         head_valid;
+  logic [4:0]   head_target;
+  logic [255:0] head_data;
+  logic         spare_valid;
+  logic [4:0]   spare_target;
+  logic [255:0] spare_data;
+  logic         load_head;
 
-  assign push = mem_rsp_valid & mem_rsp_ready;
+  assign push      = mem_rsp_valid & mem_rsp_ready;
+  assign load_head = ~head_valid | pop;
 
+  // The spare takes the pins whenever it is empty, and only its valid
+  // flag depends on the handshake.
   always_ff @(posedge clk) begin
-    if (push) begin
-      data[write_pointer] <= mem_rsp_data;
-      id[write_pointer]   <= mem_rsp_id;
+    if (~spare_valid) begin
+      spare_target <= destination;
+      spare_data   <= mem_rsp_data;
+    end
+    if (load_head) begin
+      head_target <= spare_valid ? spare_target : destination;
+      head_data   <= spare_valid ? spare_data : mem_rsp_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
-      count         <= 2'd0;
-      ready_q       <= 1'b0;
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+      ready_q     <= 1'b0;
     end else begin
-      write_pointer <= write_pointer ^ push;
-      read_pointer  <= read_pointer ^ pop;
-      count         <= count + {1'b0, push} - {1'b0, pop};
-      ready_q       <= ((count + {1'b0, push} - {1'b0, pop}) != 2'd2);
+      if (load_head) begin
+        head_valid <= spare_valid | push;
+      end
+      if (spare_valid) begin
+        spare_valid <= ~load_head;
+      end else begin
+        spare_valid <= push & ~load_head;
+      end
+      ready_q <= spare_valid ? ~load_head : ~(push & ~load_head);
     end
   end
 
@@ -62,25 +90,20 @@ module dcmp_response_skid (
   // Steering
   // ------------------------------------------------------------------
 
-  // Header beats and ids above 4 never wait. A lane beat waits only for
-  // its own landing buffer.
-  logic [2:0] head_id;
-  logic       head_valid;
-  logic       lane_beat;
-
-  assign head_valid   = (count != 2'd0);
-  assign head_id      = id[read_pointer];
-  assign landing_data = data[read_pointer];
-  assign fill_data    = landing_data[63:0];
-  assign lane_beat    = ~head_id[2];
-  assign fill_valid   = head_valid & (head_id == 3'd4);
+  // Header beats never wait. A lane beat waits only for its own landing
+  // buffer.
+  logic [3:0] blocked;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      landing_valid[lane] = head_valid & lane_beat & (head_id[1:0] == lane[1:0]) & landing_space[lane];
+      landing_valid[lane] = head_valid & head_target[lane] & landing_space[lane];
+      blocked[lane]       = head_target[lane] & ~landing_space[lane];
     end
   end
 
-  assign pop = head_valid & (~lane_beat | landing_space[head_id[1:0]]);
+  assign pop          = head_valid & (blocked == 4'd0);
+  assign fill_valid   = head_valid & head_target[4];
+  assign fill_data    = head_data[63:0];
+  assign landing_data = head_data;
 
 endmodule

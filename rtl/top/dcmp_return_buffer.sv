@@ -14,7 +14,8 @@ module dcmp_return_buffer (
   input  logic         drain_last [4],
   input  logic         drain_error [4],
 
-  // Lines completed, one per lane and cycle
+  // Lines in the spine stage, and lines completed
+  output logic         stage_busy [4],
   output logic         done_valid [4],
   output logic [3:0]   done_line [4],
   output logic         done_error [4],
@@ -68,6 +69,7 @@ module dcmp_return_buffer (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
+      stage_busy[lane] = stage_valid[lane];
       done_valid[lane] = stage_valid[lane] & stage_last[lane];
       done_line[lane]  = stage_line[lane];
       done_error[lane] = stage_error[lane];

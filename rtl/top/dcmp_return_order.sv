@@ -13,7 +13,10 @@ module dcmp_return_order (
   input  logic [5:0]  record_line,
   input  logic        record_error,
 
-  // Completed lines
+  // Lines on their way into the buffer, and completed lines
+  input  logic        drain_valid [4],
+  input  logic [3:0]  drain_line [4],
+  input  logic        stage_busy [4],
   input  logic        done_valid [4],
   input  logic [3:0]  done_line [4],
   input  logic        done_error [4],
@@ -32,60 +35,71 @@ module dcmp_return_order (
   output logic        page_failed,
   output logic [2:0]  page_kind,
   output logic [3:0]  page_lanes,
-  output logic [15:0] page_tag,
-
-  output logic        busy
+  output logic [15:0] page_tag
 );
 
   // ------------------------------------------------------------------
   // Page records
   // ------------------------------------------------------------------
 
+  // Entry 0 is always the current page, so the order logic below reads
+  // its first line straight from flops.
   logic [22:0] record [4];
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
   logic [2:0]  count;
+  logic [2:0]  count_next;
+  logic [3:0]  write_keep;
+  logic [3:0]  write_shift;
   logic        pop;
+  logic        pop_q;
   logic        current_valid;
   logic [15:0] current_tag;
   logic [5:0]  current_first;
   logic        current_error;
 
-  always_ff @(posedge clk) begin
-    if (record_valid) begin
-      record[write_pointer] <= {record_error, record_line, record_tag};
+  // A finished page leaves the records a cycle after its last send, so
+  // the shift hangs off a flop and not off the send.
+  always_comb begin
+    for (int entry = 0; entry < 4; entry++) begin
+      write_keep[entry]  = record_valid & (count == entry[2:0]);
+      write_shift[entry] = record_valid & (count == entry[2:0] + 3'd1);
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 4; entry++) begin
+      if (pop_q ? write_shift[entry] : write_keep[entry]) begin
+        record[entry] <= {record_error, record_line, record_tag};
+      end else if (pop_q & (entry < 3)) begin
+        record[entry] <= record[(entry + 1) % 4];
+      end
+    end
+  end
+
+  assign count_next = count + {2'd0, record_valid} - {2'd0, pop_q};
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 2'd0;
-      read_pointer  <= 2'd0;
-      count         <= 3'd0;
-      record_space  <= 1'b0;
+      count        <= 3'd0;
+      record_space <= 1'b0;
+      pop_q        <= 1'b0;
     end else begin
-      if (record_valid) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
-      count        <= count + {2'd0, record_valid} - {2'd0, pop};
-      record_space <= ((count + {2'd0, record_valid} - {2'd0, pop}) < 3'd4);
+      pop_q        <= pop;
+      count        <= count_next;
+      record_space <= (count_next < 3'd4);
     end
   end
 
   assign current_valid = (count != 3'd0);
-  assign current_tag   = record[read_pointer][15:0];
-  assign current_first = record[read_pointer][21:16];
-  assign current_error = record[read_pointer][22];
+  assign current_tag   = record[0][15:0];
+  assign current_first = record[0][21:16];
+  assign current_error = record[0][22];
 
   // ------------------------------------------------------------------
   // Line slots
   // ------------------------------------------------------------------
 
-  // A slot holds a written line until it is sent. Nothing else marks it,
-  // so the next page may write it as soon as its line has left.
+  // A slot holds a written line until it is sent, and the next page may
+  // write it from then on.
   logic [63:0] written;
   logic [63:0] line_error;
   logic [63:0] sent_mask;
@@ -118,6 +132,24 @@ module dcmp_return_order (
     end
   end
 
+  // A line counts as taken from its first drain transfer on. Without the
+  // transfers in flight a lane could see its own line of the previous
+  // page as free for the few cycles before it is marked written, and
+  // overwrite it when the next page asks for the same line first.
+  logic [15:0] in_flight [4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      in_flight[lane] = 16'd0;
+      if (drain_valid[lane]) begin
+        in_flight[lane] = in_flight[lane] | (16'd1 << drain_line[lane]);
+      end
+      if (stage_busy[lane]) begin
+        in_flight[lane] = in_flight[lane] | (16'd1 << done_line[lane]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -125,7 +157,7 @@ module dcmp_return_order (
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        drain_free[lane] <= ~written[16*lane +: 16];
+        drain_free[lane] <= ~(written[16*lane +: 16] | in_flight[lane]);
       end
     end
   end
@@ -134,39 +166,71 @@ module dcmp_return_order (
   // Order
   // ------------------------------------------------------------------
 
-  // The requested line leaves first, then the others ascending. The next
-  // ascending line is kept ahead so that it never equals the first line.
-  logic       first_pending;
+  // Return i of a page carries the first line for i = 0, and otherwise
+  // line j + (j >= first) with j = i - 1. The current and the following
+  // line are kept in flops with their written bits looked up a cycle
+  // ahead, so a send never waits on a 64-way select. A looked-up written
+  // bit stays true, because only the send of that line clears it. A page
+  // is loaded only while its record is present, and the record stays
+  // until the cycle after its last send.
+  logic       loaded;
+  logic [5:0] index;
+  logic [5:0] following;
+  logic [5:0] after_next;
   logic [5:0] next_line;
-  logic [5:0] sent_count;
-  logic [5:0] step_one;
-  logic [5:0] step_two;
+  logic       ready_q;
+  logic       error_q;
+  logic       current_written;
+  logic       next_written;
 
-  assign send_line  = first_pending ? current_first : next_line;
-  assign send       = current_valid & send_allowed & written[send_line];
+  assign following  = index + 6'd1;
+  assign after_next = following + {5'd0, (following >= current_first)};
+
+  assign current_written = written[send_line];
+  assign next_written    = written[next_line];
+
+  assign send       = loaded & ready_q & send_allowed;
   assign send_tag   = current_tag;
-  assign send_last  = (sent_count == 6'd63);
-  assign send_error = line_error[send_line] | current_error;
+  assign send_last  = (index == 6'd63);
+  assign send_error = error_q | current_error;
   assign pop        = send & send_last;
-
-  assign step_one = next_line + 6'd1;
-  assign step_two = next_line + 6'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_pending <= 1'b1;
-      next_line     <= 6'd0;
-      sent_count    <= 6'd0;
+      loaded  <= 1'b0;
+      ready_q <= 1'b0;
+    end else if (~loaded) begin
+      loaded  <= current_valid & ~pop_q;
+      ready_q <= 1'b0;
+    end else if (pop) begin
+      loaded  <= 1'b0;
+      ready_q <= 1'b0;
     end else if (send) begin
-      sent_count <= sent_count + 6'd1;
-      if (send_last) begin
-        first_pending <= 1'b1;
-      end else if (first_pending) begin
-        first_pending <= 1'b0;
-        next_line     <= (current_first == 6'd0) ? 6'd1 : 6'd0;
-      end else begin
-        next_line <= (step_one == current_first) ? step_two : step_one;
-      end
+      ready_q <= next_written;
+    end else begin
+      ready_q <= current_written;
+    end
+  end
+
+  // The error flag of a slot is written with its written bit, so the flag
+  // looked up with the written bit belongs to the same line.
+  always_ff @(posedge clk) begin
+    if (send) begin
+      error_q <= line_error[next_line];
+    end else begin
+      error_q <= line_error[send_line];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~loaded) begin
+      index     <= 6'd0;
+      send_line <= current_first;
+      next_line <= (current_first == 6'd0) ? 6'd1 : 6'd0;
+    end else if (send) begin
+      index     <= following;
+      send_line <= next_line;
+      next_line <= after_next;
     end
   end
 
@@ -201,7 +265,5 @@ module dcmp_return_order (
       page_tag    <= current_tag;
     end
   end
-
-  assign busy = current_valid;
 
 endmodule
