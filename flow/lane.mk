@@ -33,31 +33,57 @@ LANE_RESULTS = $(LANE_DIR)/results/asap7/dcmp_lane/base
 
 # Settings of the project's own stages, given to each command so that
 # they never reach another level's rules
+LANE_STAGE_SETTINGS = FLOW_VTS="L R SL" \
+                      DONT_USE_CELLS="$(LANE_DONT_USE)" \
+                      SCAN_ENABLE_PORT=scan_en \
+                      SCAN_CHAINS="clk scan_in[0] scan_out[0] clk scan_in[1] scan_out[1]" \
+                      $(LANE_LAYERS)
+
 LANE_STAGE_ENV = PLATFORM_DIR=$(LANE_PLATFORM) \
-                 FLOW_VTS="L R SL" \
                  MACRO_LIBS=$(LANE_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib \
                  STAGE_SDC=$(LANE_ROOT)/constraints/dcmp_lane.sdc \
                  STAGE_DIR=$(LANE_DIR) \
                  COMMON_DIR=$(LANE_ROOT)/flow/common \
-                 DONT_USE_CELLS="$(LANE_DONT_USE)" \
-                 SCAN_ENABLE_PORT=scan_en \
-                 SCAN_CHAINS="clk scan_in[0] scan_out[0] clk scan_in[1] scan_out[1]" \
-                 $(LANE_LAYERS)
+                 $(LANE_STAGE_SETTINGS)
 
 LANE_CHECK_SHAPES = $(LANE_ROOT)/scripts/check_macro_shapes
 
 # A stage reads $< and writes $@, with its log written without a pipe so
-# that a failing tool fails the rule. The top's rules can rebuild the lane
-# from another make, so each stage holds a lock on the lane folder.
+# that a failing tool fails the rule. Each stage holds an exclusive lock
+# on the lane folder, and the top reads the lane's views under a shared
+# one, so that it never sees a database half written.
 LANE_LOCK  = flock $(LANE_DIR)/.stage.lock
 
 lane_stage = $(LANE_STAGE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
              $(LANE_LOCK) $(LANE_OPENROAD) $(LANE_ROOT)/flow/lane/$(1) > $(LANE_DIR)/$(2) 2>&1 \
              || { tail -n 40 $(LANE_DIR)/$(2); exit 1; }
 
-LANE_COMMON = $(LANE_ROOT)/flow/common/open_stage.tcl
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
 
-.PHONY: platform lane-synth lane-floorplan lane-place lane-check-floorplan
+# A stage depends on the stamp of its inputs, not on the files. The stamp
+# is rewritten only when a checksum changes, so a fresh clone or a touched
+# file redoes nothing.
+LANE_STAMP   = $(LANE_ROOT)/scripts/content_stamp
+LANE_STAMPS  = $(LANE_DIR)/stamps
+LANE_SDC_IN  = $(LANE_ROOT)/constraints/dcmp_lane.sdc
+LANE_COMMON  = $(LANE_ROOT)/flow/common/open_stage.tcl $(LANE_SDC_IN)
+
+LANE_INPUTS_synth     = $(sort $(wildcard $(LANE_ROOT)/rtl/common/*.sv $(LANE_RTL_DIR)/*.sv)) \
+                        $(LANE_ROOT)/flow/lane/config.mk $(LANE_SDC_IN) $(LANE_CHECK_SHAPES)
+LANE_INPUTS_floorplan = $(LANE_ROOT)/flow/lane/floorplan.tcl $(LANE_ROOT)/flow/common/scan_swap.tcl $(LANE_COMMON)
+LANE_INPUTS_pdn       = $(LANE_ROOT)/flow/lane/pdn.tcl $(LANE_COMMON)
+LANE_INPUTS_global    = $(LANE_ROOT)/flow/lane/global_place.tcl $(LANE_ROOT)/flow/common/scan_stitch.tcl $(LANE_COMMON)
+LANE_INPUTS_place     = $(LANE_ROOT)/flow/lane/place.tcl $(LANE_ROOT)/flow/common/report_stage.tcl $(LANE_COMMON)
+LANE_INPUTS_views     = $(LANE_ROOT)/flow/top/lane_views.tcl $(LANE_SDC_IN)
+
+$(LANE_STAMPS)/%.sum: FORCE
+	$(LANE_STAMP) $@ $(LANE_INPUTS_$*) --setting '$(LANE_STAGE_SETTINGS)'
+
+FORCE:
+
+.PHONY: platform lane-synth lane-floorplan lane-place lane-views lane-check-floorplan FORCE
 
 # ----------------------------------------------------------------------
 # Platform
@@ -65,9 +91,14 @@ LANE_COMMON = $(LANE_ROOT)/flow/common/open_stage.tcl
 
 platform: $(LANE_PLATFORM)/.made
 
-$(LANE_PLATFORM)/.made: $(LANE_ROOT)/flow/common/make_platform.sh $(wildcard $(LANE_ROOT)/macros/*.v)
-	$(LANE_ROOT)/flow/common/make_platform.sh $(LANE_PLATFORM) $(LANE_ROOT)/macros
-	touch $@
+# The platform copy is shared by both levels. .made holds the checksum of
+# its inputs, so it changes only when they do.
+$(LANE_PLATFORM).sum: FORCE
+	$(LANE_STAMP) $@ $(LANE_ROOT)/flow/common/make_platform.sh $(sort $(wildcard $(LANE_ROOT)/macros/*.v))
+
+$(LANE_PLATFORM)/.made: $(LANE_PLATFORM).sum
+	FLOW_HOME=$(FLOW_HOME) $(LANE_ROOT)/flow/common/make_platform.sh $(LANE_PLATFORM) $(LANE_ROOT)/macros
+	cp $< $@
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -75,14 +106,13 @@ $(LANE_PLATFORM)/.made: $(LANE_ROOT)/flow/common/make_platform.sh $(wildcard $(L
 
 lane-synth: $(LANE_DIR)/1_synth.odb
 
-$(LANE_DIR)/1_synth.odb: $(LANE_PLATFORM)/.made $(LANE_ROOT)/flow/lane/config.mk \
-                         $(wildcard $(LANE_ROOT)/rtl/common/*.sv $(LANE_RTL_DIR)/*.sv)
+$(LANE_DIR)/1_synth.odb: $(LANE_PLATFORM)/.made $(LANE_STAMPS)/synth.sum
 	mkdir -p $(LANE_DIR)
 	$(LANE_LOCK) $(LANE_ORFS) clean_synth
 	$(LANE_LOCK) $(LANE_ORFS) synth
 	$(LANE_CHECK_SHAPES) $(LANE_RESULTS)/1_2_yosys.v
-	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_DIR)/1_synth.v
-	cp $(LANE_RESULTS)/1_synth.odb $@
+	$(LANE_LOCK) cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_DIR)/1_synth.v
+	$(LANE_LOCK) cp $(LANE_RESULTS)/1_synth.odb $@
 
 # ----------------------------------------------------------------------
 # Floorplan, power grid
@@ -90,12 +120,11 @@ $(LANE_DIR)/1_synth.odb: $(LANE_PLATFORM)/.made $(LANE_ROOT)/flow/lane/config.mk
 
 lane-floorplan: $(LANE_DIR)/2_floorplan.odb
 
-$(LANE_DIR)/2_1_floorplan.odb: $(LANE_DIR)/1_synth.odb $(LANE_ROOT)/flow/lane/floorplan.tcl \
-                               $(LANE_ROOT)/flow/common/scan_swap.tcl $(LANE_COMMON)
+$(LANE_DIR)/2_1_floorplan.odb: $(LANE_DIR)/1_synth.odb $(LANE_STAMPS)/floorplan.sum
 	$(call lane_stage,floorplan.tcl,2_1_floorplan.log)
 	$(LANE_CHECK_SHAPES) $(LANE_DIR)/2_1_floorplan.v $(LANE_DIR)/2_1_floorplan.def
 
-$(LANE_DIR)/2_floorplan.odb: $(LANE_DIR)/2_1_floorplan.odb $(LANE_ROOT)/flow/lane/pdn.tcl
+$(LANE_DIR)/2_floorplan.odb: $(LANE_DIR)/2_1_floorplan.odb $(LANE_STAMPS)/pdn.sum
 	$(call lane_stage,pdn.tcl,2_2_pdn.log)
 	$(LANE_CHECK_SHAPES) $(LANE_DIR)/2_floorplan.v $(LANE_DIR)/2_floorplan.def
 
@@ -105,16 +134,26 @@ $(LANE_DIR)/2_floorplan.odb: $(LANE_DIR)/2_1_floorplan.odb $(LANE_ROOT)/flow/lan
 
 lane-place: $(LANE_DIR)/3_place.odb
 
-$(LANE_DIR)/3_1_global.odb: $(LANE_DIR)/2_floorplan.odb $(LANE_ROOT)/flow/lane/global_place.tcl \
-                            $(LANE_ROOT)/flow/common/scan_stitch.tcl $(LANE_COMMON) \
-                            $(LANE_ROOT)/constraints/dcmp_lane.sdc
+$(LANE_DIR)/3_1_global.odb: $(LANE_DIR)/2_floorplan.odb $(LANE_STAMPS)/global.sum
 	$(call lane_stage,global_place.tcl,3_1_global.log)
 	$(LANE_CHECK_SHAPES) $(LANE_DIR)/3_1_global.v $(LANE_DIR)/3_1_global.def
 
-$(LANE_DIR)/3_place.odb: $(LANE_DIR)/3_1_global.odb $(LANE_ROOT)/flow/lane/place.tcl \
-                         $(LANE_ROOT)/flow/common/report_stage.tcl
+$(LANE_DIR)/3_place.odb: $(LANE_DIR)/3_1_global.odb $(LANE_STAMPS)/place.sum
 	$(call lane_stage,place.tcl,3_place.log)
 	$(LANE_CHECK_SHAPES) $(LANE_DIR)/3_place.v $(LANE_DIR)/3_place.def
+
+# ----------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------
+
+lane-views: $(LANE_DIR)/views/dcmp_lane.lef
+
+$(LANE_DIR)/views/dcmp_lane.lef: $(LANE_DIR)/3_place.odb $(LANE_STAMPS)/views.sum
+	mkdir -p $(LANE_DIR)/views
+	PLATFORM_DIR=$(LANE_PLATFORM) FLOW_VTS="L R SL" LANE_DB=$< LANE_SDC=$(LANE_SDC_IN) LANE_VIEWS=$(LANE_DIR)/views \
+	    $(LANE_LOCK) $(LANE_OPENROAD) $(LANE_ROOT)/flow/top/lane_views.tcl > $(LANE_DIR)/views/lane_views.log 2>&1 \
+	    || { tail -n 40 $(LANE_DIR)/views/lane_views.log; exit 1; }
+	test -s $(LANE_DIR)/views/dcmp_lane_slow.lib
 
 # ----------------------------------------------------------------------
 # Checks

@@ -8,14 +8,15 @@ TOP_BUILD     ?= $(TOP_ROOT)/build
 TOP_PLATFORM  ?= $(TOP_BUILD)/platform/asap7
 TOP_DIR       ?= $(TOP_BUILD)/dcmp
 TOP_RTL_DIR   ?= $(TOP_ROOT)/rtl/top
-TOP_CORES     ?= 4
+TOP_CORES     ?= $(or $(THREADS),4)
 TOP_OPENROAD  ?= openroad -exit -no_init -threads $(TOP_CORES)
 
-# Lane views come from the lane's placed database until its own run
-# writes them.
+# The lane's own rules write its views. The top takes a copy of them and
+# never names the lane's files as prerequisites, so that no top target
+# rebuilds the lane while another run works on it.
+TOP_LANE_DIR  ?= $(or $(LANE_DIR),$(TOP_BUILD)/dcmp_lane)
 LANE_VIEWS    ?= $(TOP_DIR)/lane_views
-LANE_PLACED   ?= $(TOP_BUILD)/dcmp_lane/3_place.odb
-LANE_SDC      ?= $(TOP_ROOT)/constraints/dcmp_lane.sdc
+LANE_VIEW_FILES = dcmp_lane.lef dcmp_lane_slow.lib
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 has no scan twin.
@@ -41,19 +42,21 @@ TOP_SCAN_CHAINS = $(foreach chain,8 9 10 11 12 13 14,clk scan_in[$(chain)] scan_
 # Settings of the project's own stages, given to each command so that the
 # lane's exported settings never leak in
 TOP_SRAM_LIBS = $(foreach name,fakeregfile_64x64 fakeram_256x64 fakeram7_256x32,$(TOP_PLATFORM)/lib/NLDM/$(name).lib)
+TOP_STAGE_SETTINGS = FLOW_VTS="L R" \
+                     DONT_USE_CELLS="$(TOP_DONT_USE)" \
+                     MIN_ROUTING_LAYER=M2 \
+                     MAX_ROUTING_LAYER=M7 \
+                     MIN_CLK_ROUTING_LAYER=M4 \
+                     SCAN_ENABLE_PORT=scan_en \
+                     SCAN_CHAINS="$(TOP_SCAN_CHAINS)"
+
 TOP_STAGE_ENV = PLATFORM_DIR=$(TOP_PLATFORM) \
-                FLOW_VTS="L R" \
                 MACRO_LIBS="$(TOP_SRAM_LIBS) $(LANE_VIEWS)/dcmp_lane_slow.lib" \
                 STAGE_SDC=$(TOP_ROOT)/constraints/dcmp.sdc \
                 STAGE_DIR=$(TOP_DIR) \
                 COMMON_DIR=$(TOP_ROOT)/flow/common \
                 TOP_FLOW_DIR=$(TOP_ROOT)/flow/top \
-                DONT_USE_CELLS="$(TOP_DONT_USE)" \
-                MIN_ROUTING_LAYER=M2 \
-                MAX_ROUTING_LAYER=M7 \
-                MIN_CLK_ROUTING_LAYER=M4 \
-                SCAN_ENABLE_PORT=scan_en \
-                SCAN_CHAINS="$(TOP_SCAN_CHAINS)"
+                $(TOP_STAGE_SETTINGS)
 
 TOP_CHECK_SHAPES = $(TOP_ROOT)/scripts/check_macro_shapes
 
@@ -63,20 +66,54 @@ top_stage = $(TOP_STAGE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
             $(TOP_OPENROAD) $(TOP_ROOT)/flow/top/$(1) > $(TOP_DIR)/$(2) 2>&1 \
             || { tail -n 40 $(TOP_DIR)/$(2); exit 1; }
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-check-floorplan
+.PHONY: top-lane-views top-synth top-floorplan top-place top-check-floorplan ci-flow pictures FORCE
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# Stages depend on the checksums of their inputs, as in the lane's rules
+TOP_STAMP   = $(TOP_ROOT)/scripts/content_stamp
+TOP_STAMPS  = $(TOP_DIR)/stamps
+TOP_SDC     = $(TOP_ROOT)/constraints/dcmp.sdc
+TOP_COMMON  = $(TOP_ROOT)/flow/common/open_stage.tcl $(TOP_SDC)
+
+TOP_INPUTS_synth     = $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv $(TOP_RTL_DIR)/*.sv)) \
+                       $(TOP_ROOT)/flow/top/config.mk $(TOP_SDC) $(TOP_CHECK_SHAPES)
+TOP_INPUTS_floorplan = $(TOP_ROOT)/flow/top/floorplan.tcl $(TOP_ROOT)/flow/top/pins.tcl \
+                       $(TOP_ROOT)/flow/common/scan_swap.tcl $(TOP_COMMON)
+TOP_INPUTS_pdn       = $(TOP_ROOT)/flow/top/pdn.tcl $(TOP_COMMON)
+TOP_INPUTS_global    = $(TOP_ROOT)/flow/top/global_place.tcl $(TOP_ROOT)/flow/top/pins.tcl \
+                       $(TOP_ROOT)/flow/common/scan_stitch.tcl $(TOP_COMMON)
+TOP_INPUTS_place     = $(TOP_ROOT)/flow/top/place.tcl $(TOP_COMMON)
+TOP_INPUTS_lane      = $(addprefix $(TOP_DIR)/lane_snapshot/,$(LANE_VIEW_FILES))
+
+$(TOP_STAMPS)/%.sum: FORCE
+	$(TOP_STAMP) $@ $(TOP_INPUTS_$*) --setting '$(TOP_STAGE_SETTINGS)'
+
+FORCE:
 
 # ----------------------------------------------------------------------
 # Lane views
 # ----------------------------------------------------------------------
 
+# The snapshot is taken under a shared lock on the lane folder, so it
+# waits for a lane stage that is writing. A missing view stops the top
+# with the command that makes it.
 top-lane-views: $(LANE_VIEWS)/dcmp_lane.lef
 
-$(LANE_VIEWS)/dcmp_lane.lef: $(LANE_PLACED) $(LANE_SDC) $(TOP_ROOT)/flow/top/lane_views.tcl
+$(TOP_STAMPS)/lane.sum: FORCE
+	@for name in $(LANE_VIEW_FILES); do \
+	    test -s $(TOP_LANE_DIR)/views/$$name \
+	    || { echo "top: $(TOP_LANE_DIR)/views/$$name is missing, make lane-views writes it"; exit 1; }; \
+	done
+	mkdir -p $(TOP_DIR)/lane_snapshot
+	flock -s $(TOP_LANE_DIR)/.stage.lock cp $(addprefix $(TOP_LANE_DIR)/views/,$(LANE_VIEW_FILES)) $(TOP_DIR)/lane_snapshot/
+	$(TOP_STAMP) $@ $(TOP_INPUTS_lane)
+
+$(LANE_VIEWS)/dcmp_lane.lef: $(TOP_STAMPS)/lane.sum
 	mkdir -p $(LANE_VIEWS)
-	PLATFORM_DIR=$(TOP_PLATFORM) FLOW_VTS="L R SL" LANE_DB=$(LANE_PLACED) LANE_SDC=$(LANE_SDC) \
-	LANE_VIEWS=$(LANE_VIEWS) $(TOP_OPENROAD) $(TOP_ROOT)/flow/top/lane_views.tcl \
-	    > $(LANE_VIEWS)/lane_views.log 2>&1 || { tail -n 40 $(LANE_VIEWS)/lane_views.log; exit 1; }
-	test -s $(LANE_VIEWS)/dcmp_lane_slow.lib
+	cp $(TOP_INPUTS_lane) $(LANE_VIEWS)/
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -84,9 +121,7 @@ $(LANE_VIEWS)/dcmp_lane.lef: $(LANE_PLACED) $(LANE_SDC) $(TOP_ROOT)/flow/top/lan
 
 top-synth: $(TOP_DIR)/1_synth.odb
 
-$(TOP_DIR)/1_synth.odb: $(TOP_PLATFORM)/.made $(LANE_VIEWS)/dcmp_lane.lef \
-                        $(wildcard $(TOP_ROOT)/rtl/common/*.sv $(TOP_RTL_DIR)/*.sv) \
-                        $(TOP_ROOT)/constraints/dcmp.sdc $(TOP_ROOT)/flow/top/config.mk
+$(TOP_DIR)/1_synth.odb: $(TOP_PLATFORM)/.made $(LANE_VIEWS)/dcmp_lane.lef $(TOP_STAMPS)/synth.sum
 	mkdir -p $(TOP_DIR)
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
@@ -100,13 +135,11 @@ $(TOP_DIR)/1_synth.odb: $(TOP_PLATFORM)/.made $(LANE_VIEWS)/dcmp_lane.lef \
 
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 
-$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/1_synth.odb $(TOP_ROOT)/flow/top/floorplan.tcl \
-                              $(TOP_ROOT)/flow/top/pins.tcl $(TOP_ROOT)/flow/common/open_stage.tcl \
-                              $(TOP_ROOT)/flow/common/scan_swap.tcl
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/1_synth.odb $(TOP_STAMPS)/floorplan.sum
 	$(call top_stage,floorplan.tcl,2_1_floorplan.log)
 	$(TOP_CHECK_SHAPES) $(basename $@).v
 
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_1_floorplan.odb $(TOP_ROOT)/flow/top/pdn.tcl
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_1_floorplan.odb $(TOP_STAMPS)/pdn.sum
 	$(call top_stage,pdn.tcl,2_2_pdn.log)
 	$(TOP_CHECK_SHAPES) $(basename $@).def
 
@@ -116,12 +149,11 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_1_floorplan.odb $(TOP_ROOT)/flow/top/pd
 
 top-place: $(TOP_DIR)/3_place.odb
 
-$(TOP_DIR)/3_1_global.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_ROOT)/flow/top/global_place.tcl \
-                           $(TOP_ROOT)/flow/top/pins.tcl $(TOP_ROOT)/flow/common/scan_stitch.tcl
+$(TOP_DIR)/3_1_global.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_STAMPS)/global.sum
 	$(call top_stage,global_place.tcl,3_1_global.log)
 	$(TOP_CHECK_SHAPES) $(basename $@).v
 
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_1_global.odb $(TOP_ROOT)/flow/top/place.tcl
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_1_global.odb $(TOP_STAMPS)/place.sum
 	$(call top_stage,place.tcl,3_place.log)
 	$(TOP_CHECK_SHAPES) $(basename $@).v $(basename $@).def
 
@@ -131,3 +163,38 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_1_global.odb $(TOP_ROOT)/flow/top/place.tcl
 
 top-check-floorplan: $(TOP_DIR)/3_place.odb
 	$(TOP_STAGE_ENV) CHECK_DB=$< $(TOP_OPENROAD) $(TOP_ROOT)/flow/top/check_floorplan.tcl
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+# The lane through placement with its checks, then the top's synthesis on
+# the lane's views, then the early sign-off of both. The steps run one
+# after the other because the top takes the lane's views without a
+# prerequisite.
+CI_SIGNOFF ?= $(TOP_BUILD)/signoff
+CI_MAKE     = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
+
+ci-flow:
+	$(CI_MAKE) platform lane-place
+	$(CI_MAKE) lane-check-floorplan lane-views
+	$(CI_MAKE) top-synth
+	$(TOP_CHECK_SHAPES) $(TOP_LANE_DIR)/1_synth.v $(TOP_LANE_DIR)/3_place.v $(TOP_LANE_DIR)/3_place.def $(TOP_DIR)/1_synth.v
+	signoff run signoff/dcmp_lane.toml -j $(TOP_CORES) --early $(TOP_LANE_DIR)/3_place.odb --out $(CI_SIGNOFF)/dcmp_lane.early
+	signoff run signoff/dcmp.toml -j $(TOP_CORES) --early $(TOP_DIR)/1_synth.v --out $(CI_SIGNOFF)/dcmp.early
+
+# ----------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------
+
+# Drawn from the placed DEFs. The top shows each lane as its abstract.
+PICTURE_DIR ?= $(TOP_ROOT)/doc/images
+PICTURE      = $(or $(PYTHON_EXE),python3) $(TOP_ROOT)/scripts/layout_picture.py
+
+pictures:
+	$(PICTURE) --platform $(TOP_PLATFORM) --def $(TOP_LANE_DIR)/3_place.def \
+	    --lef $(TOP_PLATFORM)/lef/fakeregfile_64x64.lef \
+	    --output $(PICTURE_DIR)/dcmp_lane_placed.png
+	$(PICTURE) --platform $(TOP_PLATFORM) --def $(TOP_DIR)/3_place.def \
+	    --lef $(TOP_SRAM_LIBS:$(TOP_PLATFORM)/lib/NLDM/%.lib=$(TOP_PLATFORM)/lef/%.lef) $(LANE_VIEWS)/dcmp_lane.lef \
+	    --output $(PICTURE_DIR)/dcmp_placed.png

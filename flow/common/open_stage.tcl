@@ -31,7 +31,41 @@ foreach {corner process} {slow SS fast FF} {
 # ----------------------------------------------------------------------
 
 read_db $::env(STAGE_INPUT)
+
+# OpenSTA only warns when an SDC name matches nothing, so the warnings are
+# caught here and stop the stage.
+utl::teeStringBegin
 read_sdc $::env(STAGE_SDC)
+set sdc_messages [utl::teeStringEnd]
+set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\].*(?:not found|no valid objects).*$} $sdc_messages]
+if {[llength $unmatched]} {
+    error "open_stage: [llength $unmatched] SDC names match nothing, first: [lindex $unmatched 0]"
+}
+
+# Unclocked registers, ports without a delay, unconstrained endpoints,
+# loops. A scan input is left out while it is unconnected, because the
+# chains are stitched only after global placement.
+set setup_findings 0
+foreach finding [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+    set objects {}
+    foreach name [lrange $finding 1 end] {
+        if {[string match */SI $name]} {
+            set scan_input [sta::sta_to_db_pin [sta::find_pin $name]]
+            if {[$scan_input getNet] eq "NULL"} continue
+        }
+        lappend objects $name
+    }
+    if {[llength $objects]} {
+        puts "open_stage: [lindex $finding 0]"
+        foreach name [lrange $objects 0 19] {
+            puts "  $name"
+        }
+        incr setup_findings [llength $objects]
+    }
+}
+if {$setup_findings} {
+    error "open_stage: $setup_findings unconstrained or unclocked timing objects"
+}
 
 # ----------------------------------------------------------------------
 # Cells and layers
@@ -57,11 +91,67 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------
+# Supplies and macros before writing
+# ----------------------------------------------------------------------
+
+# Cells added after the power grid (port buffers, repair) get their
+# supply pins from the stored global connections. Every supply pin must
+# then be on a net, and every macro placed inside the core without
+# overlap, before a stage writes its database.
+proc check_stage {} {
+    set block [ord::get_db_block]
+
+    if {[$block findNet VDD] ne "NULL"} {
+        global_connect
+        set unconnected {}
+        foreach inst [$block getInsts] {
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                    lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+        if {[llength $unconnected]} {
+            error "check_stage: [llength $unconnected] supply pins unconnected, first [lindex $unconnected 0]"
+        }
+    }
+
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {![$inst isPlaced]} {
+            error "check_stage: macro [$inst getName] is not placed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "check_stage: macro [$inst getName] reaches outside the core"
+        }
+        foreach other $macros {
+            if {$other eq $inst} break
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                error "check_stage: macros [$inst getName] and [$other getName] overlap"
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------
 # Stage output
 # ----------------------------------------------------------------------
 
 proc write_stage {} {
     set output $::env(STAGE_OUTPUT)
+    if {[llength [[ord::get_db_block] getRows]]} {
+        check_stage
+    }
     set base [file rootname $output]
     write_db $output
     write_verilog $base.v
