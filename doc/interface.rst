@@ -187,7 +187,7 @@ falls only after ``reg_req`` is low. ``reg_ack`` and ``reg_rdata`` come from
 high. ``reg_rdata`` is zero after a write.
 
 The access itself is performed in the ``clk`` domain, after the request has
-passed a two-flop synchronizer. A transfer takes about 3 ``reg_clk`` cycles.
+passed a two-flop synchronizer. A transfer takes about 4 ``reg_clk`` cycles.
 
 4.2 Register map
 ----------------

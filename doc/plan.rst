@@ -376,11 +376,33 @@ section 13 gives the two streams where this limits throughput.
 6.3 Read schedule for every pair of alignments
 ----------------------------------------------
 
-This section is filled from the copy engine's cycle model, which must run
-before the copy engine's RTL is written. For every end alignment of A, start
-alignment of B and split ``m`` (8 x 8 x 7 cases) it gives the bank, word and
-cycle of every read of A and B from word ``k - 1`` to word ``k + 1``, and it
-marks the cases that stall. The table is not yet part of this document.
+Let ``s`` be the bytes of segment A in output word ``k`` (1 to 7), ``a`` the
+position of A's next source byte within its word, and ``b`` that of B's first
+source byte. A's tail needs a new word when ``a`` is 0 or ``a + s`` is above
+8. B's head needs one word when ``b`` is at most ``s``, otherwise two, one in
+each bank. Every pair of alignments falls into one row of the table below,
+which gives the reads issued for word ``k - 1`` (cycle ``c - 1``) and for word
+``k`` (cycle ``c``).
+
+===========================  ==========================  =============================  ==========================  =====
+A's tail                     B's head                    Cycle ``c - 1``                Cycle ``c``                 Stall
+===========================  ==========================  =============================  ==========================  =====
+no new word                  one word                    nothing for B                  B's word                    0
+no new word                  two words                   nothing for B                  both B words, one a bank    0
+new word in bank X           one word, other bank        nothing for B                  A's word and B's word       0
+new word in bank X           one word in bank X          A's word on bank X (free)      B's word                    0
+new word in bank X           two words                   A's word on bank X (free)      both B words                0
+new word, both banks busy    any                         no bank free                   third word needed           1
+at ``c - 1``
+===========================  ==========================  =============================  ==========================  =====
+
+The last row occurs only when A is 9 to 15 bytes long and its head took both
+banks in cycle ``c - 1``. It costs one cycle. B's words are fetched in cycle
+``c - 1`` only when B's window is certain to issue in cycle ``c``, which keeps
+every round trip at 5 cycles or less. With 8-byte matches no stall occurs for
+any of the 448 combinations of split and alignments (the ``far_pairs`` test
+case). On the sustained workload 37 such stalls were counted in 160
+sub-blocks.
 
 7 Floorplan
 ===========
@@ -388,8 +410,9 @@ marks the cases that stall. The table is not yet part of this document.
 7.1 Lane
 --------
 
-The lane is a rectangle of about 90 um by 96 um, to be resized from the first
-synthesis to 53% starting utilization of its rows. Its pins sit on the south
+The lane is a rectangle of 118.854 um by 95.04 um, sized from the first
+synthesis to 53% starting utilization of its rows, where the plan's first
+guess was 90 um by 96 um. Its pins sit on the south
 edge, which faces the spine. The six ``fakeregfile_64x64`` (8.36 um by
 28 um, pins on one long edge on M4) stand in two columns of three along the
 west and east edges, pins facing inward. From the pin edge outward each column
@@ -402,26 +425,30 @@ The height is set by the macro columns, as shown in the table below.
 ===================================================  ==========
 Item                                                 Height
 ===================================================  ==========
-three stacked macros, 3 x 28 um                      84 um
-halos at both ends of a column, 2 x 2 um             4 um
-block ring and its core offset, both edges           3 um
-rows at the pin edge for the port flops              5 um
-total                                                96 um
+rows at the pin edge for the port flops, 10 rows     2.70 um
+halo between the rows and the first macro            2.00 um
+three stacked macros with two 2 um gaps              88.00 um
+north macro flush with the core edge                 0
+core, rounded up to 344 rows of 0.27 um              92.88 um
+edge margin, both edges, 2 x 1.08 um                 2.16 um
+die                                                  95.04 um
 ===================================================  ==========
 
-The width follows from the cell area ``A`` of the first synthesis. The
-columns take 2 x (8.36 + 2 x 2) = 24.7 um and the ring 3 um, and the rows
-between the columns, 93 um high, must hold ``A / 0.53``. At the estimated
-25,000 cells of about 0.12 um² each, with the hold buffers, ``A`` is about
-3,100 um², so the rows need 63 um and the lane about 91 um. The 463 pins fit
-on the 73 um of the south edge that the macro columns leave free, on M3 and M5
-at two tracks apart.
+The width follows from the cell area of the synthesized and scan-swapped
+netlist plus the six macros, divided by 0.53 and by the 92.88 um core height.
+The first complete synthesis gave about 35,000 cells instead of the 25,000
+estimated (run record "First synthesis of the lane"), and run L4 gave
+5,742.6 um\ :sup:`2` of cells and macros, so the core is 116.69 um and the
+die 118.854 um wide. The copy width stays at 8, because a smaller one halves
+the decode rate. The 463 signal pins sit on M5 on the south edge over
+49.5 um, ordered drain, status, command, clock, reset and scan, then input
+beats from west to east.
 
 7.2 Top
 -------
 
-The top is a rectangle of about 200 um by 274 um with a margin of 5 um at
-every edge. A spine 72 um high runs west to east through its middle. Two lanes
+The top is a rectangle of 258.624 um by 272.448 um with a margin of about
+5 um at every edge. A spine 72 um high runs west to east through its middle. Two lanes
 stand north of it in orientation R0 (``u_lane0`` west, ``u_lane1`` east) and
 two south in orientation MX (``u_lane2`` west, ``u_lane3`` east), each with its
 pin edge against the spine, and the channels between west and east lanes are
@@ -434,14 +461,22 @@ toward its middle. The register port, clock, reset and scan pins enter on the
 south edge through the channel between ``u_lane2`` and ``u_lane3``. Signals
 route up to M7, and the grid uses M8 and M9.
 
-The outline is derived in the table below.
+The outline is derived in the table below. Every edge is placed on a
+0.576 um grid, a multiple of the M1 to M7 track pitches, so that the lanes'
+pins stay on the top's tracks.
 
-=========================================  ====================================
+=========================================  ============================================
 Dimension                                  Derivation
-=========================================  ====================================
-width, 200 um                              5 + 90 + 10 + 90 + 5 um
-height, 274 um                             5 + 96 + 72 + 96 + 5 um
-=========================================  ====================================
+=========================================  ============================================
+width, 258.624 um                          5.184 margin + 118.854 lane + 10.152 channel
+                                           + 118.854 lane + east margin, rounded up
+height, 272.448 um                         5.184 + 95.04 + 72.0 + 95.04 + 5.184 um
+=========================================  ============================================
+
+The 5 um margin keeps the lanes' 2 um halo and the ends of the M9 straps
+inside the die. The 10.152 um channel, below the 12 um limit, carries the
+121 south pins at two tracks apart on M5 and M7 (about 6.6 um) and one M9
+supply pair.
 
 The floorplan script places every edge on a 0.576 um grid, a multiple of the
 M1 to M7 track pitches, so the final outline follows from the lane's final

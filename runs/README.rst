@@ -1,0 +1,49 @@
+.. ======================================================================
+.. README.rst   runs table of Kington-DCMP
+.. ======================================================================
+
+=====================
+Kington-DCMP runs
+=====================
+
+1 Runs table
+============
+
+Each flow run that decided something is listed below. Timing is at SS with 5%
+OCV, the 10% derate on the typical-only macros and 30 ps setup uncertainty,
+with ideal clocks before the clock tree. Hold is read at the same stage, not
+repaired. Area is the placed standard-cell area without macros. A dash marks
+a figure that the stage does not give.
+
+=====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
+Run    Level        Stage reached        WNS (ps)    TNS (ps)    Hold (ps)  Overflow    DRC    Cells, area
+=====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
+L1     dcmp_lane    global placement     -584        -507,000    --         --          --     35,406 synth
+L2     dcmp_lane    placement            -1.4        -1.8        --         --          --     35,756
+L3     dcmp_lane    placement            +26.0       0           --         --          --     36,757
+L4     dcmp_lane    placement            +38.9       0           -8         --          --     34,695
+T1     dcmp         placement            -71.5       -28,200     --         0 (probe)   --     42,896, 6,426 um²
+=====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
+
+2 Sign-off command runs
+=======================
+
+The sign-off command's runs on the RTL are listed below.
+
+=====  =======================================  ==========================================================
+Run    Checks                                   Result
+=====  =======================================  ==========================================================
+S1     lock, design, bench                      all passed; 11 runs in 39 s; page_cycles 129.2,
+                                                lane_bytes_per_cycle 7.82, copy_window_cycles 5
+S2     lock, design, bench, coverage,           coverage passed; mutants 22 of 30 caught (73%, at least
+       mutants, goals                           85% needed), control draw passed; goal page_cycles failed
+S3     dcmp_lane early on run L4                lock, placement (taps), exceptions, constrained and sdc
+                                                passed in both modes
+=====  =======================================  ==========================================================
+
+3 Run records
+=============
+
+Each run that decided something has a short record beside this table: the
+first synthesis and placement of the lane (runs L1 to L4), and the first
+placement of the top (run T1).
