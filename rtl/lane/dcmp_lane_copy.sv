@@ -316,6 +316,12 @@ module dcmp_lane_copy (
   logic [63:0] fresh_word [2];
   logic [63:0] kept_word [2];
   logic        merge_slot;
+  logic        next_follows;
+
+  // The next window is sure of its successor in the next cycle when a third
+  // window is queued or arrives now. Its first far words may then be
+  // fetched early.
+  assign next_follows = ((queue_count + {2'b00, window_valid}) >= 3'd3) || next.end_flag;
 
   dcmp_lane_aligner u_aligner (
     .clk               (clk),
@@ -328,7 +334,7 @@ module dcmp_lane_copy (
     .current_b_need    (current.b_need),
     .current_b_address (current_b_address),
     .next_valid        (queue_count >= 3'd2),
-    .next_follows      ((queue_count + {2'b00, window_valid} >= 3'd4) || next.end_flag),
+    .next_follows      (next_follows),
     .next_first        (next.first_far),
     .next_a_need       (next.a_need),
     .next_a_address    (next_a_address),

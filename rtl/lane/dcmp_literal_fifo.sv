@@ -1,5 +1,5 @@
 // ======================================================================
-// dcmp_literal_fifo.sv   32-byte literal FIFO of the lane input
+// dcmp_literal_fifo.sv   48-byte literal FIFO of the lane input
 // ======================================================================
 
 module dcmp_literal_fifo (
@@ -19,27 +19,31 @@ module dcmp_literal_fifo (
   output logic [63:0]  head_data
 );
 
-  logic [31:0][7:0] stored;
+  logic [47:0][7:0] stored;
+  logic [5:0]       fill;
   logic [4:0]       rotation;
   logic [511:0]     window_twice;
   logic [31:0][7:0] rotated;
-  logic [31:0][7:0] merged;
-  logic [31:0][7:0] shifted;
-  logic [4:0]       level_after_pop;
+  logic [47:0][7:0] merged;
+  logic [47:0][7:0] shifted;
+  logic [5:0]       fill_after_pop;
 
-  // The level stays within 31 even when nothing is popped, since a push
-  // never exceeds the free bytes.
-  assign free = 5'd31 - level;
+  // The parser and the plan see both counts saturated at 31, so their
+  // 5-bit compares stay as they were. A push never exceeds the free bytes,
+  // so the fill stays within 47.
+  assign free  = (fill > 6'd16) ? 5'(6'd47 - fill) : 5'd31;
+  assign level = (fill >= 6'd31) ? 5'd31 : fill[4:0];
 
   // One rotation takes the pushed bytes from the parser window straight
   // to the free end of the FIFO.
-  assign rotation     = push_start - level;
+  assign rotation     = push_start - fill[4:0];
   assign window_twice = {window, window};
   assign rotated      = 256'(window_twice >> {rotation, 3'b000});
 
+  // Bytes 32 to 47 take the same rotation as bytes 0 to 15
   always_comb begin
-    for (int index = 0; index < 32; index++) begin
-      merged[index] = (5'(index) < level) ? stored[index] : rotated[index];
+    for (int index = 0; index < 48; index++) begin
+      merged[index] = (6'(index) < fill) ? stored[index] : rotated[index % 32];
     end
   end
 
@@ -51,18 +55,18 @@ module dcmp_literal_fifo (
   end
 
   // Level, with the pushed count selected last
-  assign level_after_pop = level - 5'(pop_count);
+  assign fill_after_pop = fill - 6'(pop_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      level <= 5'd0;
+      fill <= 6'd0;
     end else begin
       if (push_short) begin
-        level <= level_after_pop + {1'b0, short_count};
+        fill <= fill_after_pop + {2'd0, short_count};
       end else if (push_run) begin
-        level <= level_after_pop + run_count;
+        fill <= fill_after_pop + {1'b0, run_count};
       end else begin
-        level <= level_after_pop;
+        fill <= fill_after_pop;
       end
     end
   end
