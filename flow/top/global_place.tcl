@@ -13,6 +13,12 @@ source $::env(COMMON_DIR)/open_stage.tcl
 remove_buffers
 buffer_ports -inputs -outputs
 
+# host_rsp_ready reaches the eight enables of the output groups through
+# its port buffer with 320 ps left, and the default BUFx2 gave a 97 ps
+# slew there, so that buffer is sized up.
+set ready_load [get_pins -of_objects [get_nets host_rsp_ready] -filter "direction == input"]
+replace_cell [get_cells -of_objects $ready_load] BUFx6f_ASAP7_75t_R
+
 # buffer_ports skips inputs under case analysis
 foreach port {scan_mode scan_en} {
     insert_buffer -net $port -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${port}_port_buffer
@@ -38,12 +44,55 @@ global_placement -skip_io -density $target_density -pad_left 1 -pad_right 1
 
 source $::env(TOP_FLOW_DIR)/pins.tcl
 
+# ----------------------------------------------------------------------
+# Port gate synchronizers
+# ----------------------------------------------------------------------
+
+# The reset gates of the host and memory handshakes follow their own
+# synchronizers, and rst_n on the south edge draws those flops to the
+# middle of the die, 130 um from the gates. They are held beside their
+# handshake pins for the timing-driven pass and legalized later.
+proc hold_beside_pins {prefix pin_names inset} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set sum_y 0
+    foreach name $pin_names {
+        set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set y [expr {$sum_y / [llength $pin_names]}]
+    if {$inset > 0} {
+        set x [expr {[$core xMin] + [ord::microns_to_dbu $inset]}]
+    } else {
+        set x [expr {[$core xMax] + [ord::microns_to_dbu $inset]}]
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![string match "${prefix}.*" [$inst getName]]} continue
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+    if {![llength $held]} {
+        error "global_place: no instance of $prefix"
+    }
+    return $held
+}
+
+set held_synchronizers [concat \
+    [hold_beside_pins u_host_reset_sync   {host_rsp_valid host_req_ready}  3.0] \
+    [hold_beside_pins u_memory_reset_sync {mem_req_valid mem_rsp_ready}   -5.0]]
+
 global_placement \
     -timing_driven \
     -routability_driven \
     -density $target_density \
     -pad_left 1 \
     -pad_right 1
+
+foreach inst $held_synchronizers {
+    $inst setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------
 # Scan chains by location

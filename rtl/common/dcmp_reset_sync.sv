@@ -13,7 +13,10 @@ module dcmp_reset_sync (
   logic second_stage_n;
 
   // These two flops need an asynchronous clear, which no ASAP7 scan flop
-  // has, so they stay off the scan chains.
+  // has, so they stay off the scan chains. A reset can have several
+  // synchronizers placed at different edges, and keep stops synthesis
+  // from merging them into one.
+  (* keep *)
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
       first_stage_n  <= 1'b0;

@@ -58,6 +58,26 @@ module dcmp (
     .reset_out_n (core_reset_n)
   );
 
+  // The port gates at the west and east edges get their own
+  // synchronizers, placed beside the pins, so that each gate's enable is
+  // a short local path and not a net across the die.
+  logic host_port_enable;
+  logic memory_port_enable;
+
+  dcmp_reset_sync u_host_reset_sync (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (host_port_enable)
+  );
+
+  dcmp_reset_sync u_memory_reset_sync (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (memory_port_enable)
+  );
+
   // The core reset seen on reg_clk, asserted at once, so the register
   // port never acknowledges while the core is in reset
   logic core_ready_reg;
@@ -91,6 +111,9 @@ module dcmp (
     core_stage_n <= core_reset_n;
   end
 
+  // The stage registers hold equal values, and keep stops synthesis from
+  // merging them into one flop that would drive every reset of the top.
+  (* keep *)
   always_ff @(posedge clk) begin
     queue_rst_n    <= core_stage_n;
     cache_rst_n    <= core_stage_n;
@@ -98,7 +121,13 @@ module dcmp (
     fetch_rst_n    <= core_stage_n;
     return_rst_n   <= core_stage_n;
     control_rst_n  <= core_stage_n;
-    lane_rst_n     <= {4{core_stage_n}};
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_rst_n[lane] <= core_stage_n;
+    end
   end
 
   always_ff @(posedge reg_clk) begin
@@ -118,7 +147,7 @@ module dcmp (
   logic        request_accepted;
 
   // Port gate
-  assign host_req_ready = queue_ready_q & core_reset_n;
+  assign host_req_ready = queue_ready_q & host_port_enable;
 
   dcmp_request_queue u_request_queue (
     .clk            (clk),
@@ -252,8 +281,8 @@ module dcmp (
   logic [255:0] landing_data;
 
   // Port gates
-  assign mem_req_valid = request_valid_q & core_reset_n;
-  assign mem_rsp_ready = skid_ready_q & core_reset_n;
+  assign mem_req_valid = request_valid_q & memory_port_enable;
+  assign mem_rsp_ready = skid_ready_q & memory_port_enable;
 
   dcmp_fetch u_fetch (
     .clk             (clk),
@@ -488,7 +517,7 @@ module dcmp (
   logic [2:0]   page_kind;
   logic [3:0]   page_lanes;
   logic [15:0]  done_tag;
-  logic         output_valid_q;
+  logic         port_valid_q;
   logic         request_returned;
 
   dcmp_return_buffer u_return_buffer (
@@ -538,7 +567,7 @@ module dcmp (
   );
 
   // Port gate
-  assign host_rsp_valid = output_valid_q & core_reset_n;
+  assign host_rsp_valid = port_valid_q & host_port_enable;
 
   dcmp_host_return u_host_return (
     .clk            (clk),
@@ -550,8 +579,8 @@ module dcmp (
     .send_error     (send_error),
     .read_data      (read_data),
     .send_allowed   (send_allowed),
-    .output_valid_q (output_valid_q),
-    .host_rsp_valid (host_rsp_valid),
+    .port_enable    (host_port_enable),
+    .port_valid_q   (port_valid_q),
     .host_rsp_ready (host_rsp_ready),
     .host_rsp_data  (host_rsp_data),
     .host_rsp_tag   (host_rsp_tag),

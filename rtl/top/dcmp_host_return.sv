@@ -16,8 +16,8 @@ module dcmp_host_return (
   output logic         send_allowed,
 
   // West edge
-  output logic         output_valid_q,
-  input  logic         host_rsp_valid,
+  input  logic         port_enable,
+  output logic         port_valid_q,
   input  logic         host_rsp_ready,
   output logic [511:0] host_rsp_data,
   output logic [15:0]  host_rsp_tag,
@@ -28,104 +28,166 @@ module dcmp_host_return (
   output logic         returned
 );
 
+  localparam int GROUPS     = 8;
+  localparam int GROUP_BITS = 67;
+
+  // ------------------------------------------------------------------
+  // Handshake
+  // ------------------------------------------------------------------
+
+  logic accept;
+  logic control_valid_q;
+  logic control_load;
+  logic transfer;
+
+  assign accept       = host_rsp_ready & port_enable;
+  assign control_load = ~control_valid_q | accept;
+  assign transfer     = control_valid_q & accept;
+
   // ------------------------------------------------------------------
   // Lines in flight
   // ------------------------------------------------------------------
 
-  // At most three lines are between the read and the pins. The register
-  // file holds its read data until the next read, so the read stage below
-  // keeps a line for as long as no new read is issued, and three lines
-  // always fit in the read stage and the two skid entries.
-  logic [1:0] in_flight;
-  logic       transfer;
+  // A line counts from its read until it leaves at the pins, and three
+  // lines fill the read, skid and output entries. A read is therefore
+  // issued only when its line has an entry waiting for it.
+  //
+  // host_rsp_ready only reaches transfer_q here. The stored count takes a
+  // transfer a cycle late, and the count used below subtracts transfer_q
+  // again, so the limit sees every transfer as early as before.
+  logic       transfer_q;
+  logic       last_q;
+  logic [2:0] late_count;
+  logic [2:0] in_flight;
 
-  assign transfer     = host_rsp_valid & host_rsp_ready;
-  assign send_allowed = (in_flight != 2'd3);
+  assign in_flight    = late_count - {2'd0, transfer_q};
+  assign send_allowed = (in_flight != 3'd3);
+  assign returned     = transfer_q & last_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_flight <= 2'd0;
-      returned  <= 1'b0;
+      transfer_q <= 1'b0;
+      late_count <= 3'd0;
     end else begin
-      in_flight <= in_flight + {1'b0, send} - {1'b0, transfer};
-      returned  <= transfer & host_rsp_last;
+      transfer_q <= transfer;
+      late_count <= late_count + {2'd0, send} - {2'd0, transfer_q};
     end
   end
 
+  always_ff @(posedge clk) begin
+    last_q <= host_rsp_last;
+  end
+
   // ------------------------------------------------------------------
-  // Read stage
+  // Read entry
   // ------------------------------------------------------------------
 
   logic         pending_valid;
   logic [23:0]  pending_meta;
   logic         read_valid;
-  logic [23:0]  read_meta;
-  logic [511:0] read_data_q;
-  logic         push;
-
-  // Macro data is registered with no logic in front of it
-  always_ff @(posedge clk) begin
-    read_data_q <= read_data;
-  end
+  logic [535:0] read_entry;
+  logic         skid_valid;
 
   always_ff @(posedge clk) begin
     if (send) begin
       pending_meta <= {send_error, send_last, send_line, send_tag};
     end
+  end
+
+  // The register file's output is taken only in the cycle after its read.
+  // Its views do not promise to hold read data while ren is low, so no
+  // later cycle may sample it.
+  always_ff @(posedge clk) begin
     if (pending_valid) begin
-      read_meta <= pending_meta;
+      read_entry <= {pending_meta, read_data};
     end
   end
 
+  // The count above keeps a new line from meeting a full read entry and
+  // a full skid entry at once, so the read entry never drops a line.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
       read_valid    <= 1'b0;
     end else begin
       pending_valid <= send;
-      read_valid    <= pending_valid | (read_valid & ~push);
+      read_valid    <= pending_valid | (read_valid & skid_valid);
     end
   end
 
   // ------------------------------------------------------------------
-  // Skid entries
+  // Skid entry
   // ------------------------------------------------------------------
 
-  logic         skid_valid;
-  logic [535:0] skid;
-  logic [535:0] output_entry;
-  logic         load_output;
+  logic [535:0] skid_entry;
+  logic [535:0] next_entry;
 
-  // Outside reset the pin valid equals the output flag, so the late ready
-  // meets one gate before the output entry.
-  assign push        = read_valid & ~skid_valid;
-  assign load_output = ~output_valid_q | host_rsp_ready;
+  // The skid entry copies the read entry whenever it is empty, so its
+  // enable and the output select come from flops.
+  assign next_entry = skid_valid ? skid_entry : read_entry;
 
-  // Only the output entry waits on host_rsp_ready. The skid entry takes
-  // the read stage whenever it is empty, which halves the load on that
-  // late input.
   always_ff @(posedge clk) begin
-    if (load_output) begin
-      output_entry <= skid_valid ? skid : {read_meta, read_data_q};
-    end
     if (~skid_valid) begin
-      skid <= {read_meta, read_data_q};
+      skid_entry <= read_entry;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      output_valid_q <= 1'b0;
-      skid_valid     <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      skid_valid <= ~control_load;
     end else begin
-      if (load_output) begin
-        output_valid_q <= skid_valid | push;
+      skid_valid <= read_valid & ~control_load;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Output entry
+  // ------------------------------------------------------------------
+
+  logic [GROUPS*GROUP_BITS-1:0] output_entry;
+
+  // Each group of output flops has its own copy of the valid flag, and
+  // host_rsp_ready meets it in the group's enable, so the late ready is
+  // buffered to eight gates and not to one wide net. Every copy holds on
+  // its own output, which keeps synthesis from merging the copies.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_output
+    logic valid_copy_q;
+    logic load;
+
+    assign load = ~valid_copy_q | accept;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_copy_q <= 1'b0;
+      end else if (load) begin
+        valid_copy_q <= skid_valid | read_valid;
       end
-      if (skid_valid) begin
-        skid_valid <= ~load_output;
-      end else begin
-        skid_valid <= push & ~load_output;
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        output_entry[GROUP_BITS*group +: GROUP_BITS] <= next_entry[GROUP_BITS*group +: GROUP_BITS];
       end
+    end
+  end
+
+  // Control and port copies of the same flag. The port copy drives only
+  // the reset gate in front of host_rsp_valid.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      control_valid_q <= 1'b0;
+    end else if (control_load) begin
+      control_valid_q <= skid_valid | read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid_q <= 1'b0;
+    end else if (~port_valid_q | accept) begin
+      port_valid_q <= skid_valid | read_valid;
     end
   end
 

@@ -121,7 +121,16 @@ module dcmp_register_block (
     end
   end
 
-  assign core_ack = (state == ACK);
+  // The acknowledge crosses to reg_clk, so it comes from its own flop and
+  // not from a decode of the state, which could glitch between DECODE and
+  // ACCESS. It is high exactly while the state is ACK.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_ack <= 1'b0;
+    end else begin
+      core_ack <= (state == ACCESS) | ((state == ACK) & request_sync);
+    end
+  end
 
   // ------------------------------------------------------------------
   // Access decode
