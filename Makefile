@@ -59,7 +59,7 @@ ci-signoff:
 bench:
 	signoff run signoff/dcmp.toml --only lock,design,bench
 
-early: lane-place top-synth
+early: lane-place lane-views top-synth
 	signoff run signoff/dcmp_lane.toml --early $(BUILD)/dcmp_lane/3_place.odb
 	signoff run signoff/dcmp.toml --early $(BUILD)/dcmp/1_synth.v
 

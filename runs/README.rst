@@ -23,6 +23,8 @@ L2     dcmp_lane    placement            -1.4        -1.8        --         --  
 L3     dcmp_lane    placement            +26.0       0           --         --          --     36,757
 L4     dcmp_lane    placement            +38.9       0           -8         --          --     34,695
 T1     dcmp         placement            -71.5       -28,200     --         0 (probe)   --     42,896, 6,426 um²
+L5     dcmp_lane    placement            +37.4       0           -7.2       --          --     37,582
+T2     dcmp         placement            +18.2       0           --         --          --     44,289
 =====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
 
 2 Sign-off command runs
@@ -39,11 +41,15 @@ S2     lock, design, bench, coverage,           coverage passed; mutants 22 of 3
        mutants, goals                           85% needed), control draw passed; goal page_cycles failed
 S3     dcmp_lane early on run L4                lock, placement (taps), exceptions, constrained and sdc
                                                 passed in both modes
+S4     lock, design, bench, coverage,           bench and coverage passed; page_cycles 128.0,
+       mutants                                  lane_bytes_per_cycle 7.94, copy_window_cycles 5;
+                                                mutants 24 of 30 caught (80%), control 18 of 20
 =====  =======================================  ==========================================================
 
 3 Run records
 =============
 
 Each run that decided something has a short record beside this table: the
-first synthesis and placement of the lane (runs L1 to L4), and the first
-placement of the top (run T1).
+first synthesis and placement of the lane (runs L1 to L4), the first
+placement of the top (run T1), and the rate and timing fixes that led to runs
+L5, T2 and S4.

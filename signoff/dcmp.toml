@@ -75,3 +75,72 @@ reason = "scan flops are swapped in and stitched into chains after synthesis"
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings and resets
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "reg_rst_n"]
+reason = "in scan shift, scan_mode bypasses the reset synchronizers and the tester holds both resets still"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "reg_rst_n"]
+to     = ["u_core_reset_sync.first_stage_n", "u_host_reset_sync.first_stage_n",
+          "u_memory_reset_sync.first_stage_n", "u_core_reset_reg_sync.first_stage_n",
+          "u_reg_reset_sync.first_stage_n"]
+reason = "both resets assert asynchronously and release through two-flop synchronizers on their own clock: rst_n on clk for the core, beside the host pins and beside the memory pins, and on reg_clk for the register port"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_register_port.request_level"]
+to       = ["u_register_block.u_request_sync.first_stage"]
+gated_by = ["control_rst_n"]
+reason   = "four-phase request level from a reg_clk flop into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.access_write", "u_register_port.access_address", "u_register_port.access_wdata"]
+to     = ["u_register_block.write_q", "u_register_block.address_q", "u_register_block.wdata_q"]
+reason = "request fields are held while request_level is high and taken only once the synchronized level is seen"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_register_block.core_ack"]
+to       = ["u_register_port.u_ack_sync.first_stage"]
+gated_by = ["port_rst_n"]
+reason   = "acknowledge level from its own clk flop into a two-flop synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_block.core_rdata"]
+to     = ["u_register_port.rdata_q"]
+reason = "read data is written once for each access and held until the next; the port takes it on the synchronized acknowledge"
+
+# ------------------------------------------------------------------
+# Inputs unread by design
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["host_req_data[0]", "host_req_data[1]", "host_req_data[2]",
+          "host_req_data[3]", "host_req_data[4]", "host_req_data[5]"]
+reason = "request bits 5:0 are reserved and ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are byte addresses of 32-bit registers"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]",
+          "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]",
+          "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+          "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
+          "reg_wdata[29]", "reg_wdata[30]"]
+reason = "the register map uses only bit 31 and bits 8:0 of the write data"
