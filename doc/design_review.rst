@@ -168,3 +168,22 @@ ordering model.
      - The top counts a line as taken from its first drain transfer, so the
        lane sees ``drain_free`` of the line low before it can start it again.
      - return ordering model, ``+test=lines``
+   * - 16
+     - The sustained workload, whose far matches are often 9 to 15 bytes
+       long. A match's head takes both banks in one cycle, and its tail's
+       third word then collides with the next match's first word. With a
+       31-byte literal FIFO the parser also ran only about 4 cycles ahead,
+       so sub-block starts lost cycles. A page took 129.2 cycles.
+     - medium
+     - Partly fixed. A 48-byte literal FIFO and an early fetch that starts
+       with three windows in flight bring the page to 128.0 cycles. Four
+       one-cycle stalls in 160 sub-blocks remain, so the slowest lane reads
+       7.94 bytes a cycle against 8.
+     - ``+test=workload`` (``page_cycles``, ``lane_bytes_per_cycle``)
+   * - 17
+     - A 64x64 macro model that corrupts its read data while its read enable
+       is low. The return path passes, the lanes fail the sustained run with
+       11 mismatches, because they rely on the macro holding its data.
+     - medium
+     - Open. The lanes must capture read data in the cycle after each read.
+     - a copy of the testbench with that model, not yet in the repository

@@ -179,11 +179,16 @@ rule in its general form: a lane starts a line only after it has seen
 3.7 Host return stage
 ---------------------
 
-The stage is a two-entry skid buffer of 536 bits (512 data, 16 tag, 6 line,
-last and error), 1,072 flops in all, against the west edge. ``host_rsp_*``
-come straight from its output flops and ``host_rsp_ready`` goes straight into
-a flop, so the ready seen by return ordering is one cycle late and the second
-entry takes the line already in flight.
+The stage holds three entries of 536 bits (512 data, 16 tag, 6 line, last
+and error) against the west edge: a read entry, a skid entry and the output
+entry, 1,608 flops in all. Return ordering issues a return-buffer read only
+with one of three credits, which reserves an entry, and the read entry takes
+the macro's data in the next cycle, so no macro has to hold its read data.
+``host_rsp_*`` come straight from the output flops. The output flops form
+eight groups, each enabled by ``host_rsp_ready`` and its own copy of the
+valid flag, and the select between skid and read entry comes from a flop, so
+``host_rsp_ready`` reaches only the eight group enables and five control
+flops within its 320 ps.
 
 3.8 Register block
 ------------------
