@@ -42,15 +42,15 @@ takes the resets straight from the pins.
 3 Outline and pins
 ==================
 
-The block is a rectangle of about 200 um by 274 um. The final figures come
-from the top's floorplan, which derives them from the lane's size, and are
-entered here from the released LEF.
+The block is a rectangle of 273.6 um by 272.448 um in the placed top of run
+T2. The top's floorplan derives it from the lane's size, so it can still
+change until the lane is routed. No LEF is released yet.
 
 ==============  ==================================================================
 Item            Value
 ==============  ==================================================================
-width           to be entered from the released LEF (about 200 um)
-height          to be entered from the released LEF (about 274 um)
+width           273.6 um (run T2)                                                 
+height          272.448 um (run T2)                                               
 signal layers   M1 to M7, with M8 and M9 for the block's grid
 ==============  ==================================================================
 
@@ -125,5 +125,7 @@ are estimates.
 7 Not yet signed off
 ====================
 
-This section lists the checks and targets that the latest sign-off run has not
-met, with their figures. It is completed from that run.
+No whole sign-off run has been made yet, because the flow of both levels
+ends at placement. The block is not signed off. Its open items, each with its
+figure, are kept in the project's list of pending items, and the README's
+table compares every target with its latest measured figure.
