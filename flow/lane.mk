@@ -150,10 +150,15 @@ lane-views: $(LANE_DIR)/views/dcmp_lane.lef
 
 $(LANE_DIR)/views/dcmp_lane.lef: $(LANE_DIR)/3_place.odb $(LANE_STAMPS)/views.sum
 	mkdir -p $(LANE_DIR)/views
-	PLATFORM_DIR=$(LANE_PLATFORM) FLOW_VTS="L R SL" LANE_DB=$< LANE_SDC=$(LANE_SDC_IN) LANE_VIEWS=$(LANE_DIR)/views \
-	    $(LANE_LOCK) $(LANE_OPENROAD) $(LANE_ROOT)/flow/top/lane_views.tcl > $(LANE_DIR)/views/lane_views.log 2>&1 \
-	    || { tail -n 40 $(LANE_DIR)/views/lane_views.log; exit 1; }
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner PLATFORM_DIR=$(LANE_PLATFORM) FLOW_VTS="L R SL" LANE_DB=$< LANE_SDC=$(LANE_SDC_IN) \
+	  LANE_VIEWS=$(LANE_DIR)/views $(LANE_LOCK) $(LANE_OPENROAD) $(LANE_ROOT)/flow/top/lane_views.tcl \
+	      > $(LANE_DIR)/views/lane_views_$$corner.log 2>&1 \
+	      || { tail -n 40 $(LANE_DIR)/views/lane_views_$$corner.log; exit 1; }; \
+	done
 	test -s $(LANE_DIR)/views/dcmp_lane_slow.lib
+	test -s $(LANE_DIR)/views/dcmp_lane_typical.lib
+	test -s $(LANE_DIR)/views/dcmp_lane_fast.lib
 
 # ----------------------------------------------------------------------
 # Checks

@@ -51,6 +51,15 @@ load_ff   = 3
 name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+# The header cache macros of the top, which the testbench holds around the lane
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------

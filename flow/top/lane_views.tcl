@@ -1,13 +1,15 @@
 # ======================================================================
-# lane_views.tcl   abstract LEF and slow Liberty of a placed lane
+# lane_views.tcl   abstract LEF and Liberty of a placed lane
 # ======================================================================
 
 # One corner a session, since with several loaded every arc takes the
 # slow clock-to-output.
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "SS"}]
+set role   [dict get {SS slow TT typical FF fast} $corner]
 set library_dir $::env(PLATFORM_DIR)/lib/NLDM
 foreach flavour $::env(FLOW_VTS) {
     foreach group {INVBUF AO OA SIMPLE SEQ} {
-        read_liberty [lindex [glob $library_dir/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_2*] 0]
+        read_liberty [lindex [glob $library_dir/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_2*] 0]
     }
 }
 read_liberty $library_dir/fakeregfile_64x64.lib
@@ -29,5 +31,7 @@ estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(LANE_VIEWS)
-write_timing_model -library_name dcmp_lane_slow $::env(LANE_VIEWS)/dcmp_lane_slow.lib
-write_abstract_lef -bloat_occupied_layers $::env(LANE_VIEWS)/dcmp_lane.lef
+write_timing_model -library_name dcmp_lane_$role $::env(LANE_VIEWS)/dcmp_lane_$role.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $::env(LANE_VIEWS)/dcmp_lane.lef
+}
