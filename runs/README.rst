@@ -44,6 +44,9 @@ S3     dcmp_lane early on run L4                lock, placement (taps), exceptio
 S4     lock, design, bench, coverage,           bench and coverage passed; page_cycles 128.0,
        mutants                                  lane_bytes_per_cycle 7.94, copy_window_cycles 5;
                                                 mutants 24 of 30 caught (80%), control 18 of 20
+S5     dcmp early on the synthesis of run T2    lock, exceptions, constrained and sdc passed in both
+                                                modes, with the lane's views at all three corners
+S6     dcmp_lane lock, design, bench            passed, the lane tested inside the top's testbench
 =====  =======================================  ==========================================================
 
 3 Run records
