@@ -27,7 +27,8 @@ Closed:
   command's bench check, with 90% line and branch coverage met.
 - Both levels through placement at 1.0 GHz, timing met at SS with ideal clocks:
   lane WNS +37.4 ps (run L5), top WNS +18.2 ps with the lanes as abstracts
-  (run T2). The early sign-off run passes on the placed lane (run S3).
+  (run T2). The early sign-off runs pass on the placed lane (run S3) and on
+  the synthesized top (run S5).
 
 Open (each is listed in `signoff/pending`):
 - The lane's decode rate: 7.94 bytes a cycle against at least 8.
@@ -51,7 +52,7 @@ measured, and names the run that gave it.
 |---|---|---|---|
 | Core clock, setup at SS | 1.0 GHz, WNS at least 0 | lane +37.4 ps, top +18.2 ps at placement, ideal clocks | L5, T2 |
 | Hold at SS and FF | at least 0 | not measured after a clock tree; lane -7.2 ps at placement, unrepaired | L5 |
-| Host, memory, register port budgets | 650, 450, 4,000 ps | constrained in both modes; the early check passes on the lane | S3 |
+| Host, memory, register port budgets | 650, 450, 4,000 ps | constrained in both modes; the early checks pass | S3, S5 |
 | SLVT share | at most 28% of cells | lane 20.8%, top 0% at placement | L5, T1 |
 | Lane starting utilization | 53% | 53.2% | L5 |
 | Lane pins and layers | spine-facing edge, M1 to M6 | south edge, M1 to M6, floorplan check passes | L5 |
