@@ -93,7 +93,7 @@ flow; it may be a link to a larger disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model self-test, sign-off of the RTL and testbench (lock, design, bench, mutants), the lane flow through placement with its checks, and the early constraint checks of both levels |
+| `make ci` | the test command (about 27 minutes on 4 threads from a fresh clone, ending with `3 passed, 0 failed`): reference model self-test, sign-off of the RTL and testbench (lock, design, bench, mutants), the lane flow through placement with its checks, and the early constraint checks of both levels |
 | `make cases` | regenerates the test pages in `tests/cases/` from the reference model and fails if they differ from the committed ones |
 | `make lane-place`, `make top-place` | each level through placement |
 | `make model` | the two Murphi models of the return ordering and the header cache (outside CI) |
