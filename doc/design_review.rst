@@ -115,8 +115,9 @@ growth to plan for, not a fault of the plan.
 =============
 
 The cases below were found after the plan was fixed, in the throughput
-analysis of the lane, the memory path, the power analysis and the return
-ordering model.
+analysis of the lane, the memory path, the power analysis, the return
+ordering model and runs of the RTL with stricter macro models and another
+simulator.
 
 .. list-table::
    :header-rows: 1
@@ -185,5 +186,38 @@ ordering model.
        is low. The return path passes, the lanes fail the sustained run with
        11 mismatches, because they rely on the macro holding its data.
      - medium
-     - Open. The lanes must capture read data in the cycle after each read.
-     - a copy of the testbench with that model, not yet in the repository
+     - Fixed. A bank of the active slot with no new word to fetch reads its
+       held word again while that word is valid, so the history register,
+       loaded in every cycle, always takes a word in the cycle after its
+       read. No flop is added.
+     - every testbench run with that model, which is not yet in the
+       repository
+   * - 18
+     - 256x64 and 256x32 macro models that corrupt their read data while
+       their enable is low. On a header cache hit the header register took
+       the read register's word one cycle after the compare, two cycles
+       after the read, and dispatch received a wrong header. Eight of the
+       eleven testbench runs failed.
+     - high
+     - Fixed. The header register is loaded in the compare cycle, and a miss
+       overwrites it with the fill.
+     - ``+test=cache`` and the other runs with those models, which are not
+       yet in the repository
+   * - 19
+     - Icarus Verilog 13 (``-g2012``) stops on an enumerated state assigned
+       from a conditional expression in the token parser and on a part
+       select of a packed struct member in the copy engine.
+     - low
+     - Fixed. The state is assigned in separate branches and the select
+       field is written as one concatenation. The design elaborates, the
+       testbench does not (queues of structs, associative arrays).
+     - Icarus elaboration of the design, outside sign-off
+   * - 20
+     - A page with a header error. Every return carries the error, so the
+       lanes field of ``ERROR_INFO`` showed all four lanes, and the interface
+       specification did not say what the field holds for that kind.
+     - low
+     - Fixed. The lanes field is zero for a header error, and the interface
+       specification says so.
+     - ``+test=errors``, which still ignores the lanes field for a header
+       error

@@ -232,6 +232,9 @@ Kind    Cause
 2       decode error in one or more lanes (section 5.3)
 ======  ===========================================
 
+For kind 2, bits 27:24 flag the lanes whose sub-block failed to decode (bit
+``24+k`` for lane ``k``). For a header error they are zero.
+
 5 Compressed page format
 ========================
 

@@ -94,10 +94,12 @@ One request is looked up at a time. The lookup reads both macros on the edge
 that issues it. On the next edge the macros' words and the set's valid flop
 are registered together, and the cycle after that compares them. The edge at
 which the valid flop is registered is the request's lookup in the sense of the
-Kington-DCMP interface specification, section 7. A hit puts the header into
-the header register towards dispatch. A miss fetches one beat with
-``mem_req_id`` 4 at the slot address, writes both macros with the header when
-the beat arrives, passes the header to dispatch and sets the valid flop.
+Kington-DCMP interface specification, section 7. The registered header word
+is moved into the header register towards dispatch in the compare cycle,
+because no later cycle may sample the macro's output. A hit passes it on. A
+miss fetches one beat with ``mem_req_id`` 4 at the slot address, writes both
+macros with the header when the beat arrives, passes the header to dispatch
+and sets the valid flop.
 
 No lookup is issued while a miss is open or while the header register is full.
 A request behind a miss therefore looks up after the fill has been written,
@@ -343,7 +345,9 @@ Source word ``w`` holds bytes ``8w`` to ``8w+7`` and lies in the even bank
 when ``w`` is even and in the odd bank when ``w`` is odd, at address
 ``w / 2`` of the active slot. Each bank performs one read a cycle. The aligner
 keeps the last word read from each bank (the held word) and has one early
-word register for each bank.
+word register for each bank. The history register after each macro is loaded
+in every cycle and the macros need not hold their read data, so a bank with
+no new word to fetch reads its held word again while that word is valid.
 
 A far segment in steady state needs, for each output word, the held word and
 the next source word. The next word alternates between the banks from one

@@ -54,6 +54,7 @@ module dcmp_lane_aligner (
   logic [5:0] bank_next_address[2];
   logic [1:0] issue_kept_a;
   logic [1:0] issue_kept_b;
+  logic [1:0] fetch;
 
   logic       bank_replace_fresh [2];
   logic       bank_next_ok       [2];
@@ -158,8 +159,8 @@ module dcmp_lane_aligner (
     assign bank_next_ok[bank] = !(next_a_after && next_b_after && (next_a_address[bank] != next_b_address[bank]));
 
     // Kept register use after this cycle's read
-    assign issue_kept_a[bank] = a_kept || (read_enable[bank] && a_fresh);
-    assign issue_kept_b[bank] = b_kept || (read_enable[bank] && b_fresh);
+    assign issue_kept_a[bank] = a_kept || (fetch[bank] && a_fresh);
+    assign issue_kept_b[bank] = b_kept || (fetch[bank] && b_fresh);
   end
 
   // ------------------------------------------------------------------
@@ -180,20 +181,25 @@ module dcmp_lane_aligner (
   assign a_use_kept       = issue_kept_a;
   assign b_use_kept       = issue_kept_b;
 
+  // A bank with no new word to fetch reads its fresh word again, because
+  // the macro need not hold its read data and the history register samples
+  // it in every cycle.
   always_comb begin
     read_current = 2'b00;
     read_next    = 2'b00;
     for (int bank = 0; bank < 2; bank++) begin
-      read_enable[bank]  = 1'b0;
-      read_address[bank] = bank_own_address[bank];
+      fetch[bank]        = 1'b0;
+      read_address[bank] = fresh_tag[bank];
       if (current_enable && bank_read_own[bank]) begin
-        read_enable[bank] = 1'b1;
-        read_current      = read_current | current_part_read[bank];
+        fetch[bank]        = 1'b1;
+        read_address[bank] = bank_own_address[bank];
+        read_current       = read_current | current_part_read[bank];
       end else if (prefetch_allowed && bank_prefetch[bank] && ((issue && next_issues) || !bank_next_first[bank])) begin
-        read_enable[bank]  = 1'b1;
+        fetch[bank]        = 1'b1;
         read_address[bank] = bank_next_address[bank];
         read_next          = read_next | next_part_read[bank];
       end
+      read_enable[bank] = fetch[bank] || fresh_tag_valid[bank];
     end
   end
 
@@ -205,7 +211,7 @@ module dcmp_lane_aligner (
       end else if (issue && current_end) begin
         fresh_tag_valid[bank] <= 1'b0;
         kept_tag_valid[bank]  <= 1'b0;
-      end else if (read_enable[bank]) begin
+      end else if (fetch[bank]) begin
         fresh_tag_valid[bank] <= 1'b1;
         if (!bank_replace_fresh[bank]) begin
           kept_tag_valid[bank] <= fresh_tag_valid[bank];
@@ -216,7 +222,7 @@ module dcmp_lane_aligner (
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
-      if (read_enable[bank]) begin
+      if (fetch[bank]) begin
         fresh_tag[bank] <= read_address[bank];
         if (!bank_replace_fresh[bank]) begin
           kept_tag[bank] <= fresh_tag[bank];
@@ -240,8 +246,8 @@ module dcmp_lane_aligner (
     if (!rst_n) begin
       landing <= 2'b00;
     end else begin
-      landing[0] <= read_enable[0] && !bank_replace_fresh[0];
-      landing[1] <= read_enable[1] && !bank_replace_fresh[1];
+      landing[0] <= fetch[0] && !bank_replace_fresh[0];
+      landing[1] <= fetch[1] && !bank_replace_fresh[1];
     end
   end
 

@@ -196,9 +196,8 @@ module dcmp_lane_copy (
     prepared.b_address_odd  = prepared_b_address[1];
     prepared.b_near_even    = prepared_b_near[0];
     prepared.b_near_odd     = prepared_b_near[1];
-    for (int index = 0; index < 8; index++) begin
-      prepared.select[7 * index +: 7] = prepared_select[index];
-    end
+    prepared.select         = {prepared_select[7], prepared_select[6], prepared_select[5], prepared_select[4],
+                               prepared_select[3], prepared_select[2], prepared_select[1], prepared_select[0]};
     prepared.literal   = window_literal;
     prepared.first_far = {prepared.far_part[1] && window_b_first, prepared.far_part[0] && window_a_first};
   end

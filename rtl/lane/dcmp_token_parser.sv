@@ -388,7 +388,11 @@ module dcmp_token_parser (
             if (first_extension) begin
               consume     = 5'd2;
               offset_next = plus_two;
-              state_next  = (match_nibble == 4'd15) ? MATCH_EXTENSION : LITERALS;
+              if (match_nibble == 4'd15) begin
+                state_next = MATCH_EXTENSION;
+              end else begin
+                state_next = LITERALS;
+              end
             end
           end else if (match_nibble == 4'd15) begin
             state_next = MATCH_EXTENSION;
@@ -414,7 +418,11 @@ module dcmp_token_parser (
           consume     = 5'd1;
           offset_next = plus_one;
           if (extension != 8'd255) begin
-            state_next = match_extended ? MATCH_EXTENSION : LITERALS;
+            if (match_extended) begin
+              state_next = MATCH_EXTENSION;
+            end else begin
+              state_next = LITERALS;
+            end
           end
         end
       end

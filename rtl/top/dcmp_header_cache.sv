@@ -157,8 +157,11 @@ module dcmp_header_cache (
     end
   end
 
+  // The header is taken before the compare is known, because the read
+  // register holds the macro's word only in COMPARE. A miss overwrites it
+  // with the fill.
   always_ff @(posedge clk) begin
-    if ((state == DECIDE) & match_q) begin
+    if (state == COMPARE) begin
       page_header <= header_read_q;
     end else if ((state == FILL) & fill_valid) begin
       page_header <= fill_data;

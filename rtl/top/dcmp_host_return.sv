@@ -174,7 +174,7 @@ module dcmp_host_return (
   end
 
   // Control and port copies of the same flag. The port copy drives only
-  // the reset gate in front of host_rsp_valid.
+  // the reset gate in front of host_rsp_valid and the flag gates below.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       control_valid_q <= 1'b0;
@@ -194,7 +194,9 @@ module dcmp_host_return (
   assign host_rsp_data  = output_entry[511:0];
   assign host_rsp_tag   = output_entry[527:512];
   assign host_rsp_line  = output_entry[533:528];
-  assign host_rsp_last  = output_entry[534];
-  assign host_rsp_error = output_entry[535];
+  // The entry flops have no reset, so the two flags are gated by the
+  // port's valid copy to be known from reset on
+  assign host_rsp_last  = output_entry[534] & port_valid_q;
+  assign host_rsp_error = output_entry[535] & port_valid_q;
 
 endmodule

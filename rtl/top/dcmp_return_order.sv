@@ -257,11 +257,12 @@ module dcmp_return_order (
     end
   end
 
+  // A header error names no lane
   always_ff @(posedge clk) begin
     if (pop) begin
       page_failed <= (lanes_failed != 4'd0) | send_error;
       page_kind   <= current_error ? 3'd1 : 3'd2;
-      page_lanes  <= lanes_failed | lane_mask;
+      page_lanes  <= current_error ? 4'd0 : (lanes_failed | lane_mask);
       page_tag    <= current_tag;
     end
   end
