@@ -3,6 +3,7 @@
 # ======================================================================
 
 SHELL       := /bin/bash
+.DELETE_ON_ERROR:
 BUILD       := build
 THREADS     ?= 4
 export TMPDIR ?= /tmp
@@ -11,10 +12,12 @@ export TMPDIR ?= /tmp
 
 all: views
 
-# Hand-off views
-# The flow ends at placement for now, so the views stop at the placed
-# databases; GDS, LEF, Liberty, SPEF and the final netlist need routing.
-views: lane-place top-place
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+# of both levels. The top is built on the routed lane's views, so the lane
+# goes first.
+views:
+	$(MAKE) lane-views
+	$(MAKE) top-views
 
 include flow/lane.mk
 include flow/top.mk
@@ -57,15 +60,87 @@ ci-signoff:
 # ----------------------------------------------------------------------
 
 bench:
-	signoff run signoff/dcmp.toml --only lock,design,bench
+	signoff run signoff/dcmp.toml --only lock,design,bench --out $(BUILD)/signoff/dcmp.bench
 
-early: lane-place lane-views top-synth
-	signoff run signoff/dcmp_lane.toml --early $(BUILD)/dcmp_lane/3_place.odb
-	signoff run signoff/dcmp.toml --early $(BUILD)/dcmp/1_synth.v
+early:
+	$(MAKE) lane-place
+	$(MAKE) lane-views top-synth LANE_VIEW_SOURCE=place
+	signoff run signoff/dcmp_lane.toml --early $(BUILD)/dcmp_lane/3_place.odb --out $(BUILD)/signoff/dcmp_lane.early
+	signoff run signoff/dcmp.toml --early $(BUILD)/dcmp/1_synth.v --out $(BUILD)/signoff/dcmp.early
+
+# The whole sign-off of each level, then the project's own checks. Every
+# step runs even when one before it fails, and the last line counts them.
+SIGNOFF_STEPS = signoff-lane signoff-top $(CHECK_STEPS)
 
 signoff: views
-	signoff run signoff/dcmp_lane.toml
-	signoff run signoff/dcmp.toml
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "sign-off step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-lane:
+	signoff run signoff/dcmp_lane.toml -j $(THREADS)
+
+signoff-top:
+	signoff run signoff/dcmp.toml -j $(THREADS)
+
+# ----------------------------------------------------------------------
+# Project checks on the final databases
+# ----------------------------------------------------------------------
+
+CHECKS      = $(BUILD)/checks
+LANE_FINAL  = $(BUILD)/dcmp_lane/6_final
+TOP_FINAL   = $(BUILD)/dcmp/6_final
+LANE_CHAINS = clk scan_in[0] scan_out[0] clk scan_in[1] scan_out[1]
+ALL_CHAINS  = $(foreach chain,0 1 2 3 4 5 6 7,clk scan_in[$(chain)] scan_out[$(chain)]) \
+              $(foreach chain,8 9 10 11 12 13 14,clk scan_in[$(chain)] scan_out[$(chain)]) \
+              reg_clk scan_in[15] scan_out[15]
+
+CHECK_STEPS = check-shapes check-scan-lane check-scan-top check-four-state check-flat-timing \
+              check-slvt check-clocks-lane check-clocks-top check-channels
+
+.PHONY: signoff-lane signoff-top $(CHECK_STEPS)
+
+check-shapes:
+	scripts/check_macro_shapes $(wildcard $(BUILD)/dcmp_lane/[1-6]_*.v $(BUILD)/dcmp_lane/[1-6]_*.def \
+	    $(BUILD)/dcmp/[1-6]_*.v $(BUILD)/dcmp/[1-6]_*.def) $(LANE_FINAL).v $(TOP_FINAL).v
+
+check-scan-lane:
+	scripts/scan_shift_sim $(LANE_FINAL).v --top dcmp_lane --chains "$(LANE_CHAINS)" \
+	    --macros macros/*.v --hold rst_n=1 --work $(CHECKS)/scan_lane
+
+check-scan-top:
+	scripts/scan_shift_sim $(TOP_FINAL).v --top dcmp --block $(LANE_FINAL).v --chains "$(ALL_CHAINS)" \
+	    --macros macros/*.v --hold rst_n=1 --hold reg_rst_n=1 --work $(CHECKS)/scan_top
+
+check-four-state:
+	scripts/four_state_sim --work $(CHECKS)/four_state
+	scripts/four_state_sim --lane-netlist $(LANE_FINAL).v --work $(CHECKS)/four_state_lane_netlist
+
+check-flat-timing:
+	scripts/flat_timing --netlist $(TOP_FINAL).v --netlist $(LANE_FINAL).v --spef $(TOP_FINAL).spef \
+	    --block-spef dcmp_lane=$(LANE_FINAL).spef --out $(CHECKS)/flat_timing --threads $(THREADS)
+
+check-slvt:
+	scripts/slvt_share $(TOP_FINAL).odb --block dcmp_lane=$(LANE_FINAL).odb
+
+# Targets of the design specification, section 8
+check-clocks-lane:
+	scripts/clock_report $(LANE_FINAL).odb --sdc constraints/dcmp_lane.sdc --spef $(LANE_FINAL).spef \
+	    --max-skew-ps $(LANE_SKEW_PS) --max-latency-ps $(LANE_LATENCY_PS) --max-utilization-pct 75 \
+	    --out $(CHECKS)/clocks_lane --threads $(THREADS)
+
+check-clocks-top:
+	scripts/clock_report $(TOP_FINAL).odb --sdc constraints/dcmp.sdc --spef $(TOP_FINAL).spef \
+	    --liberty $(BUILD)/dcmp_lane/views/dcmp_lane_{corner}.lib \
+	    --max-skew-ps $(TOP_SKEW_PS) --max-latency-ps $(TOP_LATENCY_PS) --max-utilization-pct 75 \
+	    --out $(CHECKS)/clocks_top --threads $(THREADS)
+
+check-channels:
+	scripts/channel_widths $(TOP_FINAL).odb --max-um 12 --out $(CHECKS)/channels
 
 clean:
 	rm -rf $(BUILD)/dcmp_lane $(BUILD)/dcmp $(BUILD)/signoff

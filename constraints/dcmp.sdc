@@ -45,6 +45,10 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports scan_mode]
     # Shift enable held for the whole shift mode
     set_case_analysis 1 [get_ports scan_en]
+    # The tester holds both resets released while it shifts. With the
+    # synchronizers bypassed, a reset would otherwise reach reg_rdata and
+    # the ready gates within a core cycle.
+    set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 }
 
 # ----------------------------------------------------------------------

@@ -419,8 +419,8 @@ sub-blocks.
 7.1 Lane
 --------
 
-The lane is a rectangle of 118.854 um by 95.04 um, sized from the first
-synthesis to 53% starting utilization of its rows, where the plan's first
+The lane is a rectangle of 126.468 um by 95.04 um, sized from the frozen
+RTL's synthesis to 53% starting utilization of its rows, where the plan's first
 guess was 90 um by 96 um. Its pins sit on the south
 edge, which faces the spine. The six ``fakeregfile_64x64`` (8.36 um by
 28 um, pins on one long edge on M4) stand in two columns of three along the
@@ -445,18 +445,18 @@ die                                                  95.04 um
 
 The width follows from the cell area of the synthesized and scan-swapped
 netlist plus the six macros, divided by 0.53 and by the 92.88 um core height.
-The first complete synthesis gave about 35,000 cells instead of the 25,000
-estimated (run record "First synthesis of the lane"), and run L4 gave
-5,742.6 um\ :sup:`2` of cells and macros, so the core is 116.69 um and the
-die 118.854 um wide. The copy width stays at 8, because a smaller one halves
-the decode rate. The 463 signal pins sit on M5 on the south edge over
-49.5 um, ordered drain, status, command, clock, reset and scan, then input
-beats from west to east.
+The frozen RTL (section 15) gives 6,116.8 um\ :sup:`2` of cells and macros,
+so the core is 124.308 um and the die 126.468 um wide, with 53.3% starting
+utilization including taps. The first synthesis had given about 35,000 cells
+instead of the 25,000 estimated (run record "First synthesis of the lane").
+The copy width stays at 8, because a smaller one halves the decode rate. The
+463 signal pins sit on M5 on the south edge over 49.5 um, ordered drain,
+status, command, clock, reset and scan, then input beats from west to east.
 
 7.2 Top
 -------
 
-The top is a rectangle of 258.624 um by 272.448 um with a margin of about
+The top is a rectangle of 273.6 um by 272.448 um with a margin of about
 5 um at every edge. A spine 72 um high runs west to east through its middle. Two lanes
 stand north of it in orientation R0 (``u_lane0`` west, ``u_lane1`` east) and
 two south in orientation MX (``u_lane2`` west, ``u_lane3`` east), each with its
@@ -477,13 +477,14 @@ pins stay on the top's tracks.
 =========================================  ============================================
 Dimension                                  Derivation
 =========================================  ============================================
-width, 258.624 um                          5.184 margin + 118.854 lane + 10.152 channel
-                                           + 118.854 lane + east margin, rounded up
+width, 273.6 um                            5.184 margin + 126.468 lane + 10.044 channel
+                                           + 126.468 lane + 5.436 margin, each edge rounded
+                                           up to the grid
 height, 272.448 um                         5.184 + 95.04 + 72.0 + 95.04 + 5.184 um
 =========================================  ============================================
 
 The 5 um margin keeps the lanes' 2 um halo and the ends of the M9 straps
-inside the die. The 10.152 um channel, below the 12 um limit, carries the
+inside the die. The 10.044 um channel, below the 12 um limit, carries the
 121 south pins at two tracks apart on M5 and M7 (about 6.6 um) and one M9
 supply pair.
 
@@ -523,6 +524,24 @@ two domains meet only at the register port's synchronizers. Clock gates use
 the ICG cell behind a wrapper, with the test enable on ``scan_en``. The clock
 tree of the top is built with the lanes as hardened blocks, and each lane's
 ``clk`` pin is a sink whose insertion delay comes from the lane's own run.
+
+The tree is built from BUFx4 to BUFx12f cells on M4 to M6 (lane) or M4 to M7
+(top), with its wires estimated on M5. SRAM clock pins are taken off the
+clock net before the tree is built, because the tree builder would give the
+SRAMs a shorter tree of their own. Each SRAM is then clocked by a BUFx16f of
+its own beside its pins, fed by the net that feeds the nearest leaf buffer,
+so that it is clocked at about the depth of its registers. The targets at SS
+are listed in the table below and measured on the routed databases with
+extracted parasitics. A lane's registers count at the top with the arrival at
+the lane's ``clk`` pin plus the lane's own insertion delay.
+
+=====================================  =========  =========
+Figure at SS                           Lane       Top
+=====================================  =========  =========
+skew between clock pins                60 ps      80 ps
+largest insertion delay                250 ps     450 ps
+utilization after fill, cells only     75%        75%
+=====================================  =========  =========
 
 8.2 Resets
 ----------
@@ -565,16 +584,17 @@ within one clock. The chains are listed in the table below, with their
 assignment to ``scan_in`` and ``scan_out`` given in the Kington-DCMP interface
 specification, section 3.
 
-=================  ======  ===========  ================  =============
-Domain             Chains  Clock        Flops (estimate)  Flops a chain
-=================  ======  ===========  ================  =============
-each lane          2       ``clk``      2,100             1,050
-top                7       ``clk``      8,000             1,150
-register port      1       ``reg_clk``  40                40
-=================  ======  ===========  ================  =============
+=================  ======  ===========  ===========  ==============
+Domain             Chains  Clock        Scan flops   Flops a chain
+=================  ======  ===========  ===========  ==============
+each lane          2       ``clk``      4,174        2,087
+top                7       ``clk``      9,011        1,287 or 1,288
+register port      1       ``reg_clk``  66           66
+=================  ======  ===========  ===========  ==============
 
-Seven chains keep the top's chains near the length of the lanes' chains, so a
-shift at 100 MHz takes about 12 us. Every flop is on a chain except the flops
+The counts are those of the frozen RTL's scan-stitched netlists. The plan's
+estimates were 2,100 flops in a lane and 8,000 in the top. The lanes' chains
+are the longest, so a shift at 100 MHz takes about 21 us. Every flop is on a chain except the flops
 of the reset synchronizers, which need an asynchronous clear that no ASAP7
 scan flop has. No chain ends on the first stage of a synchronizer, because the
 ``scan_out`` wire and pin would load that flop and take resolution time from
@@ -683,3 +703,21 @@ software completes a page's rewrite in memory before it writes  3.2
 no lookup is issued while a miss is open or the header          3.2
 register is full, and there is no bypass from the fill
 ==============================================================  ===========
+
+15 RTL freeze
+=============
+
+The RTL is frozen at commit 19a81ab. Its synthesis sets the outlines, which
+are listed in the table below. A later change to the RTL needs a reason from a
+report, a review or a failing test, and is listed in this section with it.
+
+==========  ==========================  ============================================
+Level       Outline                     Derivation
+==========  ==========================  ============================================
+dcmp_lane   126.468 um by 95.04 um      6,116.8 um\ :sup:`2` of cells and macros at
+                                        53% starting utilization (section 7.1)
+dcmp        273.6 um by 272.448 um      two lanes, a 10.044 um channel and 5 um
+                                        margins wide, two lanes and the 72 um spine
+                                        high (section 7.2)
+==========  ==========================  ============================================
+

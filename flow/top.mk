@@ -16,7 +16,7 @@ TOP_OPENROAD  ?= openroad -exit -no_init -threads $(TOP_CORES)
 # rebuilds the lane while another run works on it.
 TOP_LANE_DIR  ?= $(or $(LANE_DIR),$(TOP_BUILD)/dcmp_lane)
 LANE_VIEWS    ?= $(TOP_DIR)/lane_views
-LANE_VIEW_FILES = dcmp_lane.lef dcmp_lane_slow.lib
+LANE_VIEW_FILES = dcmp_lane.lef dcmp_lane_slow.lib dcmp_lane_typical.lib dcmp_lane_fast.lib
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 has no scan twin.
@@ -58,6 +58,19 @@ TOP_STAGE_ENV = PLATFORM_DIR=$(TOP_PLATFORM) \
                 TOP_FLOW_DIR=$(TOP_ROOT)/flow/top \
                 $(TOP_STAGE_SETTINGS)
 
+# Clock tree, repair margins (ps) and fill. The lanes stay on the tree,
+# which balances them by the insertion delay that their views give.
+TOP_CTS_SETTINGS = CTS_SRAM_MASTERS="fake*" \
+                   CTS_SRAM_CLOCK_PINS="rclk wclk clk" \
+                   CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
+                   CTS_SRAM_BUFFER=BUFx16f_ASAP7_75t_L \
+                   CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+                   CTS_EXTRA_ARGS="-apply_ndr none" \
+                   SETUP_MARGIN=10 \
+                   HOLD_MARGIN=12
+TOP_FILL_SETTINGS = FILL_CELLS="$(TOP_FILL_CELLS)"
+TOP_FILL_CELLS   = $(foreach flavour,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(flavour)))
+
 TOP_CHECK_SHAPES = $(TOP_ROOT)/scripts/check_macro_shapes
 
 # A stage reads $< and writes $@. Its log is written without a pipe, so
@@ -66,7 +79,11 @@ top_stage = $(TOP_STAGE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
             $(TOP_OPENROAD) $(TOP_ROOT)/flow/top/$(1) > $(TOP_DIR)/$(2) 2>&1 \
             || { tail -n 40 $(TOP_DIR)/$(2); exit 1; }
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-check-floorplan ci-flow pictures FORCE
+top_routed_stage = $(TOP_STAGE_ENV) $(TOP_CTS_SETTINGS) $(TOP_FILL_SETTINGS) CLOCK_TREE_BUILT=$(2) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
+            $(TOP_OPENROAD) $(TOP_ROOT)/flow/common/$(1) > $(TOP_DIR)/$(3) 2>&1 \
+            || { tail -n 40 $(TOP_DIR)/$(3); exit 1; }
+
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-views top-check-floorplan ci-flow pictures FORCE
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -87,9 +104,19 @@ TOP_INPUTS_global    = $(TOP_ROOT)/flow/top/global_place.tcl $(TOP_ROOT)/flow/to
                        $(TOP_ROOT)/flow/common/scan_stitch.tcl $(TOP_COMMON)
 TOP_INPUTS_place     = $(TOP_ROOT)/flow/top/place.tcl $(TOP_COMMON)
 TOP_INPUTS_lane      = $(addprefix $(TOP_DIR)/lane_snapshot/,$(LANE_VIEW_FILES))
+TOP_INPUTS_cts       = $(TOP_ROOT)/flow/common/cts.tcl $(TOP_ROOT)/flow/common/report_stage.tcl $(TOP_COMMON)
+TOP_INPUTS_grt       = $(TOP_ROOT)/flow/common/global_route.tcl $(TOP_COMMON)
+TOP_INPUTS_route     = $(TOP_ROOT)/flow/common/detail_route.tcl $(TOP_COMMON)
+TOP_INPUTS_final     = $(TOP_ROOT)/flow/common/finish.tcl $(TOP_COMMON)
+TOP_INPUTS_gds       = $(TOP_ROOT)/flow/common/stream_gds.sh $(TOP_LANE_DIR)/views/6_final.gds
+TOP_INPUTS_views     = $(TOP_ROOT)/flow/top/top_views.tcl $(TOP_SDC)
+TOP_SETTINGS_cts     = $(TOP_CTS_SETTINGS)
+TOP_SETTINGS_grt     = $(TOP_CTS_SETTINGS)
+TOP_SETTINGS_route   = $(TOP_CTS_SETTINGS)
+TOP_SETTINGS_final   = $(TOP_CTS_SETTINGS) $(TOP_FILL_SETTINGS)
 
 $(TOP_STAMPS)/%.sum: FORCE
-	$(TOP_STAMP) $@ $(TOP_INPUTS_$*) --setting '$(TOP_STAGE_SETTINGS)'
+	$(TOP_STAMP) $@ $(TOP_INPUTS_$*) --setting '$(TOP_STAGE_SETTINGS)$(if $(TOP_SETTINGS_$*), $(TOP_SETTINGS_$*))'
 
 FORCE:
 
@@ -158,6 +185,57 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_1_global.odb $(TOP_STAMPS)/place.sum
 	$(TOP_CHECK_SHAPES) $(basename $@).v $(basename $@).def
 
 # ----------------------------------------------------------------------
+# Clock tree, routing, fill
+# ----------------------------------------------------------------------
+
+top-cts:   $(TOP_DIR)/4_cts.odb
+top-grt:   $(TOP_DIR)/5_1_grt.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds:   $(TOP_DIR)/6_final.gds
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_STAMPS)/cts.sum
+	$(call top_routed_stage,cts.tcl,0,4_cts.log)
+	$(TOP_CHECK_SHAPES) $(basename $@).v $(basename $@).def
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(TOP_STAMPS)/grt.sum
+	$(call top_routed_stage,global_route.tcl,1,5_1_grt.log)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(TOP_STAMPS)/route.sum
+	$(call top_routed_stage,detail_route.tcl,1,5_2_route.log)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(TOP_STAMPS)/final.sum
+	$(call top_routed_stage,finish.tcl,1,6_final.log)
+	$(TOP_CHECK_SHAPES) $(basename $@).v $(basename $@).def
+
+# The lanes' GDS is merged from the lane's routed views
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_STAMPS)/gds.sum
+	PLATFORM_DIR=$(TOP_PLATFORM) FLOW_HOME=$(FLOW_HOME) \
+	    $(TOP_ROOT)/flow/common/stream_gds.sh dcmp $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.tmp.gds \
+	    $(TOP_SRAM_LIBS:$(TOP_PLATFORM)/lib/NLDM/%.lib=$(TOP_PLATFORM)/lef/%.lef) $(LANE_VIEWS)/dcmp_lane.lef \
+	    -- $(TOP_LANE_DIR)/views/6_final.gds > $(TOP_DIR)/6_gds.log 2>&1 \
+	    || { tail -n 40 $(TOP_DIR)/6_gds.log; exit 1; }
+	mv $(basename $@).tmp.gds $@
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# One corner a session, as for the lane
+top-views: $(TOP_DIR)/views/dcmp.lef
+
+$(TOP_DIR)/views/dcmp.lef: $(TOP_DIR)/6_final.gds $(TOP_STAMPS)/views.sum
+	mkdir -p $(TOP_DIR)/views
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner $(TOP_STAGE_ENV) TOP_DB=$(TOP_DIR)/6_final.odb TOP_SPEF=$(TOP_DIR)/6_final.spef \
+	  LANE_SPEF=$(TOP_LANE_DIR)/views/6_final.spef TOP_VIEWS=$(TOP_DIR)/views \
+	      $(TOP_OPENROAD) $(TOP_ROOT)/flow/top/top_views.tcl > $(TOP_DIR)/views/top_views_$$corner.log 2>&1 \
+	      || { tail -n 40 $(TOP_DIR)/views/top_views_$$corner.log; exit 1; }; \
+	done
+	cp $(addprefix $(TOP_DIR)/6_final.,v spef sdc gds) $(TOP_DIR)/views/
+	test -s $(TOP_DIR)/views/dcmp_slow.lib
+
+# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
@@ -177,7 +255,7 @@ CI_MAKE     = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 
 ci-flow:
 	$(CI_MAKE) platform lane-place
-	$(CI_MAKE) lane-check-floorplan lane-views
+	$(CI_MAKE) lane-check-floorplan lane-views LANE_VIEW_SOURCE=place
 	$(CI_MAKE) top-synth
 	$(TOP_CHECK_SHAPES) $(TOP_LANE_DIR)/1_synth.v $(TOP_LANE_DIR)/3_place.v $(TOP_LANE_DIR)/3_place.def $(TOP_DIR)/1_synth.v
 	signoff run signoff/dcmp_lane.toml -j $(TOP_CORES) --early $(TOP_LANE_DIR)/3_place.odb --out $(CI_SIGNOFF)/dcmp_lane.early

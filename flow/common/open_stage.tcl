@@ -20,8 +20,13 @@ foreach {corner process} {slow SS fast FF} {
         }
     }
 
-    # Macros have a typical view only, derated in the SDC
+    # SRAMs have a typical view only, derated in the SDC. A hardened block
+    # has a view for each corner.
     foreach file $::env(MACRO_LIBS) {
+        set corner_file [string map [list _slow.lib _$corner.lib] $file]
+        if {[file exists $corner_file]} {
+            set file $corner_file
+        }
         read_liberty -corner $corner $file
     }
 }
@@ -31,6 +36,12 @@ foreach {corner process} {slow SS fast FF} {
 # ----------------------------------------------------------------------
 
 read_db $::env(STAGE_INPUT)
+
+# From the clock tree on, clocks propagate and the port budgets follow
+# the tree's latency
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+    set ::clock_tree_built 1
+}
 
 # OpenSTA only warns when an SDC name matches nothing, so the warnings are
 # caught here and stop the stage.
@@ -65,6 +76,10 @@ foreach finding [sta::check_timing_cmd 1 1 1 1 1 1 1] {
 }
 if {$setup_findings} {
     error "open_stage: $setup_findings unconstrained or unclocked timing objects"
+}
+
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
 }
 
 # ----------------------------------------------------------------------

@@ -84,9 +84,9 @@ foreach inst $lanes {x y orientation} [list $west_x $north_y R0 $east_x $north_y
 # Spine macros
 # ----------------------------------------------------------------------
 
-# The spine macros lie on their long side along the spine's north and south
-# edges, pins toward its middle, so that they block M1 to M4 over 17 um of
-# its height instead of 56. R90 turns the pin edge south, R270 north.
+# The return buffer's macros lie on their long side along the spine's north
+# and south edges, pins toward its middle, so that they block M1 to M4 over
+# 17 um of its height instead of 56. R90 turns the pin edge south, R270 north.
 # place_macro can't snap a rotated macro, so each is moved until its
 # first signal pin is centred on an M5 and an M4 track.
 proc place_rotated {inst x y orientation} {
@@ -128,11 +128,19 @@ foreach inst $columns index {0 1 2 3 4 5 6 7} {
     }
 }
 
-# Header cache east of the return buffer: data north, tags south
-set header_x [expr {$buffer_x + 4 * $column_step + $macro_halo}]
-set header_depth [ord::dbu_to_microns [[[lindex $headers 0] getMaster] getWidth]]
-place_rotated [lindex $headers 0] $header_x [expr {$spine_y1 - $macro_halo - $header_depth}] R90
-place_rotated [lindex $tags 0] $header_x [expr {$spine_y0 + $macro_halo}] R270
+# Header cache east of the return buffer, upright in the middle of the
+# spine: tags with pins west, data with pins east. Turned on their side,
+# the corner pin of both macros had no access point (DRT-0073), because
+# their M4 obstruction covers the pin edge and M4 then runs across it.
+set tag_master    [[lindex $tags 0] getMaster]
+set header_master [[lindex $headers 0] getMaster]
+set tag_width     [ord::dbu_to_microns [$tag_master getWidth]]
+set header_height [ord::dbu_to_microns [$header_master getHeight]]
+set header_x [on_grid [expr {$buffer_x + 4 * $column_step + 2 * $macro_halo}]]
+set header_y [on_grid [expr {$spine_y0 + ($spine_height - $header_height) / 2}]]
+place_macro -macro_name [[lindex $tags 0] getName] -location [list $header_x $header_y] -orientation R0
+place_macro -macro_name [[lindex $headers 0] getName] \
+    -location [list [on_grid [expr {$header_x + $tag_width + 2 * $macro_halo}]] $header_y] -orientation MY
 
 # ----------------------------------------------------------------------
 # Rows, taps and pins

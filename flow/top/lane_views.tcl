@@ -16,6 +16,12 @@ read_liberty $library_dir/fakeregfile_64x64.lib
 
 read_db $::env(LANE_DB)
 
+# A routed lane is timed on its tree and its extracted parasitics
+set routed [info exists ::env(LANE_SPEF)]
+if {$routed} {
+    set ::clock_tree_built 1
+}
+
 # The model must not carry the clock port's driving cell into every arc
 # (about 25 ps on ASAP7), so set_driving_cell is ignored while the lane's
 # constraints are read.
@@ -25,9 +31,14 @@ read_sdc $::env(LANE_SDC)
 rename set_driving_cell ""
 rename set_driving_cell_ignored set_driving_cell
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(LANE_SPEF)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(LANE_VIEWS)

@@ -62,11 +62,22 @@ add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch $cut_pitch
 # The SRAMs lie rotated, so their M4 supply bars run north to south. M8
 # straps every 4 um cross each of them at least twice, once on each net.
 define_pdn_grid -name srams -voltage_domains CORE -macro \
-    -cells {fakeregfile_64x64 fakeram_256x64 fakeram7_256x32} \
+    -cells {fakeregfile_64x64} \
     -orient {R90 R270} -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid srams -layer M8 -width 1.000 -spacing 3.000 -pitch 8.00 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M8} -cut_pitch $cut_pitch
 add_pdn_connect -grid srams -layers {M8 M9} -cut_pitch $cut_pitch
+
+# The upright header macros have their supply bars on M4 across their
+# width, so M5 straps pick them up and M8 straps join M5 to M9.
+define_pdn_grid -name headers -voltage_domains CORE -macro \
+    -cells {fakeram_256x64 fakeram7_256x32} \
+    -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid headers -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.80
+add_pdn_stripe -grid headers -layer M8 -width 1.000 -spacing 3.000 -pitch 8.00 -offset 1.0
+add_pdn_connect -grid headers -layers {M4 M5}
+add_pdn_connect -grid headers -layers {M5 M8} -cut_pitch $cut_pitch
+add_pdn_connect -grid headers -layers {M8 M9} -cut_pitch $cut_pitch
 
 # ----------------------------------------------------------------------
 # Build and check

@@ -1,0 +1,187 @@
+# ======================================================================
+# cts.tcl   clock tree, macro clock pins, repair after the tree
+# ======================================================================
+
+source $::env(COMMON_DIR)/open_stage.tcl
+
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------
+
+# The tree builder puts SRAMs on a macro tree of their own, which clocks
+# them well before the registers around them. Their clock pins are taken
+# off the net here and hung on the register tree's leaves afterwards.
+proc driver_input {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            foreach pin [[$iterm getInst] getITerms] {
+                if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { return $pin }
+            }
+        }
+    }
+    return ""
+}
+
+proc tree_root {net} {
+    for {set depth 0} {$depth < 4096} {incr depth} {
+        set input [driver_input $net]
+        if {$input eq ""} { return [$net getName] }
+        set net [$input getNet]
+    }
+    return [$net getName]
+}
+
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    if {![string match $::env(CTS_SRAM_MASTERS) [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni $::env(CTS_SRAM_CLOCK_PINS)} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend sram_clock_pins [list $iterm [tree_root $net]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+
+# ----------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------
+
+repair_clock_inverters
+clock_tree_synthesis \
+    -sink_clustering_enable \
+    -repair_clock_nets \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
+    -buf_list $::env(CTS_BUFFERS) \
+    {*}$::env(CTS_EXTRA_ARGS)
+
+# ----------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ----------------------------------------------------------------------
+
+# Each SRAM gets a clock buffer of its own beside its clock pins, fed by
+# the net that feeds the nearest leaf buffer of the pins' clock. The SRAM
+# is then clocked one buffer below the leaf level, close to its registers.
+# Hung on a leaf directly, a macro's 25 fF pins and the wire to it gave
+# 90 ps more latency than the registers there. The buffer is large for
+# the same reason.
+set leaves {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]] && ![string match CKINV* [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set registers 0
+        foreach load [$net getITerms] {
+            if {[[$load getInst] isBlock]} continue
+            if {[[$load getMTerm] getName] eq "CLK"} { incr registers }
+        }
+        if {$registers == 0} continue
+        set input [driver_input $net]
+        if {$input eq ""} continue
+        lassign [$inst getLocation] x y
+        lappend leaves [list [$input getNet] $x $y [tree_root $net]]
+    }
+}
+puts "cts: [llength $leaves] leaf buffers drive registers"
+
+# Pins of one SRAM on one net share a buffer
+set groups {}
+foreach entry $sram_clock_pins {
+    lassign $entry iterm root
+    dict lappend groups [list [[$iterm getInst] getName] $root] $iterm
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+set count 0
+dict for {key iterms} $groups {
+    lassign $key inst_name root
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    if {!$found} {
+        error "cts: no shape for the clock pin of $inst_name"
+    }
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf parent leaf_x leaf_y leaf_root
+        if {$leaf_root ne $root} continue
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $parent
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf of $root near $inst_name"
+    }
+
+    # Outside the macro's halo, on the side of its pins
+    set box [[[lindex $iterms 0] getInst] getBBox]
+    set step [expr {3 * $dbu}]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - $step}]
+    } else {
+        set x [expr {[$box xMax] + $step}]
+    }
+
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$count]
+    set net [odb::dbNet_create $block clknet_sram_$count]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    puts [format "cts: %s on clkbuf_sram_%d, fed by %s %.1f um away" $inst_name $count \
+        [$best getName] [expr {$best_distance / double($dbu)}]]
+    incr count
+}
+
+# ----------------------------------------------------------------------
+# Constraints again with the tree built
+# ----------------------------------------------------------------------
+
+# Port budgets follow the tree's mean latency, so the SDC is read again
+# now that clocks propagate.
+set ::clock_tree_built 1
+read_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency -include_internal_latency
+source $::env(COMMON_DIR)/report_stage.tcl
+
+write_stage
