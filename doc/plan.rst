@@ -408,10 +408,13 @@ at ``c - 1``
 The last row occurs only when A is 9 to 15 bytes long and its head took both
 banks in cycle ``c - 1``. It costs one cycle. B's words are fetched in cycle
 ``c - 1`` only when B's window is certain to issue in cycle ``c``, which keeps
-every round trip at 5 cycles or less. With 8-byte matches no stall occurs for
-any of the 448 combinations of split and alignments (the ``far_pairs`` test
-case). On the sustained workload 37 such stalls were counted in 160
-sub-blocks.
+every round trip at 5 cycles or less. With 8-byte matches no stall should
+occur for any of the 448 combinations of split and alignments. The
+testbench's rate check on pages of such pairs (``+test=far_pairs``) finds
+129 cycles in lane 2 instead of 128, so one combination still stalls. Its
+cause has not been found, and the run stands as a failing test. On the
+sustained workload 37 stalls were counted in 160 sub-blocks before the early
+fetch was widened, and 4 after it.
 
 7 Floorplan
 ===========
