@@ -11,10 +11,16 @@ file mkdir $reports
 # Route
 # ----------------------------------------------------------------------
 
+# A run that is judged before it converges can stop the router early
+set end_iteration 64
+if {[info exists ::env(DRT_END_ITER)]} {
+    set end_iteration $::env(DRT_END_ITER)
+}
+
 # The database keeps the global route's guides, and the layers come from
 # set_routing_layers
 set route_args [list \
-    -droute_end_iter 64 \
+    -droute_end_iter $end_iteration \
     -drc_report_iter_step 10 \
     -verbose 1]
 

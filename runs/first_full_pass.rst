@@ -1,0 +1,110 @@
+.. ======================================================================
+.. first_full_pass.rst   clock trees, routing and GDS of both levels
+.. ======================================================================
+
+=======================================================
+Run record: first pass to GDS and whole sign-off runs
+=======================================================
+
+1 Lane clock tree
+=================
+
+The first tree on the pre-freeze netlist (run L6) hung each SRAM clock pin on
+the nearest leaf buffer of the register tree. The leaf then carried the
+macro's two clock pins and up to 23 um of wire, and the SRAMs were clocked
+late:
+
+.. code-block:: text
+
+   clkbuf_leaf_250_clk/Y (BUFx8_ASAP7_75t_L)      52.2  205.9
+   u_history...u_macro/wclk (fakeregfile_64x64)   37.3  243.2
+   setup skew 103.27, 1600 hold buffers
+
+Each SRAM now gets a clock buffer of its own beside its pins, fed by the net
+that feeds the nearest leaf, so that it sits one level below the leaves like
+the registers. A BUFx8 brought the SRAM pins to 230 ps and a BUFx16f to
+210 ps against about 180 ps at the registers, with setup skew 68 ps and 1,269
+hold buffers. Measured by ``scripts/clock_report`` on the routed lane of run
+L7 with extracted parasitics, the registers span 163.7 to 182.1 ps at SS and
+the SRAM pins reach 197.2 ps, a skew of 33.4 ps.
+
+2 Fill, GDS and the stage outputs
+=================================
+
+The rows carry the implant of their cells' threshold voltage, so fill of one
+flavour left gaps that the placer refused (``DPL-0050 No fillers found for
+LVTN``). The fill list now holds the decaps and fillers of all three flavours.
+KLayout infers the stream format from the file name, so the temporary GDS is
+named ``6_final.tmp.gds``. A stage that fails after writing its database no
+longer leaves that database behind, because make deletes the targets of a
+failed rule.
+
+3 Setup after extraction
+========================
+
+Routed and extracted, the lane missed setup although global routing, with
+its repair, had closed it with the margin asked for.
+
+======  ==================================  ============  =====================  ===========
+Run     Setting                             Global route  Extracted WNS, TNS     Hold (FF)
+======  ==================================  ============  =====================  ===========
+L6      pre-freeze RTL, margin 10 ps        +11.1 ps      -10.0 ps, -62.8 ps     +8.7 ps
+L7      frozen RTL, margin 10 ps            +10.5 ps      -38.0 ps, -2,056 ps    +9.3 ps
+L8      frozen RTL, margin 40 ps            +39.0 ps      -19.7 ps, -552 ps      +10.5 ps
+======  ==================================  ============  =====================  ===========
+
+Every path among the worst starts at a merge select of the copy engine, which
+one buffer drives to about 86 loads spread over the lane:
+
+.. code-block:: text
+
+   86  78.7  24.5   35.9  296.2 v place3420/Y (BUFx10_ASAP7_75t_SL)
+    1   0.7 111.3  204.8  501.0 ^ _56056_/Y (NAND2x1_ASAP7_75t_SL)
+   ...
+   -19.7   slack (VIOLATED)
+
+The estimates before routing put little delay on that wire, and extraction
+puts 200 ps on its far end. The margin alone recovered half of it. Run L9
+limits the fan-out to 24 in the flow's placement repair (not in the SDC), so
+that the selects are buffered as a tree before the clock tree is built.
+
+4 Timing repair on the routed database
+======================================
+
+A scripted ECO stage (``flow/common/eco.tcl``) was tried on run L6: extract,
+repair setup and hold on the extracted parasitics, legalize, remove the wires
+of the nets on changed cells, route globally and in detail again. The repair
+changed only six cells (``RSZ-0075 makeBufferedNet failed`` on the worst
+driver), and the detailed router then reported pins not visited by their
+guides on untouched nets and crashed. The stage is kept in the repository but
+is not part of the flow. The last violations are left to the next pass.
+
+5 Top
+=====
+
+A first top run on the lane's placed views (run T3) inserted 457 delay
+buffers on the register tree, because a view written from a lane without a
+clock tree carries the clock pin's whole load (2,228 fF) and a latency of
+34 ns. Views from the routed lane give clock tree paths of 136 to 178 ps at
+SS, and the same tree then needed one delay buffer.
+
+Global routing then stopped in pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_header_cache.u_header_ram.u_macro/rd_out[0] (fakeram_256x64).
+   [ERROR DRT-0073] No access point for u_header_cache.u_tag_ram.u_macro/rd_out[0] (fakeram7_256x32).
+
+The header macros lay on their side (R90, R270), so their M4 pins stood on
+an edge that M4 runs along, under an M4 obstruction that covers the whole
+macro. Moving the power straps, shifting the macros by one track and
+mirroring them left the error. Upright (R0 and MY) the pins were reached,
+so both macros now stand upright in the middle of the spine, with a grid of
+M5 and M8 straps of their own (run T4).
+
+6 Figures
+=========
+
+The runs of this pass are listed in the runs table. The whole sign-off runs
+and the project's own checks on runs L7 and T4 are given in the sign-off
+table of the runs table and in the README's table of targets.
