@@ -8,7 +8,7 @@ BUILD       := build
 THREADS     ?= 4
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-signoff bench early signoff cases model-test views clean
+.PHONY: all ci ci-signoff ci-checks bench early signoff cases model-test views clean
 
 all: views
 
@@ -40,7 +40,7 @@ model-test:
 
 # The test command: each step prints its own verdict, and the last line
 # counts the steps that passed and failed.
-CI_STEPS = model-test ci-signoff ci-flow
+CI_STEPS = model-test ci-signoff ci-flow ci-checks
 
 ci:
 	@passed=0; failed=0; \
@@ -50,6 +50,10 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# RTL checks of the project that take seconds
+ci-checks:
+	scripts/four_state_sim --work $(BUILD)/checks/four_state_rtl
 
 ci-signoff:
 	signoff run signoff/dcmp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/dcmp.ci -j $(THREADS)
@@ -99,8 +103,8 @@ ALL_CHAINS  = $(foreach chain,0 1 2 3 4 5 6 7,clk scan_in[$(chain)] scan_out[$(c
               $(foreach chain,8 9 10 11 12 13 14,clk scan_in[$(chain)] scan_out[$(chain)]) \
               reg_clk scan_in[15] scan_out[15]
 
-CHECK_STEPS = check-shapes check-scan-lane check-scan-top check-four-state check-flat-timing \
-              check-slvt check-clocks-lane check-clocks-top check-channels
+CHECK_STEPS = check-shapes check-scan-lane check-scan-top check-four-state check-read-hold \
+              check-flat-timing check-slvt check-clocks-lane check-clocks-top check-channels
 
 .PHONY: signoff-lane signoff-top $(CHECK_STEPS)
 
@@ -120,6 +124,9 @@ check-four-state:
 	scripts/four_state_sim --work $(CHECKS)/four_state
 	scripts/four_state_sim --lane-netlist $(LANE_FINAL).v --work $(CHECKS)/four_state_lane_netlist
 
+check-read-hold:
+	scripts/read_hold_sim --work $(CHECKS)/read_hold --timeout 3600
+
 check-flat-timing:
 	scripts/flat_timing --netlist $(TOP_FINAL).v --netlist $(LANE_FINAL).v --spef $(TOP_FINAL).spef \
 	    --block-spef dcmp_lane=$(LANE_FINAL).spef --out $(CHECKS)/flat_timing --threads $(THREADS)
@@ -127,7 +134,12 @@ check-flat-timing:
 check-slvt:
 	scripts/slvt_share $(TOP_FINAL).odb --block dcmp_lane=$(LANE_FINAL).odb
 
-# Targets of the design specification, section 8
+# Targets of the design specification, section 8.1
+LANE_SKEW_PS    = 60
+LANE_LATENCY_PS = 250
+TOP_SKEW_PS     = 80
+TOP_LATENCY_PS  = 450
+
 check-clocks-lane:
 	scripts/clock_report $(LANE_FINAL).odb --sdc constraints/dcmp_lane.sdc --spef $(LANE_FINAL).spef \
 	    --max-skew-ps $(LANE_SKEW_PS) --max-latency-ps $(LANE_LATENCY_PS) --max-utilization-pct 75 \
