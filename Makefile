@@ -95,7 +95,7 @@ signoff-top:
 # Project checks on the final databases
 # ----------------------------------------------------------------------
 
-CHECKS      = $(BUILD)/checks
+CHECKS      = $(abspath $(BUILD))/checks
 LANE_FINAL  = $(BUILD)/dcmp_lane/6_final
 TOP_FINAL   = $(BUILD)/dcmp/6_final
 LANE_CHAINS = clk scan_in[0] scan_out[0] clk scan_in[1] scan_out[1]

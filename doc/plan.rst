@@ -543,7 +543,7 @@ Figure at SS                           Lane       Top
 =====================================  =========  =========
 skew between clock pins                60 ps      80 ps
 largest insertion delay                250 ps     450 ps
-utilization after fill, cells only     75%        75%
+cells and macros over the core         75%        75%
 =====================================  =========  =========
 
 8.2 Resets

@@ -210,7 +210,7 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(TOP_STAMPS)/final.sum
 
 # The lanes' GDS is merged from the lane's routed views
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_STAMPS)/gds.sum
-	PLATFORM_DIR=$(TOP_PLATFORM) FLOW_HOME=$(FLOW_HOME) \
+	PLATFORM_DIR=$(TOP_PLATFORM) FLOW_HOME=$(FLOW_HOME) BLOCK_CELLS=dcmp_lane \
 	    $(TOP_ROOT)/flow/common/stream_gds.sh dcmp $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.tmp.gds \
 	    $(TOP_SRAM_LIBS:$(TOP_PLATFORM)/lib/NLDM/%.lib=$(TOP_PLATFORM)/lef/%.lef) $(LANE_VIEWS)/dcmp_lane.lef \
 	    -- $(TOP_LANE_DIR)/views/6_final.gds > $(TOP_DIR)/6_gds.log 2>&1 \
@@ -265,7 +265,7 @@ ci-flow:
 # Layout pictures
 # ----------------------------------------------------------------------
 
-# Drawn from the placed DEFs. The top shows each lane as its abstract.
+# The lane is drawn placed, the top routed with each lane as its abstract.
 PICTURE_DIR ?= $(TOP_ROOT)/doc/images
 PICTURE      = $(or $(PYTHON_EXE),python3) $(TOP_ROOT)/scripts/layout_picture.py
 
@@ -273,6 +273,6 @@ pictures:
 	$(PICTURE) --platform $(TOP_PLATFORM) --def $(TOP_LANE_DIR)/3_place.def \
 	    --lef $(TOP_PLATFORM)/lef/fakeregfile_64x64.lef \
 	    --output $(PICTURE_DIR)/dcmp_lane_placed.png
-	$(PICTURE) --platform $(TOP_PLATFORM) --def $(TOP_DIR)/3_place.def \
+	$(PICTURE) --platform $(TOP_PLATFORM) --def $(TOP_DIR)/6_final.def \
 	    --lef $(TOP_SRAM_LIBS:$(TOP_PLATFORM)/lib/NLDM/%.lib=$(TOP_PLATFORM)/lef/%.lef) $(LANE_VIEWS)/dcmp_lane.lef \
-	    --output $(PICTURE_DIR)/dcmp_placed.png
+	    --output $(PICTURE_DIR)/dcmp_routed.png

@@ -11,9 +11,11 @@ Kington-DCMP runs
 
 Each flow run that decided something is listed below. Timing is at SS with 5%
 OCV, the 10% derate on the typical-only macros and 30 ps setup uncertainty,
-with ideal clocks before the clock tree. Hold is read at the same stage, not
-repaired. Area is the placed standard-cell area without macros. A dash marks
-a figure that the stage does not give.
+with ideal clocks before the clock tree and propagated clocks after it. From
+run L6 on, setup (SS) and hold (FF) are read on the flow's own extraction of
+the routed database, and DRC is the detailed router's count. Area is the
+standard-cell area without macros and fill. A dash marks a figure that the
+stage does not give.
 
 =====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
 Run    Level        Stage reached        WNS (ps)    TNS (ps)    Hold (ps)  Overflow    DRC    Cells, area
@@ -25,12 +27,23 @@ L4     dcmp_lane    placement            +38.9       0           -8         --  
 T1     dcmp         placement            -71.5       -28,200     --         0 (probe)   --     42,896, 6,426 um²
 L5     dcmp_lane    placement            +37.4       0           -7.2       --          --     37,582
 T2     dcmp         placement            +18.2       0           --         --          --     44,289
+L6     dcmp_lane    GDS (pre-freeze)     -10.0       -62.8       +8.7       0           0      39,957
+L7     dcmp_lane    GDS                  -38.0       -2,056      +9.3       0           0      39,130
+L8     dcmp_lane    GDS                  -19.7       -552        +10.5      0           0      --
+L9     dcmp_lane    GDS                  +28.6       0           +9.9       0           0      41,602, 5,106 um²
+T3     dcmp         global route         --          --          --         stopped     --     on the lane's
+                                                                            in pin                 placed views
+                                                                            access
+T4     dcmp         GDS (router          +20.2       0           -1.6       0           7,597  52,292, 7,078 um²
+                    stopped after 10)
+T5     dcmp         power grid           --          --          --         --          --     upright spine
+                                                                                                   macros
 =====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
 
 2 Sign-off command runs
 =======================
 
-The sign-off command's runs on the RTL are listed below.
+The sign-off command's runs are listed below.
 
 =====  =======================================  ==========================================================
 Run    Checks                                   Result
@@ -47,6 +60,14 @@ S4     lock, design, bench, coverage,           bench and coverage passed; page_
 S5     dcmp early on the synthesis of run T2    lock, exceptions, constrained and sdc passed in both
                                                 modes, with the lane's views at all three corners
 S6     dcmp_lane lock, design, bench            passed, the lane tested inside the top's testbench
+S7     dcmp_lane, whole, on run L7              timing, layout and deck checks pass but setup (-38.0 ps,
+                                                193 endpoints) and slew (82 pins up to 402 ps over 320)
+S8     dcmp_lane, whole, on run L9              slack, electrical, drc, lvs, antenna and every other
+                                                layout check pass; far_pairs, rtl, ir and the rate goal
+                                                open; stale pending rows made it FAIL
+S9     dcmp_lane, whole, on run L9              as S8, with the pending rows made current
+S10    dcmp, whole, on run T4                   slack passes in both modes at every corner; routing, drc,
+                                                lvs (one short), ir (3.0%), far_pairs and electrical open
 =====  =======================================  ==========================================================
 
 3 Run records
@@ -54,5 +75,7 @@ S6     dcmp_lane lock, design, bench            passed, the lane tested inside t
 
 Each run that decided something has a short record beside this table: the
 first synthesis and placement of the lane (runs L1 to L4), the first
-placement of the top (run T1), and the rate and timing fixes that led to runs
-L5, T2 and S4.
+placement of the top (run T1), the rate and timing fixes that led to runs
+L5, T2 and S4, and the first pass to GDS and whole sign-off (runs L6 to L9,
+T3 to T5, S7 to S10). ``signoff.csv`` is written by the sign-off command's
+``--record`` option.

@@ -102,9 +102,50 @@ mirroring them left the error. Upright (R0 and MY) the pins were reached,
 so both macros now stand upright in the middle of the spine, with a grid of
 M5 and M8 straps of their own (run T4).
 
+Routed with the return buffer's eight macros still on their side (run T4),
+the detailed router was stopped after ten rounds with 7,597 violations, all
+on M4 (4,524 end-of-line keep-outs, 1,507 end-of-line and 1,507 metal
+spacing). They stood still from the fourth round on, and lie where the M4
+pins of those macros, 96 nm apart, stand on an edge that M4 runs along, as
+the header macros' pins did. Run T5 set the return buffer upright as well.
+Its power grid stopped (``PSM-0069``), because M8 straps over a macro only
+8.36 um wide reach no M9 strap of the 10.8 um pitch. That layout, with M8
+straps across the whole core, is the next pass.
+
 6 Figures
 =========
 
-The runs of this pass are listed in the runs table. The whole sign-off runs
-and the project's own checks on runs L7 and T4 are given in the sign-off
-table of the runs table and in the README's table of targets.
+The project's own checks on the routed lane (run L9) and top (run T4) gave
+the figures below.
+
+==========================  ===========================================  =========
+Check                       Figure                                       Result
+==========================  ===========================================  =========
+clock_report, lane, SS      skew 35.1 ps, insertion 197.7 ps,            pass
+                            utilization 56.4%
+clock_report, top, SS       skew 86.7 ps (80 allowed), insertion         fail
+                            373.0 ps, utilization 78.5% (75 allowed)
+slvt_share                  lane 16.7%, top own 0%, flat 12.8%           pass
+scan_shift_sim, lane        2 chains of 2,087 flops, 4,174 of 4,174      pass
+four_state_sim              RTL, and with the lane's final netlist       pass
+flat_timing                 func setup -23 ps (5 paths) at SS, hold      fail
+                            +5 ps at FF; 2,460 drivers not annotated
+channel_widths              lanes 10.044 um apart; spine beside the      fail
+                            header macros counted as 14.4 and 15.6 um
+==========================  ===========================================  =========
+
+The flat paths that fail run from the top's input steering into the input
+buffer of ``u_lane2``, where the lane's own hold buffers on its inputs add
+130 ps that the lane's view carries only as a setup time:
+
+.. code-block:: text
+
+   343.4 ^ _75440_/CLK (SDFHx1_ASAP7_75t_L)
+   ...
+   1142.9 v u_lane2/hold5920/Y (BUFx2_ASAP7_75t_R)
+   1227.9 v u_lane2/hold5921/Y (BUFx2_ASAP7_75t_R)
+   1265.7 v u_lane2/u_input.u_input_buffer.beat_high[58]$_DFFE_PP_/D
+   -23.4   slack (VIOLATED)
+
+The whole sign-off runs are listed in the runs table (S7 to S10), and every
+miss is listed in ``signoff/pending``.

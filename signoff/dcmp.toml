@@ -81,18 +81,15 @@ workload = "test=workload"
 # ------------------------------------------------------------------
 
 [[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_n", "reg_rst_n"]
-reason = "in scan shift, scan_mode bypasses the reset synchronizers and the tester holds both resets still"
-
-[[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "reg_rst_n"]
 to     = ["u_core_reset_sync.first_stage_n", "u_host_reset_sync.first_stage_n",
           "u_memory_reset_sync.first_stage_n", "u_core_reset_reg_sync.first_stage_n",
-          "u_reg_reset_sync.first_stage_n"]
+          "u_reg_reset_sync.first_stage_n",
+          "u_core_reset_sync.second_stage_n", "u_host_reset_sync.second_stage_n",
+          "u_memory_reset_sync.second_stage_n", "u_core_reset_reg_sync.second_stage_n",
+          "u_reg_reset_sync.second_stage_n"]
 reason = "both resets assert asynchronously and release through two-flop synchronizers on their own clock: rst_n on clk for the core, beside the host pins and beside the memory pins, and on reg_clk for the register port"
 
 [[crossing]]
@@ -130,6 +127,11 @@ what   = "unread_input"
 names  = ["host_req_data[0]", "host_req_data[1]", "host_req_data[2]",
           "host_req_data[3]", "host_req_data[4]", "host_req_data[5]"]
 reason = "request bits 5:0 are reserved and ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["mem_req_beats[3]", "mem_req_beats[4]"]
+reason = "the port is 5 bits wide for the memory channel's bursts, and the block issues 1 to 4 beats"
 
 [[allow]]
 what   = "unread_input"

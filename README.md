@@ -10,38 +10,49 @@ level `dcmp` with four instances of the hardened partition `dcmp_lane` and 34
 SRAM macros, all on the 64x64 two-port shape and the two single-port header
 cache shapes, since the memory release withdrew the 128x64 two-port shape.
 
-![Placed top level with the four lanes as abstracts (run T2)](doc/images/dcmp_placed.png)
+![Routed top level with the four lanes (run T4)](doc/images/dcmp_routed.png)
 
-The placed lane (run L5) is in `doc/images/dcmp_lane_placed.png`.
+The placed lane (run L9) is in `doc/images/dcmp_lane_placed.png`.
 
 ## Status
 
-Figures come from the RTL and flow of commit c713a80 and the runs named in the
-table (run table and records in `runs/`).
-
-Closed:
-- Specification, interface specification, design review table, integration
-  notes and two Murphi models (`make model`, no error found).
-- Full RTL of both levels with all 34 macros on released shapes, and a
-  self-checking testbench of eleven runs that passes under the sign-off
-  command's bench check, with 90% line and branch coverage met.
-- Both levels through placement at 1.0 GHz, timing met at SS with ideal clocks:
-  lane WNS +37.4 ps (run L5), top WNS +18.2 ps with the lanes as abstracts
-  (run T2). The early sign-off runs pass on the placed lane (run S3) and on
-  the synthesized top (run S5).
-
-Open (each is listed in `signoff/pending`):
-- The lane's decode rate: 7.94 bytes a cycle against at least 8.
-- Mutants: 24 of 30 caught against 26 needed.
-- Clock trees, routing, GDS, hand-off views and every layout, timing and deck
-  check of a whole sign-off run: the flow ends at placement.
-- The lanes rely on the 64x64 macro holding its read data while its read
-  enable is low, which its views do not promise.
-- Project scripts not written yet: scan shift simulation, four-state
-  simulation, flat timing.
+The RTL is frozen at commit 19a81ab (design specification, section 15). Both
+levels have been taken to GDS and through a whole `signoff run`. Figures come
+from the flow of commit 9995940 and later, and from the runs named in the
+tables (runs table and records in `runs/`).
 
 The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
-command at every level is sign-off.
+command at every level is sign-off. The lane's last whole run ends SIGNOFF
+OPEN or FAIL as given below, and the top's ends with the misses listed in
+`signoff/pending`.
+
+Closed:
+- Specification, interface specification, design review, integration notes,
+  two Murphi models, reference model and generated test pages.
+- RTL of both levels, frozen, with every macro read taken in the cycle after
+  the read (the bench passes against macro models that lose their read data,
+  `scripts/read_hold_sim`).
+- The lane routed and closed at 1.0 GHz on the flow's extraction (run L9):
+  setup +28.6 ps at SS, hold +9.9 ps at FF, no DRC from the router, and its
+  whole sign-off run passes every layout, timing and deck check (run S9).
+- Scan chains of both levels shift end to end in simulation, no control
+  output is unknown after reset, and the SLVT share and clock targets are met.
+
+Open (each is listed in `signoff/pending` or below):
+- The testbench's far-pair rate check fails: lane 2 takes 129 cycles on a
+  page of 8-byte far-match pairs, where the specification expects 128. With
+  one run failing, coverage and mutants are not measured, and gatesim fails
+  on that run alone.
+- The lane's decode rate on the sustained run: 7.94 bytes a cycle against at
+  least 8.
+- The lane's final netlist is not proved equal to its RTL for 1,043 registers
+  and the history banks' read ports, although it is proved equal to the
+  synthesized netlist and the bench passes on both. The cause is not known.
+- The lane's static drop is 0.58% against its 0.5% share.
+- The top's return buffer macros lie on their side, and the router left
+  7,597 M4 violations (one a short) at their pins (run T4). The fix, upright
+  macros with M8 straps across the core, is the next pass (run T5 record).
+- The top's own cells are 52,292 against the plan's 15,000.
 
 ## Targets against measured results
 
@@ -50,61 +61,66 @@ measured, and names the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, WNS at least 0 | lane +37.4 ps, top +18.2 ps at placement, ideal clocks | L5, T2 |
-| Hold at SS and FF | at least 0 | not measured after a clock tree; lane -7.2 ps at placement, unrepaired | L5 |
-| Host, memory, register port budgets | 650, 450, 4,000 ps | constrained in both modes; the early checks pass | S3, S5 |
-| SLVT share | at most 28% of cells | lane 20.8%, top 0% at placement | L5, T1 |
-| Lane starting utilization | 53% | 53.2% | L5 |
-| Lane pins and layers | spine-facing edge, M1 to M6 | south edge, M1 to M6, floorplan check passes | L5 |
-| Top pins, layers, channels | host west, memory east, register south; M7, M8/M9 power; channels at most 12 um | as required, channels 10.152 um | T2 |
-| Static IR drop | 2% per rail (1.5% top, 0.5% lane) | not analysed; lane estimate 0.59% at SS with Liberty macro power | L4 |
-| Withdrawn 128x64 shape | in no netlist or DEF | none, checked at every stage | L5, T2 |
-| Page period, sustained run | at most 128 cycles | 128.0 | S4 |
-| Lane decode rate, sustained run | at least 8 bytes a cycle | 7.94 | S4 |
-| History round trip | at most 5 cycles | 5 | S4 |
-| Lane cell count | planned 25,000 (limit setting 50,000) | 37,582 at placement | L5 |
-| Top own cell count | planned 15,000 (limit setting 30,000) | 44,289 at placement, with buffers | T2 |
+| Lane setup at SS, extracted | WNS at least 0 | +28.6 ps, TNS 0 | L9, S9 |
+| Lane hold at FF, extracted | at least 0 | +9.9 ps | L9, S9 |
+| Top setup and hold, extracted | at least 0 | see the runs table (sign-off run S10) | T4, S10 |
+| Lane routing | no DRC | 0 violations, no overflow | L9 |
+| Top routing | no DRC | 7,597 M4 violations after 10 router rounds | T4 |
+| SLVT share | at most 28% of logic cells | lane 16.7%, top own 0% | L9, T4 |
+| Lane clock skew and insertion at SS | 60 ps, 250 ps | 35.1 ps, 197.7 ps | L9 |
+| Top clock skew and insertion at SS | 80 ps, 450 ps | see `runs/first_full_pass.rst` | T4 |
+| Lane starting utilization | 53% | 53.3% with taps, 126.468 x 95.04 um | L9 |
+| Top outline, channels between lanes | at most 12 um | 273.6 x 272.448 um, 10.044 um | T4 |
+| Static IR drop, lane share | 0.5% | 0.58% on VDD and VSS | S9 |
+| Withdrawn 128x64 shape | in no netlist or DEF | none, checked at every stage | L9, T4 |
+| Page period, sustained run | at most 128 cycles | 128.0 | S8 |
+| Lane decode rate, sustained run | at least 8 bytes a cycle | 7.94 | S8 |
+| History round trip | at most 5 cycles | 5 | S8 |
+| Lane cell count | planned 25,000 (limit setting 50,000) | 41,602 routed, 37,750 synthesized | L9 |
+| Top own cell count | planned 15,000 (limit setting 30,000) | 52,292 routed | T4 |
 
-## Open items
+## Project checks
 
-Known limits of the plan, measured by `+test=short_tokens`: far matches of
-10 bytes whose sources straddle three words run at 5.57 bytes a cycle, and
-tokens of 4 literals and a 5-byte match at 6.74, because two history banks
-and a two-segment merge cannot do more (design review, later cases 1 and 2).
+These scripts cover what the sign-off command does not measure. Each was
+seen to fail on a bad input (in `tests/cases/` or named in its help).
 
-The top's own logic is larger than planned, mostly because the four-beat
-landing FIFOs that fix the memory-burst case hold about 4,100 flops and every
-wide register has an enable multiplexer. Clock gates would remove most of
-those multiplexers and are not used yet.
-
-A flow-only timing mode leaves `scan_en` free so that shift paths get hold
-repair, and there paths from `scan_en` carry a multicycle of 10. The
-sign-off modes hold `scan_en` at 0 (functional) or time it at 10 ns (shift),
-so they contain no such exception.
+| Check | Command | Result |
+|---|---|---|
+| Scan shift through every chain | `make check-scan-lane check-scan-top` | lane: 2 chains of 2,087 flops pass (L9); top: see the runs table |
+| Four-state simulation | `make check-four-state` | pass on the RTL and with the lane's final netlist (L9) |
+| Bench against macros that lose read data | `make check-read-hold` | fails on the far_pairs run only, as the plain bench does |
+| Flat timing across the hierarchy | `make check-flat-timing` | see the runs table |
+| SLVT share | `make check-slvt` | pass |
+| Utilization, skew, insertion | `make check-clocks-lane check-clocks-top` | lane pass (L9) |
+| Channel widths | `make check-channels` | fails: it counts the spine beside the upright header macros (14.4 and 15.6 um) as a channel, which the specification does not |
+| Macro shapes in every netlist and DEF | `make check-shapes` | pass |
 
 ## Using the repository
 
 The repository needs the machine's EDA tools on the PATH: OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
-Icarus Verilog, Python 3, KLayout's Python module in `$PYTHON_EXE`, and the
-`signoff` command, which is the project's sign-off tool. `make model` also
-needs the Debian package `rumur`. The build folder `build/` is created by the
-flow; it may be a link to a larger disk.
+Icarus Verilog, KLayout with its Python module in `$PYTHON_EXE`, Python 3,
+and the `signoff` command, which is the project's sign-off tool. `make model`
+also needs the Debian package `rumur`. The build folder `build/` is created by
+the flow; it may be a link to a larger disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 27 minutes on 4 threads from a fresh clone, ending with `3 passed, 0 failed`): reference model self-test, sign-off of the RTL and testbench (lock, design, bench, mutants), the lane flow through placement with its checks, and the early constraint checks of both levels |
-| `make cases` | regenerates the test pages in `tests/cases/` from the reference model and fails if they differ from the committed ones |
-| `make lane-place`, `make top-place` | each level through placement |
-| `make model` | the two Murphi models of the return ordering and the header cache (outside CI) |
-| `make signoff` | every level, then a whole `signoff run` of each |
+| `make ci` | the test command (about 30 minutes on 4 threads from a fresh clone, ending with `4 passed, 0 failed`): reference model self-test, sign-off of the RTL and testbench (lock, design, bench, coverage, mutants), the lane through placement with its checks, the early constraint checks of both levels, and the four-state simulation |
+| `make` | both levels to GDS with the hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC) in `build/dcmp_lane/views` and `build/dcmp/views` |
+| `make signoff` | everything `make` builds, a whole `signoff run` of each level, then the project checks |
+| `make cases` | regenerates the test pages in `tests/cases/` and fails if they differ |
+| `make model` | the two Murphi models (outside CI) |
+
+`DRT_END_ITER` stops the detailed router after that many rounds; run T4 was
+routed with 10.
 
 ## Documents
 
 | Document | File |
 |---|---|
-| Kington-DCMP interface specification (ports, registers, format, transfer rules) | `doc/interface.rst` |
-| Kington-DCMP design specification (units, pipelines, floorplan, clocks, power) | `doc/plan.rst` |
+| Kington-DCMP interface specification | `doc/interface.rst` |
+| Kington-DCMP design specification | `doc/plan.rst` |
 | Kington-DCMP design review | `doc/design_review.rst` |
 | Kington-DCMP integration notes | `doc/integration.rst` |
 | Runs table and run records | `runs/` |
