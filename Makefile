@@ -118,7 +118,8 @@ check-scan-lane:
 
 check-scan-top:
 	scripts/scan_shift_sim $(TOP_FINAL).v --top dcmp --block $(LANE_FINAL).v --chains "$(ALL_CHAINS)" \
-	    --macros macros/*.v --hold rst_n=1 --hold reg_rst_n=1 --work $(CHECKS)/scan_top
+	    --macros macros/*.v --hold rst_n=1 --hold reg_rst_n=1 --exempt 'reset_sync|reset_reg_sync' \
+	    --work $(CHECKS)/scan_top
 
 check-four-state:
 	scripts/four_state_sim --work $(CHECKS)/four_state

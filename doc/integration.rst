@@ -42,15 +42,14 @@ takes the resets straight from the pins.
 3 Outline and pins
 ==================
 
-The block is a rectangle of 273.6 um by 272.448 um in the placed top of run
-T2. The top's floorplan derives it from the lane's size, so it can still
-change until the lane is routed. No LEF is released yet.
+The block is a rectangle of 273.6 um by 272.448 um, fixed at RTL freeze
+(run T4). Its LEF is written from the routed top.
 
 ==============  ==================================================================
 Item            Value
 ==============  ==================================================================
-width           273.6 um (run T2)                                                 
-height          272.448 um (run T2)                                               
+width           273.6 um (run T4)                                                 
+height          272.448 um (run T4)                                               
 signal layers   M1 to M7, with M8 and M9 for the block's grid
 ==============  ==================================================================
 
@@ -106,7 +105,10 @@ before it writes ``INVALIDATE`` for the page's set.
 6 Hand-off views
 ================
 
-``make views`` builds the views below for each level from a clean checkout.
+``make`` builds the views below for each level from a clean checkout, in
+``build/dcmp_lane/views`` and ``build/dcmp/views``. The Liberty views are
+written one corner a session, from the constraints without their driving
+cells.
 
 ==================  ==============================================================
 View                Contents
@@ -116,7 +118,8 @@ LEF                 abstract with pins, obstructions and the M9 power straps
 Liberty             timing model of the block's ports at the sign-off corners
 netlist             Verilog gate-level netlist with the lanes as instances
 SPEF                extracted parasitics of the routed block
-SDC                 constraints of the ``func`` and ``shift`` modes
+SDC                 constraints as the routed block was timed; the sign-off modes
+                    ``func`` and ``shift`` come from the project's own SDC
 ==================  ==============================================================
 
 Figures in these views that rest on the abstract or typical-only SRAM models
@@ -125,7 +128,7 @@ are estimates.
 7 Not yet signed off
 ====================
 
-No whole sign-off run has been made yet, because the flow of both levels
-ends at placement. The block is not signed off. Its open items, each with its
+Both levels have had a whole sign-off run (runs S9 and S10). The block is
+not signed off. Its open items, each with its
 figure, are kept in the project's list of pending items, and the README's
 table compares every target with its latest measured figure.

@@ -6,7 +6,15 @@
 Run record: first pass to GDS and whole sign-off runs
 =======================================================
 
-1 Lane clock tree
+1 Outlines at RTL freeze
+========================
+
+The frozen RTL (commit 19a81ab) synthesizes to 6,116.8 um\ :sup:`2` of
+cells and macros in the lane, which at 53% starting utilization gives a
+lane of 126.468 um by 95.04 um (53.3% with taps). The top follows at
+273.6 um by 272.448 um, with 10.044 um between the west and east lanes.
+
+2 Lane clock tree
 =================
 
 The first tree on the pre-freeze netlist (run L6) hung each SRAM clock pin on
@@ -28,8 +36,8 @@ hold buffers. Measured by ``scripts/clock_report`` on the routed lane of run
 L7 with extracted parasitics, the registers span 163.7 to 182.1 ps at SS and
 the SRAM pins reach 197.2 ps, a skew of 33.4 ps.
 
-2 Fill, GDS and the stage outputs
-=================================
+3 Fill, GDS and the stage outputs
+==================================
 
 The rows carry the implant of their cells' threshold voltage, so fill of one
 flavour left gaps that the placer refused (``DPL-0050 No fillers found for
@@ -39,7 +47,7 @@ named ``6_final.tmp.gds``. A stage that fails after writing its database no
 longer leaves that database behind, because make deletes the targets of a
 failed rule.
 
-3 Setup after extraction
+4 Setup after extraction
 ========================
 
 Routed and extracted, the lane missed setup although global routing, with
@@ -68,7 +76,7 @@ puts 200 ps on its far end. The margin alone recovered half of it. Run L9
 limits the fan-out to 24 in the flow's placement repair (not in the SDC), so
 that the selects are buffered as a tree before the clock tree is built.
 
-4 Timing repair on the routed database
+5 Timing repair on the routed database
 ======================================
 
 A scripted ECO stage (``flow/common/eco.tcl``) was tried on run L6: extract,
@@ -79,7 +87,7 @@ driver), and the detailed router then reported pins not visited by their
 guides on untouched nets and crashed. The stage is kept in the repository but
 is not part of the flow. The last violations are left to the next pass.
 
-5 Top
+6 Top
 =====
 
 A first top run on the lane's placed views (run T3) inserted 457 delay
@@ -112,7 +120,7 @@ Its power grid stopped (``PSM-0069``), because M8 straps over a macro only
 8.36 um wide reach no M9 strap of the 10.8 um pitch. That layout, with M8
 straps across the whole core, is the next pass.
 
-6 Figures
+7 Figures
 =========
 
 The project's own checks on the routed lane (run L9) and top (run T4) gave

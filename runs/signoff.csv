@@ -1,4 +1,23 @@
 name,figure,value
+dcmp,bench_copy_window_cycles,5
+dcmp,bench_far10_bytes_per_cycle,5.57
+dcmp,bench_lane_bytes_per_cycle,7.94
+dcmp,bench_page_cycles,128
+dcmp,bench_short_token_bytes_per_cycle,6.74
+dcmp,bench_sparse_page_cycles,128
+dcmp,cell_area_um2,7094.25
+dcmp,core_area_um2,74114.4
+dcmp,die_area_um2,74541.8
+dcmp,excepted_endpoints,264
+dcmp,exceptions,13
+dcmp,hold_slack_ns,0.005165
+dcmp,max_delays_ns,1
+dcmp,period_ns,1
+dcmp,power_mw,337.967
+dcmp,setup_slack_ns,0.01136
+dcmp,synth_cells,44309
+dcmp,timed_endpoints,41482
+dcmp,wire_length_um,444265
 dcmp_lane,bench_copy_window_cycles,5
 dcmp_lane,bench_far10_bytes_per_cycle,5.57
 dcmp_lane,bench_lane_bytes_per_cycle,7.94

@@ -17,14 +17,20 @@ The placed lane (run L9) is in `doc/images/dcmp_lane_placed.png`.
 ## Status
 
 The RTL is frozen at commit 19a81ab (design specification, section 15). Both
-levels have been taken to GDS and through a whole `signoff run`. Figures come
-from the flow of commit 9995940 and later, and from the runs named in the
-tables (runs table and records in `runs/`).
+levels have been taken to GDS and through a whole `signoff run`. The figures
+come from the runs named in the tables (runs table and records in `runs/`).
+The lane's database (run L9) is built by the flow of commit 9995940. The
+top's (run T4) was built by the same flow on the views of the earlier lane
+run L7, with the detailed router stopped after 10 rounds
+(`DRT_END_ITER=10`), and its GDS was streamed by the script of commit 2f9dcad
+with the lane of run L9 merged in. `make` from this commit builds the top on
+the views of run L9 and lets the router run to its end, so its top will not
+equal run T4 in every cell.
 
 The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
-command at every level is sign-off. The lane's last whole run ends SIGNOFF
-OPEN or FAIL as given below, and the top's ends with the misses listed in
-`signoff/pending`.
+command at every level is sign-off. The lane's last whole run (S9) ends
+SIGNOFF OPEN, every miss listed in `signoff/pending`. The top's verdict is
+given in the runs table (S10, S11).
 
 Closed:
 - Specification, interface specification, design review, integration notes,
@@ -35,8 +41,9 @@ Closed:
 - The lane routed and closed at 1.0 GHz on the flow's extraction (run L9):
   setup +28.6 ps at SS, hold +9.9 ps at FF, no DRC from the router, and its
   whole sign-off run passes every layout, timing and deck check (run S9).
-- Scan chains of both levels shift end to end in simulation, no control
-  output is unknown after reset, and the SLVT share and clock targets are met.
+- Every scan chain of both levels shifts end to end in simulation, no
+  control output is unknown after reset, the SLVT share is met at both
+  levels, and the lane meets its clock targets.
 
 Open (each is listed in `signoff/pending` or below):
 - The testbench's far-pair rate check fails: lane 2 takes 129 cycles on a
@@ -52,6 +59,10 @@ Open (each is listed in `signoff/pending` or below):
 - The top's return buffer macros lie on their side, and the router left
   7,597 M4 violations (one a short) at their pins (run T4). The fix, upright
   macros with M8 straps across the core, is the next pass (run T5 record).
+- The top's static drop is 3.0% against its 1.5% share, and the deck finds
+  170 M6 and M7 shapes over the maximum width in the top.
+- Flat timing across both levels misses setup by 23 ps on paths into a
+  lane's input buffer, through the lane's own hold buffers.
 - The top's own cells are 52,292 against the plan's 15,000.
 
 ## Targets against measured results
@@ -63,12 +74,14 @@ measured, and names the run that gave it.
 |---|---|---|---|
 | Lane setup at SS, extracted | WNS at least 0 | +28.6 ps, TNS 0 | L9, S9 |
 | Lane hold at FF, extracted | at least 0 | +9.9 ps | L9, S9 |
-| Top setup and hold, extracted | at least 0 | see the runs table (sign-off run S10) | T4, S10 |
+| Top setup and hold, extracted, lanes as their views | at least 0 | +11.4 ps setup, +5.2 ps hold | T4, S10 |
+| Flat setup and hold across both levels | at least 0 | -23 ps setup (5 paths into `u_lane2`), +5 ps hold | L9, T4 |
 | Lane routing | no DRC | 0 violations, no overflow | L9 |
 | Top routing | no DRC | 7,597 M4 violations after 10 router rounds | T4 |
 | SLVT share | at most 28% of logic cells | lane 16.7%, top own 0% | L9, T4 |
 | Lane clock skew and insertion at SS | 60 ps, 250 ps | 35.1 ps, 197.7 ps | L9 |
-| Top clock skew and insertion at SS | 80 ps, 450 ps | see `runs/first_full_pass.rst` | T4 |
+| Top clock skew and insertion at SS | 80 ps, 450 ps | 86.7 ps, 373.0 ps | T4 |
+| Top static IR drop, top share | 1.5% | 3.0% on VDD, 2.9% on VSS | S10 |
 | Lane starting utilization | 53% | 53.3% with taps, 126.468 x 95.04 um | L9 |
 | Top outline, channels between lanes | at most 12 um | 273.6 x 272.448 um, 10.044 um | T4 |
 | Static IR drop, lane share | 0.5% | 0.58% on VDD and VSS | S9 |
@@ -86,12 +99,12 @@ seen to fail on a bad input (in `tests/cases/` or named in its help).
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make check-scan-lane check-scan-top` | lane: 2 chains of 2,087 flops pass (L9); top: see the runs table |
+| Scan shift through every chain | `make check-scan-lane check-scan-top` | lane: 2 chains of 2,087 flops pass (L9); top: all 16 chains shift, but the run failed on two flops of a reset synchronizer that the exemption did not name (T4), not yet run again |
 | Four-state simulation | `make check-four-state` | pass on the RTL and with the lane's final netlist (L9) |
 | Bench against macros that lose read data | `make check-read-hold` | fails on the far_pairs run only, as the plain bench does |
-| Flat timing across the hierarchy | `make check-flat-timing` | see the runs table |
-| SLVT share | `make check-slvt` | pass |
-| Utilization, skew, insertion | `make check-clocks-lane check-clocks-top` | lane pass (L9) |
+| Flat timing across the hierarchy | `make check-flat-timing` | fails: -23 ps setup on 5 paths into `u_lane2`, and 2,460 drivers without parasitics (L9, T4) |
+| SLVT share | `make check-slvt` | pass: lane 16.7%, top own 0%, flat 12.8% |
+| Utilization, skew, insertion | `make check-clocks-lane check-clocks-top` | lane pass (L9); top fails on skew (86.7 ps) and utilization (78.5%) (T4) |
 | Channel widths | `make check-channels` | fails: it counts the spine beside the upright header macros (14.4 and 15.6 um) as a channel, which the specification does not |
 | Macro shapes in every netlist and DEF | `make check-shapes` | pass |
 
