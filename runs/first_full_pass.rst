@@ -117,8 +117,10 @@ spacing). They stood still from the fourth round on, and lie where the M4
 pins of those macros, 96 nm apart, stand on an edge that M4 runs along, as
 the header macros' pins did. Run T5 set the return buffer upright as well.
 Its power grid stopped (``PSM-0069``), because M8 straps over a macro only
-8.36 um wide reach no M9 strap of the 10.8 um pitch. That layout, with M8
-straps across the whole core, is the next pass.
+8.36 um wide reach no M9 strap of the 10.8 um pitch. With M8 straps across
+the whole core instead, pdngen could not repair the rows west of the return
+buffer (``PDN-0179 Unable to repair all channels`` on M2). The grid for
+upright spine macros is the next pass.
 
 7 Figures
 =========
@@ -135,6 +137,10 @@ clock_report, top, SS       skew 86.7 ps (80 allowed), insertion         fail
                             373.0 ps, utilization 78.5% (75 allowed)
 slvt_share                  lane 16.7%, top own 0%, flat 12.8%           pass
 scan_shift_sim, lane        2 chains of 2,087 flops, 4,174 of 4,174      pass
+scan_shift_sim, top         16 chains, 25,773 of 25,773 scan flops;      pass
+                            a first run failed on the two flops of
+                            a reset synchronizer that the exemption
+                            did not name
 four_state_sim              RTL, and with the lane's final netlist       pass
 flat_timing                 func setup -23 ps (5 paths) at SS, hold      fail
                             +5 ps at FF; 2,460 drivers not annotated

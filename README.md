@@ -57,8 +57,9 @@ Open (each is listed in `signoff/pending` or below):
   synthesized netlist and the bench passes on both. The cause is not known.
 - The lane's static drop is 0.58% against its 0.5% share.
 - The top's return buffer macros lie on their side, and the router left
-  7,597 M4 violations (one a short) at their pins (run T4). The fix, upright
-  macros with M8 straps across the core, is the next pass (run T5 record).
+  7,597 M4 violations (one a short) at their pins (run T4). Upright macros
+  need a power grid that reaches them, which two tries did not give (run
+  T5, `runs/first_full_pass.rst`).
 - The top's static drop is 3.0% against its 1.5% share, and the deck finds
   170 M6 and M7 shapes over the maximum width in the top.
 - Flat timing across both levels misses setup by 23 ps on paths into a
@@ -99,7 +100,7 @@ seen to fail on a bad input (in `tests/cases/` or named in its help).
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make check-scan-lane check-scan-top` | lane: 2 chains of 2,087 flops pass (L9); top: all 16 chains shift, but the run failed on two flops of a reset synchronizer that the exemption did not name (T4), not yet run again |
+| Scan shift through every chain | `make check-scan-lane check-scan-top` | pass: lane 2 chains of 2,087 flops (L9); top 16 chains, 25,773 scan flops, only the 10 reset synchronizer flops off the chains (T4) |
 | Four-state simulation | `make check-four-state` | pass on the RTL and with the lane's final netlist (L9) |
 | Bench against macros that lose read data | `make check-read-hold` | fails on the far_pairs run only, as the plain bench does |
 | Flat timing across the hierarchy | `make check-flat-timing` | fails: -23 ps setup on 5 paths into `u_lane2`, and 2,460 drivers without parasitics (L9, T4) |
