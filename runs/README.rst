@@ -65,9 +65,13 @@ S7     dcmp_lane, whole, on run L7              timing, layout and deck checks p
 S8     dcmp_lane, whole, on run L9              slack, electrical, drc, lvs, antenna and every other
                                                 layout check pass; far_pairs, rtl, ir and the rate goal
                                                 open; stale pending rows made it FAIL
-S9     dcmp_lane, whole, on run L9              as S8, with the pending rows made current
+S9     dcmp_lane, whole, on run L9              SIGNOFF OPEN: 21 checks pass; bench, coverage, mutants,
+                                                gatesim, rtl, ir and goals open
 S10    dcmp, whole, on run T4                   slack passes in both modes at every corner; routing, drc,
-                                                lvs (one short), ir (3.0%), far_pairs and electrical open
+                                                lvs (one short), ir (3.0%), far_pairs and electrical open;
+                                                a stale crossing entry and pending rows made it FAIL
+S11    dcmp, whole, on run T4                   SIGNOFF OPEN: 19 checks pass; bench, coverage, mutants,
+                                                gatesim, routing, ir, drc, lvs, electrical and levels open
 =====  =======================================  ==========================================================
 
 3 Run records
@@ -77,5 +81,5 @@ Each run that decided something has a short record beside this table: the
 first synthesis and placement of the lane (runs L1 to L4), the first
 placement of the top (run T1), the rate and timing fixes that led to runs
 L5, T2 and S4, and the first pass to GDS and whole sign-off (runs L6 to L9,
-T3 to T5, S7 to S10). ``signoff.csv`` is written by the sign-off command's
+T3 to T5, S7 to S11). ``signoff.csv`` is written by the sign-off command's
 ``--record`` option.

@@ -29,8 +29,8 @@ equal run T4 in every cell.
 
 The design is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
 command at every level is sign-off. The lane's last whole run (S9) ends
-SIGNOFF OPEN, every miss listed in `signoff/pending`. The top's verdict is
-given in the runs table (S10, S11).
+SIGNOFF OPEN, and so does the top's (S11), every miss listed in
+`signoff/pending`.
 
 Closed:
 - Specification, interface specification, design review, integration notes,
@@ -75,14 +75,14 @@ measured, and names the run that gave it.
 |---|---|---|---|
 | Lane setup at SS, extracted | WNS at least 0 | +28.6 ps, TNS 0 | L9, S9 |
 | Lane hold at FF, extracted | at least 0 | +9.9 ps | L9, S9 |
-| Top setup and hold, extracted, lanes as their views | at least 0 | +11.4 ps setup, +5.2 ps hold | T4, S10 |
+| Top setup and hold, extracted, lanes as their views | at least 0 | +11.4 ps setup, +5.2 ps hold | T4, S11 |
 | Flat setup and hold across both levels | at least 0 | -23 ps setup (5 paths into `u_lane2`), +5 ps hold | L9, T4 |
 | Lane routing | no DRC | 0 violations, no overflow | L9 |
 | Top routing | no DRC | 7,597 M4 violations after 10 router rounds | T4 |
 | SLVT share | at most 28% of logic cells | lane 16.7%, top own 0% | L9, T4 |
 | Lane clock skew and insertion at SS | 60 ps, 250 ps | 35.1 ps, 197.7 ps | L9 |
 | Top clock skew and insertion at SS | 80 ps, 450 ps | 86.7 ps, 373.0 ps | T4 |
-| Top static IR drop, top share | 1.5% | 3.0% on VDD, 2.9% on VSS | S10 |
+| Top static IR drop, top share | 1.5% | 3.0% on VDD, 2.9% on VSS | S11 |
 | Lane starting utilization | 53% | 53.3% with taps, 126.468 x 95.04 um | L9 |
 | Top outline, channels between lanes | at most 12 um | 273.6 x 272.448 um, 10.044 um | T4 |
 | Static IR drop, lane share | 0.5% | 0.58% on VDD and VSS | S9 |
