@@ -79,12 +79,12 @@ that the selects are buffered as a tree before the clock tree is built.
 5 Timing repair on the routed database
 ======================================
 
-A scripted ECO stage (``flow/common/eco.tcl``) was tried on run L6: extract,
+A scripted ECO stage was tried on run L6: extract,
 repair setup and hold on the extracted parasitics, legalize, remove the wires
 of the nets on changed cells, route globally and in detail again. The repair
 changed only six cells (``RSZ-0075 makeBufferedNet failed`` on the worst
 driver), and the detailed router then reported pins not visited by their
-guides on untouched nets and crashed. The stage is kept in the repository but
+guides on untouched nets and crashed. The script was removed again and
 is not part of the flow. The last violations are left to the next pass.
 
 6 Top
