@@ -120,7 +120,7 @@ the flow; it may be a link to a larger disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 30 minutes on 4 threads from a fresh clone, ending with `4 passed, 0 failed`): reference model self-test, sign-off of the RTL and testbench (lock, design, bench, coverage, mutants), the lane through placement with its checks, the early constraint checks of both levels, and the four-state simulation |
+| `make ci` | the test command (about 16 minutes on 4 threads from a fresh clone, ending with `4 passed, 0 failed`): reference model self-test, sign-off of the RTL and testbench (lock, design, bench, coverage, mutants), the lane through placement with its checks, the early constraint checks of both levels, and the four-state simulation |
 | `make` | both levels to GDS with the hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC) in `build/dcmp_lane/views` and `build/dcmp/views` |
 | `make signoff` | everything `make` builds, a whole `signoff run` of each level, then the project checks |
 | `make cases` | regenerates the test pages in `tests/cases/` and fails if they differ |
