@@ -90,7 +90,8 @@ LANE_SDC_IN  = $(LANE_ROOT)/constraints/dcmp_lane.sdc
 LANE_COMMON  = $(LANE_ROOT)/flow/common/open_stage.tcl $(LANE_SDC_IN)
 
 LANE_INPUTS_synth     = $(sort $(wildcard $(LANE_ROOT)/rtl/common/*.sv $(LANE_RTL_DIR)/*.sv)) \
-                        $(LANE_ROOT)/flow/lane/config.mk $(LANE_SDC_IN) $(LANE_CHECK_SHAPES)
+                        $(LANE_ROOT)/flow/lane/config.mk $(LANE_ROOT)/flow/lane/synth_arrays.tcl \
+                        $(LANE_SDC_IN) $(LANE_CHECK_SHAPES)
 LANE_INPUTS_floorplan = $(LANE_ROOT)/flow/lane/floorplan.tcl $(LANE_ROOT)/flow/common/scan_swap.tcl $(LANE_COMMON)
 LANE_INPUTS_pdn       = $(LANE_ROOT)/flow/lane/pdn.tcl $(LANE_COMMON)
 LANE_INPUTS_global    = $(LANE_ROOT)/flow/lane/global_place.tcl $(LANE_ROOT)/flow/common/scan_stitch.tcl $(LANE_COMMON)

@@ -39,3 +39,7 @@ export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_HIERARCHICAL     = 0
+
+# Arrays are mapped to flops on reading, so that each flop keeps the name
+# of its RTL word for the RTL proof.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/lane/synth_arrays.tcl
