@@ -75,15 +75,15 @@ budgeted 450 ps outside.
 4 Power
 =======
 
-The block's grid uses M8 straps running east to west and M9 straps running
-north to south on a 10.8 um pitch, with via stacks down to the rails and to
-each lane's M6 power pins. The block's IR-drop analysis feeds its M9 straps
-at points on a 50 um pitch in both directions, starting 25 um from the
-south-west corner, each moved to the nearest strap of its net. These points
-stand for the chip grid above, and the top's sign-off configuration lists them
-as the feed points of VDD and VSS. The chip grid must reach the block's M9
-straps at least that densely, or the block's share of the drop must be
-analysed again.
+The block's grid uses M9 straps 2 um wide running north to south, a VDD and
+VSS pair on a 10.8 um pitch, with via stacks down to the rails, to each lane's
+M6 power pins, and through narrow M8 straps to the spine macros. The M9 straps
+are the block's supply pins. The block's IR-drop analysis feeds each strap
+along its whole length, which stands for a chip grid that contacts every strap
+densely. A chip grid that reaches the straps only at bumps is not covered:
+fed at points on a 50 um pitch, each moved to the nearest strap of its net, an
+estimate on the block's floorplan with the lanes' and macros' power gave a
+drop of about 13%, so such a grid needs its own analysis with the block.
 
 The static IR-drop limit of 2% per rail is split as 1.5% for the top and 0.5%
 inside each lane. The chip's own grid above the block is outside this budget.

@@ -405,16 +405,26 @@ new word, both banks busy    any                         no bank free           
 at ``c - 1``
 ===========================  ==========================  =============================  ==========================  =====
 
-The last row occurs only when A is 9 to 15 bytes long and its head took both
-banks in cycle ``c - 1``. It costs one cycle. B's words are fetched in cycle
-``c - 1`` only when B's window is certain to issue in cycle ``c``, which keeps
-every round trip at 5 cycles or less. With 8-byte matches no stall should
-occur for any of the 448 combinations of split and alignments. The
-testbench's rate check on pages of such pairs (``+test=far_pairs``) finds
-129 cycles in lane 2 instead of 128, so one combination still stalls. Its
-cause has not been found, and the run stands as a failing test. On the
-sustained workload 37 stalls were counted in 160 sub-blocks before the early
-fetch was widened, and 4 after it.
+The last row costs one cycle. Each bank offers the merge two words, the history
+register and the kept word. When output word ``k`` needs two new words of bank
+X while word ``k - 1`` uses both words of bank X, or reads one in cycle
+``c - 1`` because the word before it used both, no order of reads avoids the
+stall. This happens when A is 9 to 15 bytes long and its head took both banks
+in cycle ``c - 1``. It also happens with an A of 8 bytes when the segment
+before A ended in word ``k - 1`` with a third word in bank X. B's words are
+fetched in cycle ``c - 1`` only when B's window is certain to issue in cycle
+``c``, which keeps every round trip at 5 cycles or less.
+
+With 8-byte matches alone no combination stalls, and the testbench's pages of
+such pairs (``+test=far_pairs``) issue a window in every cycle in all four
+lanes. The rate check of that run still finds 129 cycles in lane 3, because
+the lane runs out of literals (section 13, item c). On the sustained workload
+4 one-cycle stalls remain in 160 sub-blocks, so the slowest lane writes 7.94
+bytes a cycle. Three of them follow a far match of 11 or 12 bytes whose head
+took both banks, with ``s`` = 7 and a one-byte B. The fourth has an 8-byte A
+with ``s`` = 5 behind a 12-byte match whose third word took bank X. Removing
+them needs a third word register in each bank, which the frozen RTL does not
+have.
 
 7 Floorplan
 ===========
@@ -459,17 +469,21 @@ status, command, clock, reset and scan, then input beats from west to east.
 7.2 Top
 -------
 
-The top is a rectangle of 273.6 um by 272.448 um with a margin of about
-5 um at every edge. A spine 72 um high runs west to east through its middle. Two lanes
+The top is a rectangle of 273.6 um by 290.88 um with a margin of about
+5 um at every edge. A spine 90.432 um high runs west to east through its middle. Two lanes
 stand north of it in orientation R0 (``u_lane0`` west, ``u_lane1`` east) and
 two south in orientation MX (``u_lane2`` west, ``u_lane3`` east), each with its
 pin edge against the spine, and the channels between west and east lanes are
 10 um wide. From west to east the spine holds the host pins and the host
 return stage, the request queue, the return buffer, the header cache macros
 and dispatch, the register block and the fetch and steering logic with the
-memory pins. The return buffer's eight macros and the two header cache macros
-lie on their long side along the spine's north and south edges with their pins
-toward its middle. The register port, clock, reset and scan pins enter on the
+memory pins. The return buffer's eight macros stand upright in two rows of
+four along the spine's north and south edges. Each pair of columns faces
+inward across a 7.84 um gap that holds its logic, and the pairs stand back to
+back. The two header cache macros stand upright in the middle of the spine, the
+tag macro with its pins west and the data macro with its pins east. Every
+spine macro is set across one VDD and one VSS strap of the M9 grid (section
+10.2). The register port, clock, reset and scan pins enter on the
 south edge through the channel between ``u_lane2`` and ``u_lane3``. Signals
 route up to M7, and the grid uses M8 and M9.
 
@@ -483,7 +497,8 @@ Dimension                                  Derivation
 width, 273.6 um                            5.184 margin + 126.468 lane + 10.044 channel
                                            + 126.468 lane + 5.436 margin, each edge rounded
                                            up to the grid
-height, 272.448 um                         5.184 + 95.04 + 72.0 + 95.04 + 5.184 um
+height, 290.88 um                          5.184 + 95.04 + 90.432 + 95.04 + 5.184 um,
+                                           the spine rounded up to the grid
 =========================================  ============================================
 
 The 5 um margin keeps the lanes' 2 um halo and the ends of the M9 straps
@@ -502,17 +517,24 @@ No signal can cross a lane from east to west, because the lanes use M1 to M6
 and M7 runs north to south. Every east-west net therefore passes through the
 spine, and the spine's height is set by the count of crossing nets, about 880
 at the return buffer, more than by its cells. The horizontal layers in the
-spine are M4 (48 nm pitch) and M6 (64 nm pitch). The spine macros block M1 to
-M4 along the north and south edges over 2 x (8.36 + 2) = 20.7 um, so M4 is
-open over ``H - 20.7`` um and M6 over the whole height ``H``. Half of these
-tracks are left to local nets, pin access and the power via stacks, so the
-crossing nets get ``((H - 20.7) / 0.048 + H / 0.064) / 2`` tracks. At
-``H`` = 72 um that is 1,097 tracks, of which the 880 crossing nets take 80%.
-At 48 um it would be 660 tracks, fewer than the nets.
+spine are M4 (48 nm pitch) and M6 (64 nm pitch). The return buffer's upright
+macros block M1 to M4 along the north and south edges over
+2 x (28 + 2) = 60 um, so M4 is open over ``H - 60`` um and M6 over the whole
+height ``H``. Half of these tracks are left to local nets, pin access and the
+power via stacks, so the crossing nets get
+``((H - 60) / 0.048 + H / 0.064) / 2`` tracks. At ``H`` = 90.432 um that is
+1,023 tracks, of which the 880 crossing nets take 86%. At 72 um it would be
+687 tracks, fewer than the nets.
+
+The macros stand upright because their pins, 96 nm apart on one long edge on
+M4, can be reached only along M4. Laid on their side in a 72 um spine, which
+blocked M1 to M4 over only 20.7 um, the same pins stood on an edge that M4
+runs along, and the router left 7,597 spacing violations at them after 10
+rounds (run T4).
 
 All 604 host pins (66 of the request, 538 of the return) sit on the spine's
-west edge, on M4 and M6 at two tracks apart, which offers about 1,300 places
-on 72 um. The host return stage of 2 x 536 = 1,072 flops stands directly
+west edge, on M4 and M6 at two tracks apart, which offers about 1,600 places
+on 90 um. The host return stage of 2 x 536 = 1,072 flops stands directly
 behind them.
 
 8 Clocks and resets
@@ -630,11 +652,19 @@ current is thus part of the top's drop and is not left out.
 10.2 Grid
 ---------
 
-The top's grid uses M8 and M9 straps, joined to the spine's rails by via
-stacks and to each lane's M6 power pins. The grid is fed at points on the M9
-straps on a regular pitch that stands for the chip grid above. The pitch is
-stated in the Kington-DCMP integration notes, section 4, and the IR-drop
-analysis of the top uses those points.
+The top's grid uses M9 straps 2 um wide, a VDD and VSS pair on a 10.8 um
+pitch with one pair straddling each channel between the lanes. Via stacks join
+the straps to the spine's rails, with two cuts a stack so that M3, M5 and M7
+keep most of their tracks, and to each lane's M6 power pins, where the stacks
+are split into single cuts at M7 so that no M7 pad is wider than the deck's
+640 nm. Each spine macro
+has M5 straps on a 2.16 um pitch over its M4 supply bars and M8 straps
+0.544 um wide that join them to the M9 pair crossing it. With M8 straps 1 um
+wide, the M6 pads of those stacks broke the deck's maximum width (run T4).
+
+The analysis feeds each M9 strap along its whole length, the sign-off
+command's default for a block's supply pins. The Kington-DCMP integration
+notes, section 4, state what this assumes of the chip grid.
 
 11 The memory release
 =====================
@@ -664,9 +694,10 @@ before the next page's drains start.
 13 Known limits
 ===============
 
-The two limits below are open. The testbench measures both in
+The three limits below are open. The testbench measures the first two in
 ``+test=short_tokens`` (``FIGURE far10_bytes_per_cycle`` and
-``FIGURE short_token_bytes_per_cycle``).
+``FIGURE short_token_bytes_per_cycle``) and the third in the rate check of
+``+test=far_pairs``.
 
 (a) A far match of 10 to 15 bytes whose source straddles three words needs
 two reads of one bank. For example, 256 literal bytes followed by 10-byte
@@ -678,6 +709,17 @@ banks then give about 5 bytes a cycle on such a stream.
 a 5-byte match, puts three segments into some output words. The two-segment
 engine then writes 8, 5, 8 and 6 bytes in four cycles, about 6.75 bytes a
 cycle.
+
+(c) A sub-block that opens with a long literal run is decoded only as fast as
+its input arrives. The fetch serves the lanes in turn with requests of four
+beats, so each lane receives 128 bytes every 16 cycles, which equals its
+decode rate. The beat that holds the end of one sub-block and the start of the
+next is fetched by both lanes. A lane whose sub-block starts late in that beat
+therefore runs out of literals. In the rate check of ``+test=far_pairs`` the
+first four beats of lane 3 hold about 99 bytes of its 132-byte literal run,
+the next four land 16 cycles later, and the literal FIFO holds a single byte
+after the first 96, so the lane loses one cycle and the sub-block takes 129
+cycles. The run stands as a failing test.
 
 14 Protocol models
 ==================

@@ -126,6 +126,7 @@ dict for {clock flops} $flops_by_clock {
 # ----------------------------------------------------------------------
 
 set band 2.16
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set order_file [open $::env(STAGE_DIR)/scan_chains.txt w]
 set chain_index 0
 
@@ -149,11 +150,21 @@ dict for {clock chains} $chains_by_clock {
         if {$input_port eq "NULL" || $output_port eq "NULL"} {
             error "scan_stitch: port $scan_in or $scan_out is missing"
         }
-        set previous [$input_port getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block $scan_in]
-            $input_port connect $previous
+        set port_net [$input_port getNet]
+        if {$port_net eq "NULL"} {
+            set port_net [odb::dbNet_create $block $scan_in]
+            $input_port connect $port_net
         }
+
+        # Each chain end gets a buffer of its own beside the flop, so that
+        # no port meets a flop directly.
+        lassign [[lindex $ordered 0 0] getLocation] first_x first_y
+        set buffer [odb::dbInst_create $block $port_buffer_master scan_in_${chain_index}_port_buffer]
+        $buffer setLocation $first_x $first_y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $port_net
+        set previous [odb::dbNet_create $block scan_in_${chain_index}_buffered]
+        [$buffer findITerm Y] connect $previous
 
         set position 0
         foreach flop $ordered {
@@ -171,6 +182,14 @@ dict for {clock chains} $chains_by_clock {
 
         # The RTL ties the scan outputs low. A tie cell left with no load
         # goes with its net.
+        lassign [[lindex $ordered end 0] getLocation] last_x last_y
+        set buffer [odb::dbInst_create $block $port_buffer_master scan_out_${chain_index}_port_buffer]
+        $buffer setLocation $last_x $last_y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        set previous [odb::dbNet_create $block scan_out_${chain_index}_buffered]
+        [$buffer findITerm Y] connect $previous
+
         set tied [$output_port getNet]
         $output_port disconnect
         $output_port connect $previous

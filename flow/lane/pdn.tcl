@@ -35,10 +35,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------
 
 # The macro supply pins are M4 bars across its width. M5 straps over the
-# macro pick them up and reach the core grid's M6.
+# macro pick them up and reach the core grid's M6. At a 2.16 um pitch the
+# macros dropped 0.58%, over the lane's 0.5% share, so the straps stand
+# every 1.08 um.
 define_pdn_grid -name regfile -voltage_domains CORE -macro -cells fakeregfile_64x64 \
     -orient {R0 MY MX R180} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid regfile -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.80
+add_pdn_stripe -grid regfile -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 0.80
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
 

@@ -46,7 +46,7 @@ set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
 
 set edge_margin    5.0
 set lane_channel  10.0
-set spine_height  72.0
+set spine_height  90.0
 
 set west_x   [on_grid $edge_margin]
 set east_x   [on_grid [expr {$west_x + $lane_width + $lane_channel}]]
@@ -84,49 +84,41 @@ foreach inst $lanes {x y orientation} [list $west_x $north_y R0 $east_x $north_y
 # Spine macros
 # ----------------------------------------------------------------------
 
-# The return buffer's macros lie on their long side along the spine's north
-# and south edges, pins toward its middle, so that they block M1 to M4 over
-# 17 um of its height instead of 56. R90 turns the pin edge south, R270 north.
-# place_macro can't snap a rotated macro, so each is moved until its
-# first signal pin is centred on an M5 and an M4 track.
-proc place_rotated {inst x y orientation} {
+# The return buffer's macros stand upright in two rows of four along the
+# spine's north and south edges, so that their M4 pins are reached along
+# M4. Each pair faces inward across a 7.84 um gap for its own logic, and
+# the pairs stand back to back. Every macro is set across one VDD and one
+# VSS strap of the top's M9 pattern, which its own grid reaches on M8.
+set macro_halo     2.0
+set host_region   16.0
+set track_pitch    0.048
+set column_master [[lindex $columns 0] getMaster]
+set column_width  [ord::dbu_to_microns [$column_master getWidth]]
+set column_height [ord::dbu_to_microns [$column_master getHeight]]
+
+# M9 strap edges as the power grid draws them, VDD and VSS alternating
+# every 5.4 um from the middle of the channels between the lanes
+set strap_pitch    5.4
+set strap_width    2.0
+set channel_middle [expr {($west_x + $lane_width + $east_x) / 2}]
+set strap_origin   [expr {$core_inset_x + fmod($channel_middle - 2.7 - $strap_width / 2 - $core_inset_x, 2 * $strap_pitch)}]
+set first_strap    [expr {int(ceil(($west_x + $host_region - $strap_origin) / $strap_pitch)) + 1}]
+
+set north_row_y [expr {floor(($spine_y1 - $macro_halo - $column_height) / $track_pitch) * $track_pitch}]
+set south_row_y [expr {ceil(($spine_y0 + $macro_halo) / $track_pitch) * $track_pitch}]
+
+# Columns 0 to 3 north, 4 to 7 south, west to east. Even columns have
+# their pins east (MY), odd columns west (R0).
+foreach inst $columns index {0 1 2 3 4 5 6 7} strap_step {0 3 5 8 0 3 5 8} {
+    set strap_x [expr {$strap_origin + ($first_strap + $strap_step) * $strap_pitch}]
+    set x [expr {$strap_x - ($column_width - $strap_pitch - $strap_width) / 2}]
+    set x [expr {round($x / $track_pitch) * $track_pitch}]
+    set y [expr {$index < 4 ? $north_row_y : $south_row_y}]
+    set orientation [expr {$index % 2 ? "R0" : "MY"}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-        set box [$iterm getBBox]
-        set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        break
-    }
-    set pitch [ord::microns_to_dbu 0.048]
-    set offset [ord::microns_to_dbu 0.012]
-    set shift_x [expr {$pitch - ($centre_x - $offset) % $pitch}]
-    set shift_y [expr {$pitch - ($centre_y - $offset) % $pitch}]
-    if {$shift_x == $pitch} { set shift_x 0 }
-    if {$shift_y == $pitch} { set shift_y 0 }
-    lassign [$inst getLocation] location_x location_y
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$location_x + $shift_x}] [expr {$location_y + $shift_y}]
-    $inst setPlacementStatus LOCKED
+    puts [format "floorplan: %-50s %s at (%.3f, %.3f)" [$inst getName] $orientation $x $y]
 }
-
-set macro_halo      2.0
-set host_region    16.0
-set column_master  [[lindex $columns 0] getMaster]
-set column_length  [ord::dbu_to_microns [$column_master getHeight]]
-set column_depth   [ord::dbu_to_microns [$column_master getWidth]]
-set column_step    [expr {$column_length + $macro_halo}]
-
-# Return buffer: columns 0 to 3 north, 4 to 7 south, west to east
-set buffer_x [on_grid [expr {$west_x + $host_region}]]
-foreach inst $columns index {0 1 2 3 4 5 6 7} {
-    set x [expr {$buffer_x + ($index % 4) * $column_step}]
-    if {$index < 4} {
-        place_rotated $inst $x [expr {$spine_y1 - $macro_halo - $column_depth}] R90
-    } else {
-        place_rotated $inst $x [expr {$spine_y0 + $macro_halo}] R270
-    }
-}
+set buffer_end [expr {$x + $column_width}]
 
 # Header cache east of the return buffer, upright in the middle of the
 # spine: tags with pins west, data with pins east. Turned on their side,
@@ -136,7 +128,7 @@ set tag_master    [[lindex $tags 0] getMaster]
 set header_master [[lindex $headers 0] getMaster]
 set tag_width     [ord::dbu_to_microns [$tag_master getWidth]]
 set header_height [ord::dbu_to_microns [$header_master getHeight]]
-set header_x [on_grid [expr {$buffer_x + 4 * $column_step + 2 * $macro_halo}]]
+set header_x [on_grid [expr {$buffer_end + 4 * $macro_halo}]]
 set header_y [on_grid [expr {$spine_y0 + ($spine_height - $header_height) / 2}]]
 place_macro -macro_name [[lindex $tags 0] getName] -location [list $header_x $header_y] -orientation R0
 place_macro -macro_name [[lindex $headers 0] getName] \

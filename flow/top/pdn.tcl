@@ -25,7 +25,9 @@ set cut_pitch {0.114 0.114}
 # stack two cuts wide, so that M3, M5 and M7 keep most of their tracks
 # under the strap.
 # The M9 pitch is 10.8 um, so a pair straddles the middle of the channels
-# between the lanes, whose rows would otherwise miss one supply.
+# between the lanes, whose rows would otherwise miss one supply. The
+# straps are 2 um wide, the deck's maximum, since the lanes' current
+# enters through their stacks.
 set block [ord::get_db_block]
 set core_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set lane_x {}
@@ -35,12 +37,12 @@ foreach inst [$block getInsts] {
 }
 set lane_x [lsort -real $lane_x]
 set channel_middle [expr {([lindex $lane_x 3] + [lindex $lane_x 4]) / 2}]
-set strap_offset [expr {fmod($channel_middle - 2.7 - 0.8 - $core_x0, 10.8)}]
+set strap_offset [expr {fmod($channel_middle - 2.7 - 1.0 - $core_x0, 10.8)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.800 -pitch 10.80 -offset $strap_offset
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 3.400 -pitch 10.80 -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch -max_columns 2
 
@@ -48,36 +50,29 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch -max_columns 2
 # Lanes and spine macros
 # ----------------------------------------------------------------------
 
-# M8 straps are drawn over the lanes and the SRAMs only. Core grid straps
-# on M8 lie parallel to the rails, and pdngen then fails to repair the
-# spine as a channel (PDN-0179).
+# The lanes join the M9 straps from their own M6 pins. Core grid straps
+# on M8 would lie parallel to the rails, and pdngen then fails to repair
+# the spine as a channel (PDN-0179).
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells dcmp_lane \
     -orient {R0 MX} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid lanes -layer M8 -width 1.000 -spacing 3.000 -pitch 8.00 -offset 1.0
 # The lanes' wide M6 pins take bar cuts 0.288 um long on V6, which overlap
-# unless their pitch is at least 0.34 um.
-add_pdn_connect -grid lanes -layers {M6 M9} -cut_pitch {0.34 0.114}
-add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch $cut_pitch
+# unless their pitch is at least 0.34 um. A stack drawn whole has an M7 pad
+# as wide as the M9 strap, over the deck's 640 nm maximum, so its cuts are
+# split at M7.
+add_pdn_connect -grid lanes -layers {M6 M9} -cut_pitch {0.34 0.114} -split_cuts {M7 0.34}
 
-# The SRAMs lie rotated, so their M4 supply bars run north to south. M8
-# straps every 4 um cross each of them at least twice, once on each net.
+# Every spine macro stands upright with its supply bars on M4 across its
+# width. M5 straps pick the bars up and M8 straps join M5 to the M9 pair
+# that crosses each macro. The M8 straps are 0.544 um wide, so that the
+# M6 and M7 pads of the via stacks stay within the 0.64 um maximum width.
 define_pdn_grid -name srams -voltage_domains CORE -macro \
-    -cells {fakeregfile_64x64} \
-    -orient {R90 R270} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid srams -layer M8 -width 1.000 -spacing 3.000 -pitch 8.00 -offset 1.0
-add_pdn_connect -grid srams -layers {M4 M8} -cut_pitch $cut_pitch
-add_pdn_connect -grid srams -layers {M8 M9} -cut_pitch $cut_pitch
-
-# The upright header macros have their supply bars on M4 across their
-# width, so M5 straps pick them up and M8 straps join M5 to M9.
-define_pdn_grid -name headers -voltage_domains CORE -macro \
-    -cells {fakeram_256x64 fakeram7_256x32} \
+    -cells {fakeregfile_64x64 fakeram_256x64 fakeram7_256x32} \
     -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid headers -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.80
-add_pdn_stripe -grid headers -layer M8 -width 1.000 -spacing 3.000 -pitch 8.00 -offset 1.0
-add_pdn_connect -grid headers -layers {M4 M5}
-add_pdn_connect -grid headers -layers {M5 M8} -cut_pitch $cut_pitch
-add_pdn_connect -grid headers -layers {M8 M9} -cut_pitch $cut_pitch
+add_pdn_stripe -grid srams -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.80
+add_pdn_stripe -grid srams -layer M8 -width 0.544 -spacing 1.456 -pitch 4.00 -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch $cut_pitch
+add_pdn_connect -grid srams -layers {M8 M9} -cut_pitch $cut_pitch
 
 # ----------------------------------------------------------------------
 # Build and check
