@@ -129,11 +129,24 @@ fetch of the requested line's sub-block is started first.
 The top holds 32 credits for each lane, one per beat of its input buffer. A
 fetch request covers at most 4 beats and is issued only when the lane has a
 credit for every one of them. Requests are rotated over the lanes that have
-beats left, starting with the lane of the requested line. ``mem_rsp_*`` is
-registered into a two-entry skid buffer at the east edge, and each beat is
-forwarded by ``mem_rsp_id`` to a four-beat landing FIFO of its lane in the
-spine. ``mem_rsp_ready`` falls only while a beat waits for a full landing
-FIFO.
+beats left, starting with the lane of the requested line. The first request of
+a sub-block is followed at once by a second one for the same lane, so that a
+lane opens with 6 beats and the lane of the requested line with 8.
+``mem_rsp_*`` is registered into a two-entry skid buffer at the east edge, and
+each beat is forwarded by ``mem_rsp_id`` to a four-beat landing FIFO of its
+lane in the spine. ``mem_rsp_ready`` falls only while a beat waits for a full
+landing FIFO.
+
+The opening share gives each lane a lead on its input. While all four lanes
+fetch, the rotation gives each of them 4 beats in 16 cycles, which is exactly
+the rate at which a lane decodes literals, so a long opening literal run is
+decoded from that lead. The beat that holds the start of a sub-block also
+holds the end of the one before it and is fetched by both lanes, so 4 beats
+may hold as few as 97 bytes of the sub-block. Six beats hold at least 161. The
+lane of the requested line starts first and waits for every other lane's
+opening share before its next one, which is why it opens with 8 beats. The
+second request holds the next lane back by at most 4 cycles of the channel and
+adds no beat to the page.
 
 Each landing FIFO holds four beats because a lane writes a beat in two
 cycles. With one beat of landing space a burst of 4 beats to one lane would
@@ -417,14 +430,14 @@ fetched in cycle ``c - 1`` only when B's window is certain to issue in cycle
 
 With 8-byte matches alone no combination stalls, and the testbench's pages of
 such pairs (``+test=far_pairs``) issue a window in every cycle in all four
-lanes. The rate check of that run still finds 129 cycles in lane 3, because
-the lane runs out of literals (section 13, item c). On the sustained workload
-4 one-cycle stalls remain in 160 sub-blocks, so the slowest lane writes 7.94
-bytes a cycle. Three of them follow a far match of 11 or 12 bytes whose head
-took both banks, with ``s`` = 7 and a one-byte B. The fourth has an 8-byte A
-with ``s`` = 5 behind a 12-byte match whose third word took bank X. Removing
-them needs a third word register in each bank, which the frozen RTL does not
-have.
+lanes. With the opening share of section 3.4 no lane runs out of literals
+either, and the rate check of that run finds 128 cycles in every lane. On the
+sustained workload 4 one-cycle stalls remain in 160 sub-blocks, so the slowest
+lane writes 7.94 bytes a cycle. Three of them follow a far match of 11 or 12
+bytes whose head took both banks, with ``s`` = 7 and a one-byte B. The fourth
+has an 8-byte A with ``s`` = 5 behind a 12-byte match whose third word took
+bank X. Removing them needs a third word register in each bank, which the
+frozen RTL does not have.
 
 7 Floorplan
 ===========
@@ -696,8 +709,8 @@ before the next page's drains start.
 
 The three limits below are open. The testbench measures the first two in
 ``+test=short_tokens`` (``FIGURE far10_bytes_per_cycle`` and
-``FIGURE short_token_bytes_per_cycle``) and the third in the rate check of
-``+test=far_pairs``.
+``FIGURE short_token_bytes_per_cycle``). No run of the testbench measures the
+third.
 
 (a) A far match of 10 to 15 bytes whose source straddles three words needs
 two reads of one bank. For example, 256 literal bytes followed by 10-byte
@@ -711,15 +724,14 @@ engine then writes 8, 5, 8 and 6 bytes in four cycles, about 6.75 bytes a
 cycle.
 
 (c) A sub-block that opens with a long literal run is decoded only as fast as
-its input arrives. The fetch serves the lanes in turn with requests of four
-beats, so each lane receives 128 bytes every 16 cycles, which equals its
-decode rate. The beat that holds the end of one sub-block and the start of the
-next is fetched by both lanes. A lane whose sub-block starts late in that beat
-therefore runs out of literals. In the rate check of ``+test=far_pairs`` the
-first four beats of lane 3 hold about 99 bytes of its 132-byte literal run,
-the next four land 16 cycles later, and the literal FIFO holds a single byte
-after the first 96, so the lane loses one cycle and the sub-block takes 129
-cycles. The run stands as a failing test.
+its input arrives. While all four lanes fetch, each receives 128 bytes every
+16 cycles, which equals its decode rate on literals, so such a run is decoded
+from the lead of the opening share (section 3.4). When the memory channel has
+been idle and all four sub-blocks open with literal runs longer than that lead
+covers, a lane can still lose one or two cycles. The sub-blocks of the rate
+check of ``+test=far_pairs`` open with 129 to 135 literals and take 128 cycles
+in every lane. A page that follows another without a gap is fetched ahead,
+because each lane fetches its next sub-block while it decodes the current one.
 
 14 Protocol models
 ==================
@@ -755,14 +767,23 @@ register is full, and there is no bypass from the fill
 The RTL is frozen at commit 19a81ab. Its synthesis sets the outlines, which
 are listed in the table below. A later change to the RTL needs a reason from a
 report, a review or a failing test, and is listed in this section with it.
+The top's outline first followed from a 72 um spine (272.448 um high). It
+grew with the spine when the return buffer's macros were set upright (section
+7.3). The RTL changes are listed in the table after the outlines.
 
 ==========  ==========================  ============================================
 Level       Outline                     Derivation
 ==========  ==========================  ============================================
 dcmp_lane   126.468 um by 95.04 um      6,116.8 um\ :sup:`2` of cells and macros at
                                         53% starting utilization (section 7.1)
-dcmp        273.6 um by 272.448 um      two lanes, a 10.044 um channel and 5 um
-                                        margins wide, two lanes and the 72 um spine
-                                        high (section 7.2)
+dcmp        273.6 um by 290.88 um       two lanes, a 10.044 um channel and 5 um
+                                        margins wide, two lanes and the 90.432 um
+                                        spine high (section 7.2)
 ==========  ==========================  ============================================
 
+==================  ==========================================  =============================================
+File                Change                                      Reason
+==================  ==========================================  =============================================
+``dcmp_fetch.sv``   opening share of 6 beats a lane, 8 for the  failing rate check of ``+test=far_pairs``,
+                    requested line's lane (section 3.4)         129 cycles in lane 3 (section 13, item c)
+==================  ==========================================  =============================================

@@ -59,7 +59,9 @@ TOP_STAGE_ENV = PLATFORM_DIR=$(TOP_PLATFORM) \
                 $(TOP_STAGE_SETTINGS)
 
 # Clock tree, repair margins (ps) and fill. The lanes stay on the tree,
-# which balances them by the insertion delay that their views give.
+# which balances them by the insertion delay that their views give. The
+# hold margin covers the scan inputs' long port wires, whose hold slack
+# fell by 20 ps from global route to extraction.
 TOP_CTS_SETTINGS = CTS_SRAM_MASTERS="fake*" \
                    CTS_SRAM_CLOCK_PINS="rclk wclk clk" \
                    CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
@@ -67,7 +69,7 @@ TOP_CTS_SETTINGS = CTS_SRAM_MASTERS="fake*" \
                    CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
                    CTS_EXTRA_ARGS="-apply_ndr none" \
                    SETUP_MARGIN=10 \
-                   HOLD_MARGIN=12
+                   HOLD_MARGIN=25
 TOP_FILL_SETTINGS = FILL_CELLS="$(TOP_FILL_CELLS)"
 TOP_FILL_CELLS   = $(foreach flavour,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(flavour)))
 

@@ -42,6 +42,9 @@ module dcmp_fetch (
   logic        credit_q [4];
   logic        eligible_q [4];
   logic [2:0]  size_q [4];
+  logic        opening [4];
+  logic        follow [4];
+  logic        wide [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -59,10 +62,21 @@ module dcmp_fetch (
   // Requests are at least two cycles apart, because the output flop must
   // empty first, so the lane state that they used has settled by then.
   logic [2:0] size [4];
+  logic       eligible [4];
+  logic       following;
 
   always_comb begin
+    following = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
-      size[lane] = (beats_left[lane] > 6'd4) ? 3'd4 : beats_left[lane][2:0];
+      if (follow[lane] & ~wide[lane] & (beats_left[lane] > 6'd2)) begin
+        size[lane] = 3'd2;
+      end else if (beats_left[lane] > 6'd4) begin
+        size[lane] = 3'd4;
+      end else begin
+        size[lane] = beats_left[lane][2:0];
+      end
+      eligible[lane] = (beats_left[lane] != 6'd0) & (credits[lane] >= {3'd0, size[lane]});
+      following      = following | (follow[lane] & eligible[lane]);
     end
   end
 
@@ -74,7 +88,7 @@ module dcmp_fetch (
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        eligible_q[lane] <= (beats_left[lane] != 6'd0) & (credits[lane] >= {3'd0, size[lane]});
+        eligible_q[lane] <= eligible[lane] & (follow[lane] | ~following);
         size_q[lane]     <= size[lane];
       end
     end
@@ -120,6 +134,33 @@ module dcmp_fetch (
       pointer <= first_lane;
     end else if (lane_issue) begin
       pointer <= chosen + 2'd1;
+    end
+  end
+
+  // Opening share
+  // The first request of a sub-block is followed at once by one of 4 beats
+  // for the requested line's lane and of 2 for the others. The rotation
+  // alone only keeps pace with a lane's literal rate, so a long opening
+  // literal run is decoded from this lead. The requested line's lane waits
+  // longest for its next share and gets the larger one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        opening[lane] <= 1'b0;
+        follow[lane]  <= 1'b0;
+        wide[lane]    <= 1'b0;
+      end
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (load_valid[lane]) begin
+          opening[lane] <= 1'b1;
+          follow[lane]  <= 1'b0;
+          wide[lane]    <= (lane[1:0] == first_lane);
+        end else if (grant[lane]) begin
+          opening[lane] <= 1'b0;
+          follow[lane]  <= opening[lane];
+        end
+      end
     end
   end
 
