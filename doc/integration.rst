@@ -42,19 +42,19 @@ takes the resets straight from the pins.
 3 Outline and pins
 ==================
 
-The block is a rectangle of 273.6 um by 272.448 um, fixed at RTL freeze
-(run T4). Its LEF is written from the routed top.
+The block is a rectangle of 269.568 um by 290.88 um (run T7). Its LEF is
+written from the routed top.
 
 ==============  ==================================================================
 Item            Value
 ==============  ==================================================================
-width           273.6 um (run T4)                                                 
-height          272.448 um (run T4)                                               
+width           269.568 um (run T7)                                               
+height          290.88 um (run T7)                                                
 signal layers   M1 to M7, with M8 and M9 for the block's grid
 ==============  ==================================================================
 
 The pins are placed by side, as listed below. Every signal pin lies in the
-72 um spine or in the south channel, on the edge facing the logic that it
+90 um spine or in the south channel, on the edge facing the logic that it
 connects to.
 
 ===========  ====================================================  ==========

@@ -445,7 +445,7 @@ frozen RTL does not have.
 7.1 Lane
 --------
 
-The lane is a rectangle of 126.468 um by 95.04 um, sized from the frozen
+The lane is a rectangle of 124.308 um by 95.04 um, sized from the frozen
 RTL's synthesis to 53% starting utilization of its rows, where the plan's first
 guess was 90 um by 96 um. Its pins sit on the south
 edge, which faces the spine. The six ``fakeregfile_64x64`` (8.36 um by
@@ -471,9 +471,12 @@ die                                                  95.04 um
 
 The width follows from the cell area of the synthesized and scan-swapped
 netlist plus the six macros, divided by 0.53 and by the 92.88 um core height.
-The frozen RTL (section 15) gives 6,116.8 um\ :sup:`2` of cells and macros,
-so the core is 124.308 um and the die 126.468 um wide, with 53.3% starting
-utilization including taps. The first synthesis had given about 35,000 cells
+The frozen RTL (section 15) gives 6,012.3 um\ :sup:`2` of cells and macros,
+so the core is 122.148 um and the die 124.308 um wide, with 53.4% starting
+utilization including taps. The first synthesis after freeze gave 6,116.8
+um\ :sup:`2` and a die 126.468 um wide. Synthesis now maps the RTL's arrays to
+flops word by word, which keeps their names for the RTL proof and gave 1.2%
+fewer cells. The first synthesis had given about 35,000 cells
 instead of the 25,000 estimated (run record "First synthesis of the lane").
 The copy width stays at 8, because a smaller one halves the decode rate. The
 463 signal pins sit on M5 on the south edge over 49.5 um, ordered drain,
@@ -482,7 +485,7 @@ status, command, clock, reset and scan, then input beats from west to east.
 7.2 Top
 -------
 
-The top is a rectangle of 273.6 um by 290.88 um with a margin of about
+The top is a rectangle of 269.568 um by 290.88 um with a margin of about
 5 um at every edge. A spine 90.432 um high runs west to east through its middle. Two lanes
 stand north of it in orientation R0 (``u_lane0`` west, ``u_lane1`` east) and
 two south in orientation MX (``u_lane2`` west, ``u_lane3`` east), each with its
@@ -507,15 +510,15 @@ pins stay on the top's tracks.
 =========================================  ============================================
 Dimension                                  Derivation
 =========================================  ============================================
-width, 273.6 um                            5.184 margin + 126.468 lane + 10.044 channel
-                                           + 126.468 lane + 5.436 margin, each edge rounded
+width, 269.568 um                          5.184 margin + 124.308 lane + 10.476 channel
+                                           + 124.308 lane + 5.292 margin, each edge rounded
                                            up to the grid
 height, 290.88 um                          5.184 + 95.04 + 90.432 + 95.04 + 5.184 um,
                                            the spine rounded up to the grid
 =========================================  ============================================
 
 The 5 um margin keeps the lanes' 2 um halo and the ends of the M9 straps
-inside the die. The 10.044 um channel, below the 12 um limit, carries the
+inside the die. The 10.476 um channel, below the 12 um limit, carries the
 121 south pins at two tracks apart on M5 and M7 (about 6.6 um) and one M9
 supply pair.
 
@@ -767,16 +770,18 @@ register is full, and there is no bypass from the fill
 The RTL is frozen at commit 19a81ab. Its synthesis sets the outlines, which
 are listed in the table below. A later change to the RTL needs a reason from a
 report, a review or a failing test, and is listed in this section with it.
-The top's outline first followed from a 72 um spine (272.448 um high). It
-grew with the spine when the return buffer's macros were set upright (section
+The outlines first declared at freeze were 126.468 um by 95.04 um for the
+lane and 273.6 um by 272.448 um for the top. The lane narrowed when synthesis
+began to map arrays word by word (section 7.1), and the top grew in height
+with the spine when the return buffer's macros were set upright (section
 7.3). The RTL changes are listed in the table after the outlines.
 
 ==========  ==========================  ============================================
 Level       Outline                     Derivation
 ==========  ==========================  ============================================
-dcmp_lane   126.468 um by 95.04 um      6,116.8 um\ :sup:`2` of cells and macros at
+dcmp_lane   124.308 um by 95.04 um      6,012.3 um\ :sup:`2` of cells and macros at
                                         53% starting utilization (section 7.1)
-dcmp        273.6 um by 290.88 um       two lanes, a 10.044 um channel and 5 um
+dcmp        269.568 um by 290.88 um     two lanes, a 10.476 um channel and 5 um
                                         margins wide, two lanes and the 90.432 um
                                         spine high (section 7.2)
 ==========  ==========================  ============================================

@@ -86,9 +86,11 @@ foreach inst $lanes {x y orientation} [list $west_x $north_y R0 $east_x $north_y
 
 # The return buffer's macros stand upright in two rows of four along the
 # spine's north and south edges, so that their M4 pins are reached along
-# M4. Each pair faces inward across a 7.84 um gap for its own logic, and
+# M4. Each pair faces inward across a 13.24 um gap for its own logic, and
 # the pairs stand back to back. Every macro is set across one VDD and one
-# VSS strap of the top's M9 pattern, which its own grid reaches on M8.
+# VSS strap of the top's M9 pattern, which its own grid reaches on M8, and
+# so is every gap, whose rails meet the straps only there. With 7.84 um
+# gaps that held one strap, the rails of the other supply dropped 1.7%.
 set macro_halo     2.0
 set host_region   16.0
 set track_pitch    0.048
@@ -109,7 +111,7 @@ set south_row_y [expr {ceil(($spine_y0 + $macro_halo) / $track_pitch) * $track_p
 
 # Columns 0 to 3 north, 4 to 7 south, west to east. Even columns have
 # their pins east (MY), odd columns west (R0).
-foreach inst $columns index {0 1 2 3 4 5 6 7} strap_step {0 3 5 8 0 3 5 8} {
+foreach inst $columns index {0 1 2 3 4 5 6 7} strap_step {0 4 6 10 0 4 6 10} {
     set strap_x [expr {$strap_origin + ($first_strap + $strap_step) * $strap_pitch}]
     set x [expr {$strap_x - ($column_width - $strap_pitch - $strap_width) / 2}]
     set x [expr {round($x / $track_pitch) * $track_pitch}]
@@ -118,21 +120,22 @@ foreach inst $columns index {0 1 2 3 4 5 6 7} strap_step {0 3 5 8 0 3 5 8} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     puts [format "floorplan: %-50s %s at (%.3f, %.3f)" [$inst getName] $orientation $x $y]
 }
-set buffer_end [expr {$x + $column_width}]
 
 # Header cache east of the return buffer, upright in the middle of the
-# spine: tags with pins west, data with pins east. Turned on their side,
+# spine: tags with pins west, data with pins east. The tag macro stands on
+# the strap pattern one gap east of the return buffer. Turned on their side,
 # the corner pin of both macros had no access point (DRT-0073), because
 # their M4 obstruction covers the pin edge and M4 then runs across it.
 set tag_master    [[lindex $tags 0] getMaster]
 set header_master [[lindex $headers 0] getMaster]
 set tag_width     [ord::dbu_to_microns [$tag_master getWidth]]
 set header_height [ord::dbu_to_microns [$header_master getHeight]]
-set header_x [on_grid [expr {$buffer_end + 4 * $macro_halo}]]
+set header_x [expr {$strap_origin + ($first_strap + 14) * $strap_pitch - ($tag_width - $strap_pitch - $strap_width) / 2}]
+set header_x [expr {round($header_x / $track_pitch) * $track_pitch}]
 set header_y [on_grid [expr {$spine_y0 + ($spine_height - $header_height) / 2}]]
-place_macro -macro_name [[lindex $tags 0] getName] -location [list $header_x $header_y] -orientation R0
-place_macro -macro_name [[lindex $headers 0] getName] \
-    -location [list [on_grid [expr {$header_x + $tag_width + 2 * $macro_halo}]] $header_y] -orientation MY
+place_macro -macro_name [[lindex $tags 0] getName] -location [list $header_x $header_y] -orientation R0 -exact
+set data_x [expr {floor(($header_x + $tag_width + 2 * $macro_halo) / $track_pitch) * $track_pitch}]
+place_macro -macro_name [[lindex $headers 0] getName] -location [list $data_x $header_y] -orientation MY -exact
 
 # ----------------------------------------------------------------------
 # Rows, taps and pins

@@ -57,9 +57,10 @@ define_pdn_grid -name lanes -voltage_domains CORE -macro -cells dcmp_lane \
     -orient {R0 MX} -halo {2.0 2.0 2.0 2.0}
 # The lanes' wide M6 pins take bar cuts 0.288 um long on V6, which overlap
 # unless their pitch is at least 0.34 um. A stack drawn whole has an M7 pad
-# as wide as the M9 strap, over the deck's 640 nm maximum, so its cuts are
-# split at M7.
-add_pdn_connect -grid lanes -layers {M6 M9} -cut_pitch {0.34 0.114} -split_cuts {M7 0.34}
+# as wide as the M9 strap, over the deck's 640 nm maximum, and one split
+# into single cuts leaves M7 pads under the deck's 44 nm minimum, so each
+# stack takes two columns of cuts.
+add_pdn_connect -grid lanes -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 
 # Every spine macro stands upright with its supply bars on M4 across its
 # width. M5 straps pick the bars up and M8 straps join M5 to the M9 pair
