@@ -38,6 +38,11 @@ T4     dcmp         GDS (router          +20.2       0           -1.6       0   
                     stopped after 10)
 T5     dcmp         power grid           --          --          --         --          --     upright spine
                                                                                                    macros
+T6     dcmp         detailed route       +10.1       0           +11.8      0           0      T4 synthesis,
+                    (scratch)            (GRT)                   (GRT)                             upright spine
+L10    dcmp_lane    GDS                  +34.3       0           +9.2       0           0      41,175, 5,006 um²
+T7     dcmp         GDS                  +11.5       0           -6.7       0           0      63,601, 7,968 um²
+T8     dcmp         GDS                  +7.8        0           +16.6      0           0      63,763, 7,979 um²
 =====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
 
 2 Sign-off command runs
@@ -72,6 +77,17 @@ S10    dcmp, whole, on run T4                   slack passes in both modes at ev
                                                 a stale crossing entry and pending rows made it FAIL
 S11    dcmp, whole, on run T4                   SIGNOFF OPEN: 19 checks pass; bench, coverage, mutants,
                                                 gatesim, routing, ir, drc, lvs, electrical and levels open
+S12    dcmp_lane, whole, on run L10, fetch      bench, coverage, rtl, ir and gatesim pass; mutants 9 of 20
+       change in progress                       in control logic; stale pending rows made it FAIL
+S13    dcmp_lane, whole, on run L10             26 checks pass, mutants 17 of 20 in control logic; gatesim
+                                                failed one slow-memory check from one start; FAIL
+S14    dcmp_lane, whole, on run L10             SIGNOFF OPEN: 27 checks pass; the decode rate goal open
+S15    dcmp, whole, on run T7                   23 pass; hold -2.3 ps on one scan input, 9 slew pins up to
+                                                368 ps, ir 1.58% and 1.69%, 1,012 M7.W.5 at split stacks,
+                                                gatesim of the synthesized netlist from one start; FAIL
+S16    dcmp_lane, whole, on run L10             SIGNOFF OPEN: 27 checks pass; the decode rate goal open
+S17    dcmp, whole, on run T8                   SIGNOFF OPEN: 26 checks pass (setup +16.2 ps, hold +13.2 ps,
+                                                drc, lvs, routing); ir 2.08%, 7 slew pins and levels open
 =====  =======================================  ==========================================================
 
 3 Run records
@@ -80,6 +96,7 @@ S11    dcmp, whole, on run T4                   SIGNOFF OPEN: 19 checks pass; be
 Each run that decided something has a short record beside this table: the
 first synthesis and placement of the lane (runs L1 to L4), the first
 placement of the top (run T1), the rate and timing fixes that led to runs
-L5, T2 and S4, and the first pass to GDS and whole sign-off (runs L6 to L9,
-T3 to T5, S7 to S11). ``signoff.csv`` is written by the sign-off command's
+L5, T2 and S4, the first pass to GDS and whole sign-off (runs L6 to L9,
+T3 to T5, S7 to S11), and the second pass with the upright spine macros,
+the grid and the fetch fix (runs T6 to T8, L10, S12 to S17). ``signoff.csv`` is written by the sign-off command's
 ``--record`` option.
