@@ -44,8 +44,8 @@ Closed:
   static drop 0.34%, and every other check of its whole run passed (S16).
 - The top routed with no violation, the return buffer's macros upright, and
   closed timing with the lanes as their views: setup +16.2 ps at SS and hold
-  +13.2 ps in sign-off (run T8), with routing, DRC, LVS, equivalence and
-  every timing check passing in its whole run (S17).
+  +13.2 ps in sign-off (run T8), with routing, DRC, LVS, equivalence, slack
+  and clock checks passing in its whole run (S17).
 - Every scan chain of both levels shifts end to end in simulation, no
   control output is unknown after reset, the SLVT share is met at both
   levels, and both levels meet their clock targets.
@@ -113,7 +113,7 @@ seen to fail on a bad input (in `tests/cases/` or named in its help).
 |---|---|---|
 | Scan shift through every chain | `make check-scan-lane check-scan-top` | pass: lane 2 chains of 2,084 flops (L10); top 16 chains, 25,761 scan flops, only the 10 reset synchronizer flops off the chains (T8) |
 | Four-state simulation | `make check-four-state` | pass on the RTL and with the lane's final netlist (L10) |
-| Bench against macros that lose read data | `make check-read-hold` | pass on all 11 runs with the fetch change, before the last bench changes; its run on the committed bench had not ended at this commit |
+| Bench against macros that lose read data | `make check-read-hold` | pass on all 11 runs (commit 7c99da4) |
 | Flat timing across the hierarchy | `make check-flat-timing` | fails: -54 ps setup on 4 paths into `u_lane2`'s input buffer at SS in func mode; hold +10 ps; every driver with a load annotated (L10, T8) |
 | SLVT share | `make check-slvt` | pass: lane 16.1%, top own 0%, flat 11.7% (L10, T8) |
 | Utilization, skew, insertion | `make check-clocks-lane check-clocks-top` | pass: lane 56.5%, 24.4 ps, 188.8 ps (L10); top 74.6%, 59.9 ps, 375.1 ps (T8) |
