@@ -109,6 +109,17 @@ set_input_delay  {*}$core_clock -min 0           $core_scan_in
 set_output_delay {*}$core_clock -max $scan_delay $core_scan_out
 set_output_delay {*}$core_clock -min 0           $core_scan_out
 
+# Implementation margin on the clk inputs' hold. The flow repairs hold
+# on global route estimates, and on run T10 two host input paths lost
+# 12 ps from there to extraction (capture registers clocked 50 ps after
+# the mean arrival that the budget counts from). A flow session that sets
+# FLOW_PORT_HOLD_MARGIN (ps) times these inputs that much earlier;
+# sign-off and every other reader of this file keep the budget above.
+if {![info exists ::env(SIGNOFF_MODE)] && [info exists ::env(FLOW_PORT_HOLD_MARGIN)]} {
+    set port_hold_margin [expr {-1.0 * $::env(FLOW_PORT_HOLD_MARGIN)}]
+    set_input_delay {*}$core_clock -min $port_hold_margin [concat $host_inputs $memory_inputs]
+}
+
 # ----------------------------------------------------------------------
 # reg_clk interfaces
 # ----------------------------------------------------------------------

@@ -65,7 +65,9 @@ TOP_STAGE_ENV = PLATFORM_DIR=$(TOP_PLATFORM) \
 # common one. A common margin of 25 ps put 9,600 hold buffers on the scan
 # stitches between neighbouring flops. Lane input nets came out of
 # extraction up to a third above their global route estimate, hence the
-# slew margin.
+# slew margin. The host and memory inputs' hold is repaired with 12 ps
+# more than their budget (constraints/dcmp.sdc), since two of those paths
+# lost 12 ps from global route to extraction on run T10.
 TOP_CTS_SETTINGS = CTS_SRAM_MASTERS="fake*" \
                    CTS_SRAM_CLOCK_PINS="rclk wclk clk" \
                    CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
@@ -75,7 +77,8 @@ TOP_CTS_SETTINGS = CTS_SRAM_MASTERS="fake*" \
                    SETUP_MARGIN=10 \
                    HOLD_MARGIN=12 \
                    PORT_HOLD_MARGIN=20 \
-                   GRT_SLEW_MARGIN=30
+                   GRT_SLEW_MARGIN=30 \
+                   FLOW_PORT_HOLD_MARGIN=12
 TOP_FILL_SETTINGS = FILL_CELLS="$(TOP_FILL_CELLS)"
 TOP_FILL_CELLS   = $(foreach flavour,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(flavour)))
 
