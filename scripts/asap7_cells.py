@@ -14,6 +14,12 @@ MODEL_FILES = ["asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_
 MODEL_SUFFIX = "_ASAP7_75t_R"
 FLAVOURS = ["R", "L", "SL"]
 
+# Flop and latch outputs switch one step after the clock edge. The clock
+# trees are zero-delay buffer chains of unequal depth, so without it a flop
+# on a deep leaf can take data launched at the same edge from a shallow one.
+CLOCK_TO_OUTPUT = "#0.01"
+STORAGE_OUTPUT = re.compile(r"^(\s*buf)(\s*\((?:Q|QN)\s*,)", re.M)
+
 # The flop models with set and reset carry ifnone on edge paths, which
 # Icarus declines with a "sorry" while it still builds the cells. Only
 # that exact message passes.
@@ -73,7 +79,10 @@ def write_cell_models(folder):
             if base in cells:
                 continue
             cells[base] = Cell(base, match.group(3), match.group(2))
-            variants.append(match.group(0))
+            variant = match.group(0)
+            if cells[base].kind in ("scan_flop", "sequential"):
+                variant = STORAGE_OUTPUT.sub(r"\1 " + CLOCK_TO_OUTPUT + r"\2", variant)
+            variants.append(variant)
     if not cells or not primitives:
         raise CheckError(f"cell models: no cells or primitives read from {PLATFORM_VERILOG}")
 
