@@ -205,6 +205,16 @@ SDC       ``6_final.sdc``                 ``6_final.sdc``                 as the
                                                                           top in ``func``
 ========  ==============================  ==============================  =========================================================
 
+The lane's Liberty views are corrected after they are written, because
+the timing model writer leaves out the derates and the input edge. Each
+input's setup and hold grow by its slack difference inside the lane under
+the 5% derates (setup also with a 100 ps input edge), every input carries
+``max_transition`` 100 ps, and the largest clock tree path is that of the
+registers, without the history banks' late read clocks (design
+specification, section 8.1). The top's ``6_final.sdc`` holds the flow's
+12 ps hold margin on the host and memory inputs. ``dcmp_func.sdc`` and
+``dcmp_shift.sdc`` hold the budgets without it.
+
 Sign-off times setup at SS and hold at FF in both modes, ``func`` and
 ``shift``. No view is written in ``shift``. The constraints of both modes are
 the project's own SDC files (``constraints/dcmp.sdc``,

@@ -637,7 +637,17 @@ L12). The read data is registered with no logic after it (section 5.1), so
 the later access costs nothing. Placement sees the 70 ps as ideal latency on
 those pins. These four pins are judged by their offset from the mean of the
 other sinks, 30 to 130 ps at every corner, and are left out of the skew and
-insertion-delay figures below. The targets at SS
+insertion-delay figures below. They are left out of the lane's Liberty views
+too. A view's largest clock tree path is that of the latest other sink
+(195.9 ps at SS on run L14 against 272.5 ps with the read clocks), because
+the top's tree balances each lane pin on it, and on the late read clock it
+clocked the lanes' registers 50 to 100 ps ahead of the top's (run T10).
+
+Each view's input setup and hold figures carry the 5% derates and, for
+setup, a 100 ps input edge, which the view sets as the inputs'
+``max_transition``. The timing model writer leaves both out, which made the
+lane's inputs up to 29 ps easier at the top than in flat timing on run T10.
+The records of runs T10 and T11 give the figures. The targets at SS
 are listed in the table below and measured on the routed databases with
 extracted parasitics. A lane's registers count at the top with the arrival at
 the lane's ``clk`` pin plus the lane's own insertion delay.

@@ -242,11 +242,26 @@ TOP_ECO_SETTINGS = ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=3
 
 top-eco: $(TOP_DIR)/6_eco.gds
 
+# A pass that leaves router violations is run again from the final
+# database, with the nets of those violations routed again as well.
+TOP_ECO_PASSES = 1 2 3
+
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_final.odb $(TOP_STAMPS)/eco.sum
-	$(TOP_STAGE_ENV) $(TOP_CTS_SETTINGS) $(TOP_FILL_SETTINGS) $(TOP_ECO_SETTINGS) CLOCK_TREE_BUILT=1 \
-	    ECO_SPEF=$(TOP_DIR)/6_final.spef STAGE_INPUT=$< STAGE_OUTPUT=$@ \
-	    $(TOP_OPENROAD) $(TOP_ROOT)/flow/top/eco.tcl > $(TOP_DIR)/6_eco.log 2>&1 \
-	    || { tail -n 40 $(TOP_DIR)/6_eco.log; exit 1; }
+	rm -f $(TOP_DIR)/6_eco_nets.txt $(TOP_DIR)/reports/6_eco_drc.rpt
+	touch $(TOP_DIR)/6_eco_nets.txt
+	for pass in $(TOP_ECO_PASSES); do \
+	  $(TOP_STAGE_ENV) $(TOP_CTS_SETTINGS) $(TOP_FILL_SETTINGS) $(TOP_ECO_SETTINGS) CLOCK_TREE_BUILT=1 \
+	      ECO_SPEF=$(TOP_DIR)/6_final.spef ECO_EXTRA_NETS=$(TOP_DIR)/6_eco_nets.txt STAGE_INPUT=$< STAGE_OUTPUT=$@ \
+	      $(TOP_OPENROAD) $(TOP_ROOT)/flow/top/eco.tcl > $(TOP_DIR)/6_eco_$$pass.log 2>&1 \
+	      || { tail -n 40 $(TOP_DIR)/6_eco_$$pass.log; exit 1; }; \
+	  cp $(TOP_DIR)/6_eco_$$pass.log $(TOP_DIR)/6_eco.log; \
+	  violations=$$(grep -c '^violation type' $(TOP_DIR)/reports/6_eco_drc.rpt 2>/dev/null || true); \
+	  echo "eco pass $$pass: $${violations:-0} router violations"; \
+	  test "$${violations:-0}" -eq 0 && break; \
+	  grep -o 'net:[^ ]*' $(TOP_DIR)/reports/6_eco_drc.rpt | sed 's/^net://' >> $(TOP_DIR)/6_eco_nets.txt; \
+	  sort -u -o $(TOP_DIR)/6_eco_nets.txt $(TOP_DIR)/6_eco_nets.txt; \
+	  rm -f $(TOP_DIR)/reports/6_eco_drc.rpt; \
+	done
 	$(TOP_CHECK_SHAPES) $(basename $@).v $(basename $@).def
 
 $(TOP_DIR)/6_eco.gds: $(TOP_DIR)/6_eco.odb $(TOP_STAMPS)/ecogds.sum

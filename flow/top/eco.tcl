@@ -2,6 +2,9 @@
 # eco.tcl   electrical repair of the routed top, incremental route
 # ======================================================================
 
+# The repair judges the routed top on the sign-off budgets, without the
+# implementation margin of the earlier stages.
+unset -nocomplain ::env(FLOW_PORT_HOLD_MARGIN)
 source $::env(COMMON_DIR)/open_stage.tcl
 
 set block   [ord::get_db_block]
@@ -20,6 +23,30 @@ read_spef -corner fast $::env(ECO_SPEF)
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_worst_slack -min
+
+# Nothing to repair: the final database is handed on as it is
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set hold_slack [worst_slack -min]
+puts "eco: $electrical slew or capacitance violations, worst hold slack [format %.2f $hold_slack] ps"
+if {$electrical == 0 && $hold_slack >= $hold_margin} {
+    puts "eco: nothing to repair"
+    write_stage
+    file copy -force $::env(ECO_SPEF) $base.spef
+    set physical_only {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            set signals 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
+            }
+            if {$signals == 0} { lappend physical_only [$master getName] }
+        }
+    }
+    write_verilog -remove_cells $physical_only $base.v
+    write_sdc -no_timestamp $base.sdc
+    exit 0
+}
 
 # ----------------------------------------------------------------------
 # Placement before the repair
@@ -92,6 +119,18 @@ foreach inst [lsort -unique $moved] {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         dict set reroute [$net getName] $net
     }
+}
+# Nets that a previous pass left with router violations are routed again
+# too, along their guides from the first global route.
+if {[info exists ::env(ECO_EXTRA_NETS)] && [file exists $::env(ECO_EXTRA_NETS)]} {
+    set handle [open $::env(ECO_EXTRA_NETS)]
+    foreach name [split [string trim [read $handle]]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+            dict set reroute $name $net
+        }
+    }
+    close $handle
 }
 set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
 foreach net [$block getNets] {
