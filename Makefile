@@ -75,11 +75,29 @@ early:
 
 # The whole sign-off of each level, then the project's own checks. Every
 # step runs even when one before it fails, and the last line counts them.
-SIGNOFF_STEPS = signoff-lane signoff-top $(CHECK_STEPS)
+# The lane's sign-off and its own checks run beside the top's flow, which
+# reads only the lane's views. The top's sign-off reads the lane's run, so
+# it waits for both.
+LANE_STEPS = signoff-lane check-scan-lane check-clocks-lane
+TOP_STEPS  = signoff-top $(filter-out $(LANE_STEPS),$(CHECK_STEPS))
 
-signoff: views
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@$(MAKE) --no-print-directory lane-views || echo "sign-off step lane-views failed"
+	@( passed=0; failed=0; \
+	  for step in $(LANE_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "sign-off step $$step failed"; fi; \
+	  done; \
+	  echo "$$passed $$failed" > $(BUILD)/signoff/lane_steps.count ) > $(BUILD)/signoff/lane_steps.log 2>&1 & \
+	lane_job=$$!; \
+	passed=0; failed=0; \
+	if $(MAKE) --no-print-directory top-views; then :; else failed=$$((failed + 1)); echo "sign-off step top-views failed"; fi; \
+	wait $$lane_job; \
+	cat $(BUILD)/signoff/lane_steps.log; \
+	read lane_passed lane_failed < $(BUILD)/signoff/lane_steps.count || { lane_passed=0; lane_failed=3; }; \
+	passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
+	for step in $(TOP_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "sign-off step $$step failed"; fi; \
 	done; \
