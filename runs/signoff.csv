@@ -13,19 +13,19 @@ dcmp,bench_page_cycles,128
 dcmp,bench_short_token_bytes_per_cycle,8
 dcmp,bench_sparse_page_cycles,128
 dcmp,bench_stalled_lane_bytes_per_cycle,8
-dcmp,cell_area_um2,7147.52
+dcmp,cell_area_um2,7259.78
 dcmp,core_area_um2,112342
 dcmp,die_area_um2,112927
 dcmp,excepted_endpoints,264
 dcmp,exceptions,13
-dcmp,hold_slack_ns,-0.000866
+dcmp,hold_slack_ns,0.003442
 dcmp,max_delays_ns,1
 dcmp,period_ns,1
-dcmp,power_mw,373.351
-dcmp,setup_slack_ns,0.008135
+dcmp,power_mw,373.298
+dcmp,setup_slack_ns,0.033042
 dcmp,synth_cells,44366
 dcmp,timed_endpoints,41434
-dcmp,wire_length_um,500360
+dcmp,wire_length_um,500508
 dcmp_lane,bench_bank_pair_4_5_bytes_per_cycle,8
 dcmp_lane,bench_bank_pair_4_5_page_cycles,190.4
 dcmp_lane,bench_bank_pair_far8_bytes_per_cycle,8
