@@ -77,29 +77,37 @@ early:
 # step runs even when one before it fails, and the last line counts them.
 # The lane's sign-off and its own checks run beside the top's flow, which
 # reads only the lane's views. The top's sign-off reads the lane's run, so
-# it waits for both.
+# it waits for both. The simulations of the top's netlist run beside it.
 LANE_STEPS = signoff-lane check-scan-lane check-clocks-lane
-TOP_STEPS  = signoff-top $(filter-out $(LANE_STEPS),$(CHECK_STEPS))
+SIM_STEPS  = check-scan-top check-four-state check-shapes
+TOP_STEPS  = signoff-top $(filter-out $(LANE_STEPS) $(SIM_STEPS),$(CHECK_STEPS))
+
+# Runs STEPS in order and writes the counts of passed and failed steps
+define run_steps
+( passed=0; failed=0; \
+  for step in $(1); do \
+    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+    else failed=$$((failed + 1)); echo "sign-off step $$step failed"; fi; \
+  done; \
+  echo "$$passed $$failed" > $(BUILD)/signoff/$(2).count ) > $(BUILD)/signoff/$(2).log 2>&1
+endef
 
 signoff:
 	@mkdir -p $(BUILD)/signoff
-	@$(MAKE) --no-print-directory lane-views || echo "sign-off step lane-views failed"
-	@( passed=0; failed=0; \
-	  for step in $(LANE_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "sign-off step $$step failed"; fi; \
-	  done; \
-	  echo "$$passed $$failed" > $(BUILD)/signoff/lane_steps.count ) > $(BUILD)/signoff/lane_steps.log 2>&1 & \
-	lane_job=$$!; \
-	passed=0; failed=0; \
-	if $(MAKE) --no-print-directory top-views; then :; else failed=$$((failed + 1)); echo "sign-off step top-views failed"; fi; \
+	@rm -f $(BUILD)/signoff/lane_steps.count $(BUILD)/signoff/sim_steps.count $(BUILD)/signoff/top_steps.count
+	@views_failed=0; \
+	$(MAKE) --no-print-directory lane-views || { views_failed=1; echo "sign-off step lane-views failed"; }; \
+	$(call run_steps,$(LANE_STEPS),lane_steps) & lane_job=$$!; \
+	$(MAKE) --no-print-directory top-views || { views_failed=$$((views_failed + 1)); echo "sign-off step top-views failed"; }; \
+	$(call run_steps,$(SIM_STEPS),sim_steps) & sim_job=$$!; \
 	wait $$lane_job; \
-	cat $(BUILD)/signoff/lane_steps.log; \
-	read lane_passed lane_failed < $(BUILD)/signoff/lane_steps.count || { lane_passed=0; lane_failed=3; }; \
-	passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
-	for step in $(TOP_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "sign-off step $$step failed"; fi; \
+	$(call run_steps,$(TOP_STEPS),top_steps); \
+	wait $$sim_job; \
+	passed=0; failed=$$views_failed; \
+	for group in lane_steps top_steps sim_steps; do \
+	  cat $(BUILD)/signoff/$$group.log; \
+	  read group_passed group_failed < $(BUILD)/signoff/$$group.count || { group_passed=0; group_failed=1; }; \
+	  passed=$$((passed + group_passed)); failed=$$((failed + group_failed)); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
