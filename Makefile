@@ -143,10 +143,12 @@ check-scan-lane:
 	scripts/scan_shift_sim $(LANE_FINAL).v --top dcmp_lane --chains "$(LANE_CHAINS)" \
 	    --macros macros/*.v --hold rst_n=1 --work $(CHECKS)/scan_lane
 
+# Icarus shifts the whole top, lanes inside, at about 80 cycles a minute,
+# so the 4,918 cycles take over an hour.
 check-scan-top:
 	scripts/scan_shift_sim $(TOP_FINAL).v --top dcmp --block $(LANE_FINAL).v --chains "$(ALL_CHAINS)" \
 	    --macros macros/*.v --hold rst_n=1 --hold reg_rst_n=1 --exempt 'reset_sync|reset_reg_sync' \
-	    --work $(CHECKS)/scan_top
+	    --timeout 10800 --work $(CHECKS)/scan_top
 
 check-four-state:
 	scripts/four_state_sim --work $(CHECKS)/four_state
