@@ -892,7 +892,8 @@ File                                   Change                                   
 ``dcmp_lane_copy.sv``,                 output stream                               S17; design review, section 3)
 ``dcmp_lane_merge.sv``,
 ``dcmp_lane_history.sv``,
-``dcmp_lane_drain.sv``, ``dcmp_lane.sv``
+``dcmp_lane_drain.sv``,
+``dcmp_lane.sv``
 ``dcmp_lane_plan.sv``,                 segment lengths held at 9 kept in the       placement 76.9 to 80.9 ps short at SS on the
 ``dcmp_lane_copy.sv``                  queue, prepared window registered before    planner loop and the prepare stage (runs P1,
                                        the queue                                   L11)

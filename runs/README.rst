@@ -52,12 +52,16 @@ L13    dcmp_lane    placement            -4.6        -50.4       --         --  
 L14    dcmp_lane    GDS, threshold ECO   +5.7        0           -0.7       0           0      61,622, 8,270 um²
 T9     dcmp         GDS                  +29.2       0           -0.5       0           0      48,489 at CTS
 T10    dcmp         GDS, threshold ECO   +8.1        0           -7.8       0           0      48,770 at CTS
+T11    dcmp         GDS                  +23.0       0           +1.3       0           0      50,079 at CTS
+L15    dcmp_lane    GDS, threshold ECO   +5.7        0           -0.7       0           0      61,622, 8,270 um²
+T12    dcmp         GDS                  +18.3       0           +3.4       0           0      50,079 at CTS
 =====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
 
 2 Sign-off command runs
 =======================
 
-The sign-off command's runs are listed below.
+The sign-off command's runs are listed below. Release 1.0 is commit
+dccb388, signed off by runs S28 to S31.
 
 =====  =======================================  ==========================================================
 Run    Checks                                   Result
@@ -107,6 +111,20 @@ S22    dcmp, whole, on run T10, recorded        27 pass, slack open (hold -0.87 
                                                 started before S21 ended, and the lanes had no power; FAIL
 S23    dcmp, whole, on run T10, recorded        SIGNOFF OPEN: 28 checks pass, slack open (hold -0.87 ps at
                                                 FF on 2 port paths); drop 0.95% and 1.15%, 373.4 mW
+S24    dcmp, timing checks on run T11           slack, clocks, electrical, sdc, constrained, corners and
+                                                parasitics pass; setup +34.3 ps, hold +1.3 ps
+S25    dcmp_lane, whole, on run L15 from        SIGNOFF PASS: 28 checks pass; every figure as in S21
+       ``make signoff`` at 0c4310a
+S26    dcmp, whole, on run T12 from             28 pass (setup +33.0 ps, hold +3.4 ps, drop 1.15%);
+       ``make signoff`` at 0c4310a              record failed on T10's setup slack; FAIL
+S27    dcmp, whole, on run T12 at c23a249,      SIGNOFF PASS: 28 checks pass; figures of S26 recorded
+       recorded
+S28    dcmp_lane, whole, from ``make signoff``  SIGNOFF PASS: 28 checks pass; mutants 28 of 30 and 16 of 20
+       at dccb388 (release 1.0)
+S29    dcmp, whole, from ``make signoff`` at    SIGNOFF PASS: 29 checks pass; setup +33.0 ps, hold +3.4 ps,
+       dccb388 (release 1.0)                    drop 0.96% and 1.15%, 373.3 mW
+S30    dcmp_lane, ``--release`` at dccb388      SIGNOFF PASS: 28 checks pass, figures as S28
+S31    dcmp, ``--release`` at dccb388           SIGNOFF PASS: 29 checks pass, figures as S29
 =====  =======================================  ==========================================================
 
 3 Run records
@@ -121,6 +139,7 @@ the grid and the fetch fix (runs T6 to T8, L10, S12 to S17), the top closure
 runs C1 and C2, the rebanked lane (run P1 and after), and the closure of
 the rebanked lane and its top (runs L13 to T10, S19 to S22,
 ``rebank_closure.rst``), with the worst paths and the congestion of both
-levels in ``excerpts_l14_t10.rst``. ``signoff.csv`` is
-written by the sign-off command's
-``--record`` option.
+levels in ``excerpts_l14_t10.rst``, the corrected lane views and the
+top's closure (run T11, ``view_correction.rst``), and the clean rebuild
+and release 1.0 (runs L15, T12, S24 to S31, ``release_1_0.rst``).
+``signoff.csv`` is written by the sign-off command's ``--record`` option.

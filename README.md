@@ -10,27 +10,34 @@ level `dcmp` with four instances of the hardened partition `dcmp_lane` and 34
 SRAM macros, all on the 64x64 two-port shape and the two single-port header
 cache shapes, since the memory release withdrew the 128x64 two-port shape.
 
-![Routed top level with the four lanes, drawn without fill (run T10)](doc/images/dcmp_routed.png)
+![Routed top level with the four lanes, drawn without fill (run T12)](doc/images/dcmp_routed.png)
 
-The routed lane (run L14) is in `doc/images/dcmp_lane_routed.png`.
+The routed lane (run L15) is in `doc/images/dcmp_lane_routed.png`.
 
 ## Status
 
-The RTL was frozen again at commit e7b29c2 after the lane was rebanked for its
-decode rate (design specification, section 15). The figures below come from
-the flow and sign-off of commit 5b14755 on that RTL with the changes listed
-in section 15: lane run L14 with whole sign-off run S21, and top run T10 with
-whole sign-off run S22 (`runs/README.rst`, `runs/rebank_closure.rst`).
+**Release 1.0 is commit dccb388.** Every figure below comes from a clean
+checkout of that commit, built from an empty build folder by
+`make signoff THREADS=8`: lane run L15 with its whole sign-off run S28,
+top run T12 with its whole sign-off run S29, the project checks of the
+same run, and the release runs S30 (lane) and S31 (top) with
+`signoff run --release` (`runs/README.rst`, `runs/release_1_0.rst`).
 
-- **`dcmp_lane`: SIGNOFF PASS** (S21, 28 checks passed): setup +5.7 ps, hold
-  +1.8 ps, static drop 0.34%, every rate goal at 8.00 bytes a cycle.
-- **`dcmp`: not signed off.** S22 ends SIGNOFF OPEN (28 checks passed). Every check passes but
-  slack, which stands in `signoff/pending`: hold misses by 0.87 ps at FF on
-  two input port paths (`host_req_data[31]` to
-  `u_request_queue.capture_data[25]`), whose capture registers are clocked up
-  to 50 ps after the mean latency that the port budget counts from.
+- **`dcmp_lane`: SIGNOFF PASS** (S28, 28 checks passed; release run S30
+  SIGNOFF PASS): setup +5.7 ps, hold +1.8 ps, static drop 0.34%, every rate
+  goal at 8.00 bytes a cycle.
+- **`dcmp`: SIGNOFF PASS** (S29, 29 checks passed; release run S31
+  SIGNOFF PASS): setup +33.0 ps, hold +3.4 ps, static drop 0.96% on VDD and
+  1.15% on VSS, 373.3 mW with the lanes (estimate).
+- Project checks of the same run: `10 passed, 2 failed`. The top's clock check misses by 0.2 ps (below), and the top's scan shift simulation timed out at its one-hour limit; the limit is now three hours.
+- In the clean checkout the lock check has nothing to compare and reads N/A;
+  the locked limits are the committed `signoff/*.limits.toml`, and the lock
+  check passed in the working copy at the release commit.
 
-Only `SIGNOFF PASS` from the `signoff` command at every level is sign-off.
+Only `SIGNOFF PASS` from the `signoff` command at every level, with the
+project checks passing in the same run, is sign-off. The command passes at
+both levels, but the design is not signed off yet, because two project
+checks failed in that run (see Open).
 
 Closed:
 - Specification, interface specification (every port and register, the
@@ -41,95 +48,92 @@ Closed:
 - RTL of both levels, every bench run passing; the bench covers resets at
   their minimum lengths, alone and together, in every cycle of a register
   transfer, and an access on every interface in the first cycle after reset.
-- The lane at 1.0 GHz in layout and sign-off, with the history read clock
-  taken late as useful skew and the last misses closed by the final stage's
-  threshold-voltage ECO.
-- The top in layout with no router violation, setup met, no slew pin over
-  the limit, static drop 0.95% on VDD and 1.15% on VSS against its 1.5% share.
+- Both levels at 1.0 GHz in layout and sign-off, with no router violation,
+  no overflow, no slew or capacitance miss and the static drop inside each
+  level's share. The lane's history read clock is taken late as useful skew,
+  and its last misses were closed by the final stage's threshold ECO.
+- The lane's Liberty views carry the derates, the input edge and the
+  registers' clock tree path (`runs/view_correction.rst`), so the top places
+  137 hold buffers where run T10 placed 514, and flat timing across both
+  levels passes.
+- Hand-off views of both levels (section 5 of the integration notes).
 
-Open (each is in `signoff/pending` or below):
-- Top hold, 0.87 ps at FF on two port paths (S22). Three attempts: a hold
-  margin at global route (+11.0 ps there, lost in extraction), the final
-  stage's threshold ECO (every cell on the path is already RVT), and the ECO
-  stage on the routed top with hold repair on the extracted parasitics
-  (`make top-eco`, 34 hold buffers, 36 router violations left, not used).
-- Flat timing across both levels (`make check-flat-timing`, L14 and T10):
-  setup -20.5 ps at SS on 4 paths from a top register with a 111-load
-  fan-out into `u_lane2`'s input buffer write data, through three of the
-  lane's hold buffers behind its port buffer; hold -8 ps on the same port
-  paths as above (was -54 ps setup on L10 and T8).
-- The project's top clock check (`make check-clocks-top`) fails: skew 141.3 ps
-  against 80 at SS and insertion 492.5 ps against 450, because the lane view's
-  largest clock tree path (272.5 ps) carries the history banks' late read
-  clock; the top's registers alone spread over 56.8 ps. The sign-off command's
-  own clock check passes at both levels.
+Open:
+- The project's clock check of the top (`make check-clocks-top`) fails by
+  0.2 ps: skew 80.2 ps against 80 at SS on run T12, from a lane register
+  (lane pin plus its smallest clock tree path, 336.4 ps) to an SRAM clock pin
+  of the spine (416.5 ps). The top's registers alone spread over 63.5 ps,
+  and run T11 passed at 75.0 ps. It stands in `signoff/pending` as
+  `clock_report_top`, with no attempt at a fix yet. The sign-off command's own
+  clock check passes at both levels.
 - Streams whose far sources keep history banks 0 and 1 busy in every cycle
   (the review's case R1) decode each sub-block in 128 cycles but take 189.8
   and 190.4 cycles a page, because lines held behind the host order find no
-  idle port to be read back (design specification, section 13 b).
+  idle port to be read back (design specification, section 13 b). It stands
+  in `signoff/pending` as `bench_page_cycles`.
 - Input left over after a match that fills a sub-block puts no line in error
-  and is not counted (section 13 c).
-- Mutant survivors of the lane's draw in S21 without a better test yet: 10,
-  12, 16 and 25 of the whole draw and 93, 96, 104 and 106 in control logic
-  (both bars met, 26 of 30 and 16 of 20). The top's earlier survivors 12, 14,
-  23 and 34 are shown equivalent in `runs/rebank_closure.rst`, section 7.
-- Four-state simulation of the top's final netlist (with the lane's inside):
-  16 bytes of `host_rsp_data` stay unknown in the returned lines from 240 ns
-  (`make check-four-state`, T10); the two unknown controls found first
-  (`first_lane`, the return index) are now reset.
-- The bench against macros that lose their read data (`make
-  check-read-hold`) did not finish its build within its 3,600 s limit while
-  the other checks ran, so it counts as failed.
-- Release 1.0 has not been made.
+  and is not counted, and the top reads no lane's `stat_error` pulse
+  (section 13 c). Lane mutant 12 (that pulse without its reset) survives
+  for that reason.
+- Mutant survivors: lane 12, 25, 93, 96, 104 and 106, top 13, 15, 22 and 34.
+  104, 106 and the four of the top are shown equivalent, 25 differs only from
+  a start state that no run has, and 93 and 96 only change which history word
+  is read early, which the read schedule model shows to make no difference
+  on 20,228 streams but which is not proven (`runs/release_1_0.rst`,
+  section 4). Both bars are met.
+- The ECO stage of the routed top (`make top-eco`) is scripted and was
+  tested on run T11, but no figure above needs it, so it is not part of the
+  release.
 
 ## Targets against measured results
 
 The table compares each target of the specification with the figure
-measured, and names the run that gave it (commit 5b14755 unless noted).
+measured, and names the run that gave it, all at commit dccb388.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane setup at SS, extracted | WNS at least 0 | +5.7 ps, TNS 0 | L14, S21 |
-| Lane hold at FF, extracted | at least 0 | +1.8 ps | L14, S21 |
-| Top setup at SS, lanes as their views | at least 0 | +8.1 ps, TNS 0 | T10, S22 |
-| Top hold at FF, lanes as their views | at least 0 | -0.87 ps on 2 port paths (open) | T10, S22 |
-| Flat setup and hold across both levels | at least 0 | -20.5 ps setup, -8 ps hold (open) | L14, T10 |
-| Lane routing | no DRC | 0 violations, no overflow | L14, S21 |
-| Top routing | no DRC | 0 violations, no overflow | T10, S22 |
-| SLVT share | at most 28% of logic cells | lane 13.0%, top own 0%, flat 10.9% | L14, T10 |
-| Lane clock skew and insertion at SS | 60 ps, 250 ps | 31.0 ps, 216.3 ps; history read clocks 88 to 97 ps late by design | L14 |
-| Top clock skew and insertion at SS | 80 ps, 450 ps | 141.3 ps, 492.5 ps with the lane view's late read clock (open); registers 56.8 ps | T10 |
-| Top utilization, cells and macros | at most 75% | 71.3% | T10 |
-| Top static IR drop, top share | 1.5% | 0.95% on VDD and 1.15% on VSS | T10, S22 |
-| Static IR drop, lane share | 0.5% | 0.34% | L14, S21 |
-| Lane starting utilization | 53% | 183.654 x 95.04 um, 54.8% at placement | L13, L14 |
-| Top outline, channels between lanes | at most 12 um | 388.224 x 290.88 um, 10.458 um | T10 |
-| Withdrawn 128x64 shape | in no netlist or DEF | none, checked at every stage | L14, T10 |
-| Page period, sustained run | at most 128 cycles | 128.0 | S21, S22 |
-| Lane decode rate, sustained run | at least 8 bytes a cycle | 8.00 | S21 |
-| Short-token and far-straddle rates | at least 8 bytes a cycle | 8.00, 8.00 | S21 |
-| History round trip | at most 5 cycles | 5 | S21 |
-| Line and branch coverage | at least 90% | lane 99.1%, 98.1%; top 99.2%, 98.6% | S21, S22 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | lane 26 of 30, 16 of 20; top 26 of 30, 20 of 20 (survivors shown equivalent) | S21, S22 |
-| Lane cell count | limit 76,000 | 56,228 synthesized, 61,622 placed and routed | L14 |
-| Top own cell count | limit 90,000 | 44,366 synthesized, 48,770 at the clock tree | T10 |
-| Power, sustained workload at TT | reported | lane 70.4 mW, top 373.4 mW with the lanes (estimates: abstract SRAM models) | S21, S22 |
+| Lane setup at SS, extracted | WNS at least 0 | +5.7 ps, TNS 0 | L15, S28 |
+| Lane hold at FF, extracted | at least 0 | +1.8 ps | L15, S28 |
+| Top setup at SS, lanes as their views | at least 0 | +33.0 ps, TNS 0 | T12, S29 |
+| Top hold at FF, lanes as their views | at least 0 | +3.4 ps | T12, S29 |
+| Flat setup and hold across both levels | at least 0 | setup +6 ps (func, SS), hold +3 ps (FF), both modes | L15, T12 |
+| Lane routing | no DRC | 0 violations, no overflow | L15, S28 |
+| Top routing | no DRC | 0 violations, no overflow | T12, S29 |
+| SLVT share | at most 28% of logic cells | lane 13.0%, top own 0%, flat 10.8% | L15, T12 |
+| Lane clock skew and insertion at SS | 60 ps, 250 ps | 31.0 ps, 216.3 ps; history read clocks 88 to 97 ps late by design | L15 |
+| Top clock skew and insertion at SS | 80 ps, 450 ps | 80.2 ps (open, 0.2 ps over), 416.5 ps; the top's registers alone 63.5 ps | T12 |
+| Top utilization, cells and macros | at most 75% | 71.4% | T12, S29 |
+| Top static IR drop, top share | 1.5% | 0.96% on VDD and 1.15% on VSS (estimate) | T12, S29 |
+| Static IR drop, lane share | 0.5% | 0.34% (estimate) | L15, S28 |
+| Lane starting utilization | 53% | 183.654 x 95.04 um, 54.8% at placement | L15 |
+| Top outline, channels between lanes | at most 12 um | 388.224 x 290.88 um, 10.458 um | T12 |
+| Withdrawn 128x64 shape | in no netlist or DEF | none, checked at every stage | L15, T12 |
+| Page period, sustained run | at most 128 cycles | 128.0 | S29 |
+| Lane decode rate, sustained run | at least 8 bytes a cycle | 8.00 | S28 |
+| Short-token and far-straddle rates | at least 8 bytes a cycle | 8.00, 8.00 | S28 |
+| History round trip | at most 5 cycles | 5 | S28 |
+| Line and branch coverage | at least 90% | lane 99.1%, 98.1%; top 99.2%, 98.6% | S28, S29 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | lane 28 of 30, 16 of 20; top 26 of 30, 20 of 20 | S28, S29 |
+| Lane cell count | limit 76,000 | 56,228 synthesized, 61,622 placed and routed | L15 |
+| Top own cell count | limit 90,000 | 44,366 synthesized, 50,079 at the clock tree | T12 |
+| Power, sustained workload at TT | reported | lane 70.4 mW, top 373.3 mW with the lanes (estimates: abstract SRAM models) | S28, S29 |
 
 ## Project checks
 
 These scripts cover what the sign-off command does not measure. Each was
-seen to fail on a bad input (in `tests/cases/` or named in its help).
+seen to fail on a bad input (in `tests/cases/` or named in its help). The
+results are those of `make signoff` at commit dccb388 (runs L15, T12).
 
-| Check | Command | Result (L14, T10) |
+| Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make check-scan-lane check-scan-top` | pass: lane 2 chains of 3,935 flops; top 16 chains, 40,545 scan flops, only the 10 reset synchronizer flops off the chains |
-| Four-state simulation | `make check-four-state` | pass on the RTL and with the lane's final netlist; fails on the top's final netlist: 16 bytes of `host_rsp_data` unknown in returned lines from 240 ns (open) |
-| Bench against macros that lose read data | `make check-read-hold` | fails: its bench build did not finish within 3,600 s while the other checks ran (open; last pass at commit 7c99da4) |
-| Flat timing across the hierarchy | `make check-flat-timing` | fails: setup -20.5 ps at SS, hold -8 ps at FF (see Open) |
-| SLVT share | `make check-slvt` | pass: lane 13.0%, top own 0%, flat 10.9% |
-| Utilization, skew, insertion | `make check-clocks-lane check-clocks-top` | lane pass (57.7%, 31.0 ps, 216.3 ps, late read clocks in their window); top fails (see Open) |
+| Scan shift through every chain | `make check-scan-lane check-scan-top` | lane pass: 2 chains, 7,870 scan flops, 4,918 cycles in 716 s; top: timed out at its one-hour limit in the release run (about cycle 4,700 of 4,918 on a loaded machine); the limit is now three hours |
+| Four-state simulation | `make check-four-state` | pass on the RTL, with the lane's final netlist (108 s), and on the top's final netlist with the lanes' (161 s) |
+| Bench against macros that lose read data | `make check-read-hold` | pass, all 11 runs (355 s) |
+| Flat timing across the hierarchy | `make check-flat-timing` | pass in `func` and `shift` at SS and FF: setup +6 ps (func, SS), hold +3 ps (FF), no unannotated net |
+| SLVT share | `make check-slvt` | pass: lane 13.0%, top own 0%, flat 10.8% |
+| Utilization, skew, insertion | `make check-clocks-lane check-clocks-top` | lane pass (57.7%, 31.0 ps, 216.3 ps, late read clocks 88 to 97 ps in their window of 30 to 130); top fails by 0.2 ps: skew 80.2 ps against 80 at SS between a lane register (336.4 ps) and an SRAM clock pin (416.5 ps), insertion 416.5 ps, utilization 71.4%, FF 60.1 ps (open) |
 | Channel widths | `make check-channels` | pass: 10.458 um between the lanes |
-| Macro shapes in every netlist and DEF | `make check-shapes` | pass |
+| Macro shapes in every netlist and DEF | `make check-shapes` | pass: 36 netlists and DEFs of both levels, none with the withdrawn shape |
 
 ## Using the repository
 
@@ -142,14 +146,16 @@ the flow; it may be a link to a larger disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (16 to 23 minutes on 4 threads from a fresh clone, ending with `4 passed, 0 failed`): reference model self-test, sign-off of the RTL and testbench (lock, design, bench, coverage, mutants), the lane through placement with its checks, the early constraint checks of both levels, and the four-state simulation |
+| `make ci` | the test command (about 30 minutes on 4 threads from a fresh clone, ending with `4 passed, 0 failed`): reference model self-test, sign-off of the RTL and testbench (lock, design, bench, coverage, mutants), the lane through placement with its checks, the early constraint checks of both levels, and the four-state simulation |
 | `make` | both levels to GDS with the hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC) in `build/dcmp_lane/views` and `build/dcmp/views` |
-| `make signoff` | everything `make` builds, a whole `signoff run` of each level, then the project checks |
+| `make signoff THREADS=8` | both levels to GDS and views, a whole `signoff run` of each level and the project checks; the lane's sign-off runs beside the top's flow. From an empty build folder it takes about 3 hours on 15 cores; the flows repeat exactly only at the same thread count, and the release was built with 8 |
+| `make top-eco` | the ECO stage on the routed top: hold, slew and capacitance repair on the extracted parasitics, then up to three passes of the detailed router (not used by the release) |
+| `make pictures` | the layout pictures in `doc/images/` |
 | `make cases` | regenerates the test pages in `tests/cases/` and fails if they differ |
 | `make model` | the two Murphi models (outside CI) |
 
-`DRT_END_ITER` stops the detailed router after that many rounds; run T4 was
-routed with 10, runs L10 and T8 to the router's end.
+A stage is redone when the content of its inputs changes, not their dates.
+`DRT_END_ITER` stops the detailed router after that many rounds.
 
 ## Documents
 
