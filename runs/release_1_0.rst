@@ -174,8 +174,14 @@ repair. No fix has been tried yet, and the item stands in the pending list.
 
 The top's scan simulation shifts 4,918 cycles through the whole top with
 the lanes inside, at 80 to 120 cycles a minute in Icarus, which is close to
-its one-hour limit even on an idle machine. Commit 2ba5ede raises the limit
-to three hours.
+its one-hour limit even on an idle machine. Commit 0218330 raises the limit
+to three hours. Run alone with that limit on the same netlists, the check
+passed:
+
+::
+
+    scan flops 40545, on chains 40545, plain flops 10 (10 matching 'reset_sync|reset_reg_sync'), shifted 4918 cycles, compile 34 s, simulation 3500 s
+    scan_shift_sim PASS: build/dcmp/6_final.v, 3551 s
 
 
 

@@ -29,7 +29,7 @@ same run, and the release runs S30 (lane) and S31 (top) with
 - **`dcmp`: SIGNOFF PASS** (S29, 29 checks passed; release run S31
   SIGNOFF PASS): setup +33.0 ps, hold +3.4 ps, static drop 0.96% on VDD and
   1.15% on VSS, 373.3 mW with the lanes (estimate).
-- Project checks of the same run: `10 passed, 2 failed`. The top's clock check misses by 0.2 ps (below), and the top's scan shift simulation timed out at its one-hour limit; the limit is now three hours.
+- Project checks of the same run: `10 passed, 2 failed`. The top's clock check misses by 0.2 ps (below), and the top's scan shift simulation timed out at its one-hour limit. With a three-hour limit (commit 0218330) the scan simulation passed on the same netlists in 3,551 s, outside that run.
 - In the clean checkout the lock check has nothing to compare and reads N/A;
   the locked limits are the committed `signoff/*.limits.toml`, and the lock
   check passed in the working copy at the release commit.
@@ -66,6 +66,10 @@ Open:
   and run T11 passed at 75.0 ps. It stands in `signoff/pending` as
   `clock_report_top`, with no attempt at a fix yet. The sign-off command's own
   clock check passes at both levels.
+- The top's scan shift simulation timed out in the release commit's whole
+  run and passed only when run alone afterwards with its new three-hour limit
+  (commit 0218330). A whole `make signoff` at that commit or later has not
+  been run yet.
 - Streams whose far sources keep history banks 0 and 1 busy in every cycle
   (the review's case R1) decode each sub-block in 128 cycles but take 189.8
   and 190.4 cycles a page, because lines held behind the host order find no
@@ -126,7 +130,7 @@ results are those of `make signoff` at commit dccb388 (runs L15, T12).
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make check-scan-lane check-scan-top` | lane pass: 2 chains, 7,870 scan flops, 4,918 cycles in 716 s; top: timed out at its one-hour limit in the release run (about cycle 4,700 of 4,918 on a loaded machine); the limit is now three hours |
+| Scan shift through every chain | `make check-scan-lane check-scan-top` | lane pass: 2 chains, 7,870 scan flops, 4,918 cycles in 716 s; top timed out at its one-hour limit in the release commit's run (about cycle 4,700 of 4,918 on a loaded machine); at commit 0218330, with a three-hour limit, it passes: 16 chains, 40,545 scan flops, only the 10 reset synchronizer flops off the chains, 3,551 s |
 | Four-state simulation | `make check-four-state` | pass on the RTL, with the lane's final netlist (108 s), and on the top's final netlist with the lanes' (161 s) |
 | Bench against macros that lose read data | `make check-read-hold` | pass, all 11 runs (355 s) |
 | Flat timing across the hierarchy | `make check-flat-timing` | pass in `func` and `shift` at SS and FF: setup +6 ps (func, SS), hold +3 ps (FF), no unannotated net |
