@@ -72,6 +72,7 @@ TOP_CTS_SETTINGS = CTS_SRAM_MASTERS="fake*" \
                    CTS_SRAM_CLOCK_PINS="rclk wclk clk" \
                    CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
                    CTS_SRAM_BUFFER=BUFx16f_ASAP7_75t_L \
+                   CTS_SRAM_BALANCE=1 \
                    CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
                    CTS_EXTRA_ARGS="-apply_ndr none" \
                    SETUP_MARGIN=10 \

@@ -110,6 +110,7 @@ foreach entry $sram_clock_pins {
 
 set buffer_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
 set count 0
+set sram_buffers {}
 dict for {key iterms} $groups {
     lassign $key inst_name root late
     lassign [[lindex $iterms 0] getAvgXY] found x y
@@ -168,6 +169,9 @@ dict for {key iterms} $groups {
     }
     puts [format "cts: %s on clkbuf_sram_%d%s, fed by %s %.1f um away" $inst_name $count \
         [expr {$late ? " (late)" : ""}] [$best getName] [expr {$best_distance / double($dbu)}]]
+    if {!$late} {
+        lappend sram_buffers [list $buffer $root $iterms]
+    }
     incr count
 }
 
@@ -181,6 +185,94 @@ set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# SRAM clock pins balanced against the registers (CTS_SRAM_BALANCE)
+# ----------------------------------------------------------------------
+
+# Fed by the nearest leaf's parent, the top's SRAMs came out 10 to 42 ps
+# after the mean of the registers at SS on run T12, and the return
+# buffer's first pair, 16 to 19 um from that parent, set the top's clock
+# skew (80.2 ps against 80). Each SRAM's buffer is therefore fed from the
+# level of its branch, the leaf's parent or up to three levels above it,
+# whose arrival at the SRAM's clock pins comes closest to the mean arrival
+# of the registers on the same tree. Each level is tried in turn and timed
+# on the placement's parasitics with the latest (slow) arrival.
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc latest_arrival {iterms} {
+    set latest -1e30
+    foreach iterm $iterms {
+        set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+            error "cts: no arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return $latest
+}
+
+if {[info exists ::env(CTS_SRAM_BALANCE)] && $::env(CTS_SRAM_BALANCE) && [llength $sram_buffers]} {
+    # Mean register arrival of each tree
+    set roots [dict create]
+    set sums [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set name [$net getName]
+        if {![dict exists $roots $name]} {
+            dict set roots $name [tree_root $net]
+        }
+        set root [dict get $roots $name]
+        set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
+        dict incr sums "$root count"
+        if {![dict exists $sums "$root sum"]} { dict set sums "$root sum" 0.0 }
+        dict set sums "$root sum" [expr {[dict get $sums "$root sum"] + $arrival}]
+    }
+
+    foreach entry $sram_buffers {
+        lassign $entry buffer root iterms
+        if {![dict exists $sums "$root count"]} {
+            error "cts: no timed register on $root to balance [$buffer getName] against"
+        }
+        set target [expr {[dict get $sums "$root sum"] / [dict get $sums "$root count"]}]
+        set input [$buffer findITerm A]
+        set feed [$input getNet]
+        set candidates [list $feed]
+        for {set level 1} {$level <= 3} {incr level} {
+            set up [driver_input [lindex $candidates end]]
+            if {$up eq ""} break
+            lappend candidates [$up getNet]
+        }
+        set best ""
+        set best_error 0
+        set report {}
+        foreach candidate $candidates {
+            $input disconnect
+            $input connect $candidate
+            estimate_parasitics -placement
+            set arrival [latest_arrival $iterms]
+            set error [expr {abs($arrival - $target)}]
+            lappend report [format "%s %.1f" [$candidate getName] $arrival]
+            if {$best eq "" || $error < $best_error} {
+                set best $candidate
+                set best_error $error
+                set best_arrival $arrival
+            }
+        }
+        $input disconnect
+        $input connect $best
+        puts [format "cts: %s balanced on %s, %.1f ps against a register mean of %.1f ps (tried %s)" \
+            [$buffer getName] [$best getName] $best_arrival $target [join $report ", "]]
+    }
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------
 # Repair
