@@ -124,7 +124,7 @@ signoff-top:
 
 CHECKS      = $(abspath $(BUILD))/checks
 LANE_FINAL  = $(BUILD)/dcmp_lane/6_final
-TOP_FINAL   = $(BUILD)/dcmp/6_final
+TOP_FINAL   = $(BUILD)/dcmp/6_eco
 LANE_CHAINS = clk scan_in[0] scan_out[0] clk scan_in[1] scan_out[1]
 ALL_CHAINS  = $(foreach chain,0 1 2 3 4 5 6 7,clk scan_in[$(chain)] scan_out[$(chain)]) \
               $(foreach chain,8 9 10 11 12 13 14,clk scan_in[$(chain)] scan_out[$(chain)]) \

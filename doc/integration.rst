@@ -181,12 +181,14 @@ chip's grid therefore needs its own analysis with the block's current map.
 
 ``make`` builds the views below for each level from a clean checkout, in
 ``build/dcmp_lane/views`` and ``build/dcmp/views``, after the routed
-database of the level. The top is built on the lane's routed views.
+database of the level. The top is built on the lane's routed views. The
+top's routed database is that of its ECO stage (``6_eco``), which repairs
+hold, slew and capacitance on the final extraction and routes the change.
 
 ========  ==============================  ==============================  =========================================================
 View      Lane                            Top                             Written at
 ========  ==============================  ==============================  =========================================================
-GDS       ``6_final.gds``, cells merged,  ``6_final.gds``, cells and      routed database; the SRAM cells stay empty, because the
+GDS       ``6_final.gds``, cells merged,  ``6_eco.gds``, cells and        routed database; the SRAM cells stay empty, because the
           six register file cells empty   the lanes' GDS merged, ten      kit's models have no layout
                                           SRAM cells empty
 LEF       ``dcmp_lane.lef``               ``dcmp.lef``                    abstract of the routed database with pins, the M9 straps
@@ -197,11 +199,11 @@ Liberty   ``dcmp_lane_slow.lib``,         ``dcmp_slow.lib``,              SS, TT
           ``dcmp_lane_fast.lib``          ``dcmp_fast.lib``               driving cell on the clock; lane in the flow's mode (``func``
                                                                           timing with ``scan_en`` as a path of ten cycles), top in
                                                                           ``func`` (estimate)
-netlist   ``6_final.v``                   ``6_final.v``, lanes as         after fill, scan chains stitched, cells without signal pins
+netlist   ``6_final.v``                   ``6_eco.v``, lanes as           after fill, scan chains stitched, cells without signal pins
                                           instances of ``dcmp_lane``      left out
-SPEF      ``6_final.spef``                ``6_final.spef``                one extraction of the routed database; the platform's rules
+SPEF      ``6_final.spef``                ``6_eco.spef``                  one extraction of the routed database; the platform's rules
                                                                           have one process corner, which serves SS and FF
-SDC       ``6_final.sdc``                 ``6_final.sdc``                 as the routed database was timed: lane in the flow's mode,
+SDC       ``6_final.sdc``                 ``6_eco.sdc``                   as the routed database was timed: lane in the flow's mode,
                                                                           top in ``func``
 ========  ==============================  ==============================  =========================================================
 
@@ -214,7 +216,7 @@ registers, without the history banks' late read clocks (design
 specification, section 8.1). The top's Liberty views get the same setup and
 hold correction, with each input of ``clk`` and ``reg_clk`` timed from the
 specified ``BUFx2_ASAP7_75t_L`` driver for setup (largest growth 31.6 ps at SS, run
-T12). The top's ``6_final.sdc`` holds the flow's
+T12). The top's ``6_eco.sdc`` holds the flow's
 12 ps hold margin on the host and memory inputs. ``dcmp_func.sdc`` and
 ``dcmp_shift.sdc`` hold the budgets without it.
 

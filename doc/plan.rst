@@ -628,7 +628,16 @@ The tree is built from BUFx4 to BUFx12f cells on M4 to M6 (lane) or M4 to M7
 clock net before the tree is built, because the tree builder would give the
 SRAMs a shorter tree of their own. Each SRAM is then clocked by a BUFx16f of
 its own beside its pins, fed by the net that feeds the nearest leaf buffer,
-so that it is clocked at about the depth of its registers. The read clock
+so that it is clocked at about the depth of its registers. At the top that
+level alone clocked the SRAMs 10 to 42 ps after the mean of the registers at
+SS (run T12), and the return buffer's first pair, 16 to 19 um from its feed,
+set the top's skew at 80.2 ps. The top's tree therefore tries, for each
+SRAM buffer, the feed net and up to three levels above it, timed on the
+placement's parasitics, and keeps the level whose arrival at the SRAM's
+clock pins lies closest to the mean arrival of the registers on the same
+tree (``CTS_SRAM_BALANCE``). On run T13 that put the SRAM clock pins at 369
+to 407 ps against a register mean of 378 ps, and the top's skew at 71.3 ps.
+The lane keeps the leaf's parent. The read clock
 (``rclk``) of each history bank is the exception. It is fed through three
 BUFx2 (RVT) ahead of its own BUFx16f and arrives 70 ps (planned) to 97 ps
 (measured on run L14) after the mean of the other sinks at SS, which the read schedule's address paths into ``raddr`` and

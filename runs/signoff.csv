@@ -18,11 +18,11 @@ dcmp,core_area_um2,112342
 dcmp,die_area_um2,112927
 dcmp,excepted_endpoints,264
 dcmp,exceptions,13
-dcmp,hold_slack_ns,0.003442
+dcmp,hold_slack_ns,0.005328
 dcmp,max_delays_ns,1
 dcmp,period_ns,1
 dcmp,power_mw,373.298
-dcmp,setup_slack_ns,0.033042
+dcmp,setup_slack_ns,0.011511
 dcmp,synth_cells,44366
 dcmp,timed_endpoints,41434
 dcmp,wire_length_um,500508

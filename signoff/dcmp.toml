@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/dcmp/1_synth.v"
-odb   = "build/dcmp/6_final.odb"
-gds   = "build/dcmp/6_final.gds"
+odb   = "build/dcmp/6_eco.odb"
+gds   = "build/dcmp/6_eco.gds"
 
 # ------------------------------------------------------------------
 # Modes
