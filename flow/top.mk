@@ -236,14 +236,16 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_STAMPS)/gds.sum
 # ECO on the routed database
 # ----------------------------------------------------------------------
 
-# Electrical repair judged on the final extraction, legalized around the
-# locked cells and routed incrementally. It writes 6_eco.* beside the
+# Electrical, setup and hold repair judged on the final extraction,
+# legalized around the locked cells and routed incrementally. Setup is
+# repaired to 35 ps above the budgets as this session times them, since
+# flat timing reads the host inputs 23 ps tighter (eco.tcl). It writes 6_eco.* beside the
 # final database and leaves that untouched. Where nothing needs repair it
 # hands the final database on unchanged. The sign-off, the project's checks
 # and the hand-off views read the ECO database: on run T13 one scan stitch
 # held at -1.44 ps at FF after extraction, which the earlier stages'
 # estimates had not shown.
-TOP_ECO_SETTINGS = ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=3
+TOP_ECO_SETTINGS = ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=35
 
 top-eco: $(TOP_DIR)/6_eco.gds
 

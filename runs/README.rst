@@ -55,6 +55,8 @@ T10    dcmp         GDS, threshold ECO   +8.1        0           -7.8       0   
 T11    dcmp         GDS                  +23.0       0           +1.3       0           0      50,079 at CTS
 L15    dcmp_lane    GDS, threshold ECO   +5.7        0           -0.7       0           0      61,622, 8,270 um²
 T12    dcmp         GDS                  +18.3       0           +3.4       0           0      50,079 at CTS
+L16    dcmp_lane    GDS, threshold ECO   +5.7        0           -0.7       0           0      as L15, from the tree
+T13    dcmp         GDS, ECO stage       +20.0       0           +5.3       0           0      49,648 at CTS
 =====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
 
 2 Sign-off command runs
@@ -125,6 +127,12 @@ S29    dcmp, whole, from ``make signoff`` at    SIGNOFF PASS: 29 checks pass; se
        dccb388 (release 1.0)                    drop 0.96% and 1.15%, 373.3 mW
 S30    dcmp_lane, ``--release`` at dccb388      SIGNOFF PASS: 28 checks pass, figures as S28
 S31    dcmp, ``--release`` at dccb388           SIGNOFF PASS: 29 checks pass, figures as S29
+S32    dcmp_lane, whole, from ``make signoff``  SIGNOFF PASS: 28 checks pass, figures as S28
+       at 40ea24a
+S33    dcmp, whole, on T13's final database,    27 pass; hold -1.44 ps at FF on one scan stitch, setup
+       from ``make signoff`` at 40ea24a         +11.5 ps against the recorded +33.0; FAIL
+S34    dcmp, slack only, on T13's ECO           setup +11.5 ps, hold +5.3 ps; slack figures recorded;
+       database, recorded                       PARTIAL
 =====  =======================================  ==========================================================
 
 3 Run records
@@ -141,5 +149,7 @@ the rebanked lane and its top (runs L13 to T10, S19 to S22,
 ``rebank_closure.rst``), with the worst paths and the congestion of both
 levels in ``excerpts_l14_t10.rst``, the corrected lane views and the
 top's closure (run T11, ``view_correction.rst``), and the clean rebuild
-and release 1.0 (runs L15, T12, S24 to S31, ``release_1_0.rst``).
+and release 1.0 (runs L15, T12, S24 to S31, ``release_1_0.rst``), and the
+top's clock balance, its ECO database and release 1.0.1 (runs L16, T13,
+S32 on, ``release_1_0_1.rst``).
 ``signoff.csv`` is written by the sign-off command's ``--record`` option.

@@ -26,10 +26,12 @@ report_worst_slack -min
 
 # Nothing to repair: the final database is handed on as it is
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set hold_slack [worst_slack -min]
-puts "eco: $electrical slew or capacitance violations, worst hold slack [format %.2f $hold_slack] ps"
-if {$electrical == 0 && $hold_slack >= $hold_margin} {
+set setup_slack [worst_slack -max]
+puts "eco: $electrical slew or capacitance violations, worst hold slack [format %.2f $hold_slack] ps, worst setup slack [format %.2f $setup_slack] ps"
+if {$electrical == 0 && $hold_slack >= $hold_margin && $setup_slack >= $setup_margin} {
     puts "eco: nothing to repair"
     write_stage
     file copy -force $::env(ECO_SPEF) $base.spef
@@ -70,10 +72,26 @@ if {[info exists ::env(ECO_SLEW_MARGIN)]} {
 }
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
+# Setup on the extracted parasitics, with a margin. The port budgets count
+# from the mean clock arrival of the registers. With the lanes as their
+# views that mean leaves out the lanes' own registers, and flat timing,
+# which counts them, read the host input host_rsp_ready into
+# u_host_return 14.6 ps tighter than the sign-off's timing of the top on
+# run T13 (-3.1 ps against +11.5 ps at SS), which in turn read it 8.5 ps
+# tighter than this session (+20.0 ps). Paths within ECO_SETUP_MARGIN (ps)
+# of their budget here are therefore repaired.
+if {$setup_margin > 0} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+
 # Hold on the extracted parasitics, for port paths whose capture clock
 # grew from global route to extraction
+# The setup margin holds here too: on run T13, with the setup repair's
+# faster cells, a hold buffer placed behind the host_rsp_ready input pad
+# added 27 ps to every path from that input and ended at -5.8 ps of setup
+# in sign-off.
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_margin
 }
 
 # New and resized cells are legalized around the others, which are locked
