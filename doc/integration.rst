@@ -23,15 +23,16 @@ of the block is of this kind.
 1.1 Outline
 -----------
 
-The outline below is read from the routed top of run T12, which is built on
-the views of lane run L15. Coordinates are in micrometres from the
+The outline below is read from the routed top of run T13, whose floorplan,
+pins and grid are those of run T12, and which is built on the views of lane
+run L16 (identical to those of run L15). Coordinates are in micrometres from the
 south-west corner of the die.
 
 ========================  =================================================================
 Item                      Value
 ========================  =================================================================
-die                       388.224 x 290.880 (run T12)
-lanes                     183.654 x 95.040 each (run L15): ``u_lane0`` at (5.184, 190.656)
+die                       388.224 x 290.880 (run T13)
+lanes                     183.654 x 95.040 each (run L16): ``u_lane0`` at (5.184, 190.656)
                           and ``u_lane1`` at (199.296, 190.656) in R0, ``u_lane2`` at
                           (5.184, 5.184) and ``u_lane3`` at (199.296, 5.184) in MX
 spine                     y = 100.224 to 190.656 (90.432 high), between the lane rows
@@ -44,7 +45,7 @@ layers                    signals M1 to M7, supply grid M8 and M9; the LEF obstr
 1.2 Pins
 --------
 
-The signal pins are placed by side as listed below (run T12). Every pin on
+The signal pins are placed by side as listed below (run T13). Every pin on
 the west and east edges lies within the spine, and every pin on the south
 edge within the south channel.
 
@@ -121,7 +122,7 @@ chip.
 4.1 Supply straps
 -----------------
 
-The block's supply pins are its M9 straps, listed below from run T12. The
+The block's supply pins are its M9 straps, listed below from run T13. The
 straps run north to south over the whole height of the die. Via stacks join
 them to the spine's rails, to the M8 straps of the spine macros and to each
 lane's M6 power pins (18 stripes a rail, 0.288 um high).
@@ -135,7 +136,7 @@ gap VSS to VDD         1.1 um
 extent                 y = 0.531 to 290.259
 supply                 0.70 V
 block power            373.3 mW in all, of which 70.4 mW for each lane of
-                       run L15 (runs S29 and S28, estimate)
+                       run L16 (runs S38 and S37, estimate)
 =====================  =========================================================
 
 4.2 Static drop
@@ -147,12 +148,12 @@ their drops add. The shares and the figures measured are given below.
 =====  =================  =====  =========  ====================  ====================  ==========
 Level  Part of the grid   Share  At 0.70 V  VDD                   VSS                   Run
 =====  =================  =====  =========  ====================  ====================  ==========
-top    M9 down to the     1.5%   10.5 mV    0.96%, 6.70 mV at     1.15%, 8.07 mV in     S29 on T12
+top    M9 down to the     1.5%   10.5 mV    0.96%, 6.73 mV at     1.15%, 8.07 mV in     S38 on E3
        lanes' pins and                      an SRAM clock         ``u_lane2``
        the spine cells                      buffer (estimate)     (estimate)
-lane   M6 and below       0.5%   3.5 mV     0.34%, 2.39 mV        0.34%, 2.39 mV        S28 on L15
+lane   M6 and below       0.5%   3.5 mV     0.34%, 2.39 mV        0.34%, 2.39 mV        S37 on L16
                                             (estimate)            (estimate)
-sum    --                 2.0%   14 mV      1.30%, 9.09 mV        1.49%, 10.46 mV       --
+sum    --                 2.0%   14 mV      1.30%, 9.12 mV        1.49%, 10.46 mV       --
                                             (estimate)            (estimate)
 =====  =================  =====  =========  ====================  ====================  ==========
 
@@ -173,7 +174,7 @@ block's 2%. No bump pitch is assumed. A grid that reaches the straps only at
 bumps is not covered: fed at points on a 50 um pitch, each on the nearest
 strap of its net, an estimate on the floorplan of the second pass with the
 lanes' and macros' power of sign-off run S11 gave a drop of about 13%. It was
-not repeated on the grid of run T12, which is that of runs T10 and T11. The
+not repeated on the grid of run T13, which is that of runs T10 to T12. The
 chip's grid therefore needs its own analysis with the block's current map.
 
 5 Hand-off views
@@ -215,10 +216,10 @@ the 5% derates (setup also with a 100 ps input edge), every input carries
 registers, without the history banks' late read clocks (design
 specification, section 8.1). The top's Liberty views get the same setup and
 hold correction, with each input of ``clk`` and ``reg_clk`` timed from the
-specified ``BUFx2_ASAP7_75t_L`` driver for setup (largest growth 31.6 ps at SS, run
-T12). The top's ``6_eco.sdc`` holds the flow's
-12 ps hold margin on the host and memory inputs. ``dcmp_func.sdc`` and
-``dcmp_shift.sdc`` hold the budgets without it.
+specified ``BUFx2_ASAP7_75t_L`` driver for setup (largest growth 33.4 ps at SS, ECO
+run E3 of run T13). The top's ``6_eco.sdc`` holds the budgets as the ECO
+stage timed them, without the flow's 12 ps hold margin on the host and
+memory inputs, as do ``dcmp_func.sdc`` and ``dcmp_shift.sdc``.
 
 Sign-off times setup at SS and hold at FF in both modes, ``func`` and
 ``shift``. No view is written in ``shift``. The constraints of both modes are
@@ -239,8 +240,8 @@ supply grid                  a grid above M9 that contacts every M9 strap of the
 SRAM layout                  the layout of the ten SRAM macros of the top and the six of each lane,
                              merged into the empty cells of the GDS before chip DRC and LVS
 core clock                   ``clk`` at the south pin, from the chip's tree; the block's insertion
-                             delay is in its Liberty view (clock latency 366 ps at SS and skew
-                             61.4 ps, run S29, estimate), and the port budgets of section 3 count from
+                             delay is in its Liberty view (clock latency 369.9 ps at SS and skew
+                             62.6 ps, run S38, estimate), and the port budgets of section 3 count from
                              the block's registers, so the chip's tree drives the pin early by
                              that delay
 register clock               ``reg_clk``, 100 MHz, from the register bus, with no relation to
@@ -261,16 +262,16 @@ software                     a page's rewrite in memory completes before ``INVAL
 7 Sign-off status
 =================
 
-Release 1.0 is commit dccb388. ``make signoff THREADS=8`` on a clean
-checkout of it ran the whole sign-off of each level on the routed databases
-of runs L15 and T12: SIGNOFF PASS for the lane (run S28) and SIGNOFF PASS for the top
-(run S29). The release runs with ``signoff run --release`` gave SIGNOFF PASS for
-the lane (run S30) and SIGNOFF PASS for the top (run S31). The project's own checks
-of that run are listed in the README, with every target against its
-measured figure.
+Release 1.0.1 is commit a46b6ba (release 1.0 was commit dccb388).
+``make signoff THREADS=8`` on a clean checkout of it ran the whole sign-off
+of each level on the routed databases of lane run L16 and top run T13 after
+its ECO stage (run E3): SIGNOFF PASS for the lane (run S37) and SIGNOFF PASS
+for the top (run S38). The project's checks of the same run all passed (``12 passed, 0 failed``). The release runs with
+``signoff run --release`` gave SIGNOFF PASS for the lane (run S39); the top's (run S40) had not finished at this commit. The README lists every target
+against its measured figure.
 
-Two items stay open and are kept in the project's list of pending items.
-Neither is a check of the sign-off command.
+One item stays open and is kept in the project's list of pending items. It
+is not a check of the sign-off command.
 
 =====================  ======================================================================
 Item                   Figure
@@ -278,8 +279,11 @@ Item                   Figure
 page period on the     189.8 and 190.4 cycles a page against 128 on the two streams whose
 review's case R1       far sources keep history banks 0 and 1 busy in every cycle
                        (design specification, section 13 b); every other stream meets 128
-top clock skew         80.2 ps against 80 at SS in the project's own clock check of the top
-                       (``make check-clocks-top``, run T12), from a lane register at 336.4 ps
-                       to an SRAM clock pin of the spine at 416.5 ps; the top's registers
-                       alone spread over 63.5 ps
 =====================  ======================================================================
+
+The top's own timing counts the port budgets from the mean clock arrival of
+its own registers, each lane being its Liberty view, and reads the port
+paths up to about 15 ps easier than flat timing, which counts the lanes'
+registers too. The ECO stage keeps 35 ps of setup margin on the top for
+that reason, and flat timing passes; the integrator should time the block's
+ports flat or allow for the difference.

@@ -15,7 +15,10 @@ with ideal clocks before the clock tree and propagated clocks after it. From
 run L6 on, setup (SS) and hold (FF) are read on the flow's own extraction of
 the routed database, and DRC is the detailed router's count. Area is the
 standard-cell area without macros and fill. A dash marks a figure that the
-stage does not give.
+stage does not give. A top's hold in its final stage includes the flow's
+12 ps margin on the host and memory inputs; the ECO runs (E) on the routed
+top are timed on the budgets alone, and their last column gives the cells
+placed or resized and the nets routed again.
 
 =====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
 Run    Level        Stage reached        WNS (ps)    TNS (ps)    Hold (ps)  Overflow    DRC    Cells, area
@@ -56,7 +59,10 @@ T11    dcmp         GDS                  +23.0       0           +1.3       0   
 L15    dcmp_lane    GDS, threshold ECO   +5.7        0           -0.7       0           0      61,622, 8,270 um²
 T12    dcmp         GDS                  +18.3       0           +3.4       0           0      50,079 at CTS
 L16    dcmp_lane    GDS, threshold ECO   +5.7        0           -0.7       0           0      as L15, from the tree
-T13    dcmp         GDS, ECO stage       +20.0       0           +5.3       0           0      49,648 at CTS
+T13    dcmp         GDS                  +20.0       0           -3.1       0           0      49,648 at CTS
+E1     dcmp         ECO on T13, hold     +20.0       0           +5.3       --          0      2 cells, 4 nets
+E2     dcmp         ECO on T13, setup    +10.6       0           +5.3       --          0      21 cells, 42 nets
+E3     dcmp         ECO on T13, setup    +30.0       0           +2.2       --          0      21 cells, 40 nets
 =====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
 
 2 Sign-off command runs
@@ -131,8 +137,16 @@ S32    dcmp_lane, whole, from ``make signoff``  SIGNOFF PASS: 28 checks pass, fi
        at 40ea24a
 S33    dcmp, whole, on T13's final database,    27 pass; hold -1.44 ps at FF on one scan stitch, setup
        from ``make signoff`` at 40ea24a         +11.5 ps against the recorded +33.0; FAIL
-S34    dcmp, slack only, on T13's ECO           setup +11.5 ps, hold +5.3 ps; slack figures recorded;
-       database, recorded                       PARTIAL
+S34    dcmp, slack only, on ECO run E1,         setup +11.5 ps, hold +5.3 ps; slack figures recorded;
+       recorded                                 PARTIAL
+S35    dcmp, slack only, on ECO run E2          setup -5.8 ps (host input behind a new hold buffer); FAIL
+S36    dcmp, slack only, on ECO run E3          setup +20.5 ps, hold +5.3 ps; PARTIAL
+S37    dcmp_lane, whole, from ``make signoff``  SIGNOFF PASS: 28 checks pass, figures as S28
+       at a46b6ba (release 1.0.1)
+S38    dcmp, whole, on E3, from ``make          SIGNOFF PASS: 29 checks pass; setup +20.5 ps, hold +5.3 ps,
+       signoff`` at a46b6ba (release 1.0.1)     drop 0.96% and 1.15%, 373.3 mW
+S39    dcmp_lane, ``--release`` at a46b6ba      SIGNOFF PASS: 28 checks pass, figures as S37
+S40    dcmp, ``--release`` at a46b6ba           not finished at this commit
 =====  =======================================  ==========================================================
 
 3 Run records

@@ -16,11 +16,13 @@ feeds each SRAM's clock buffer from the branch level whose arrival best
 matches the registers' mean (commit 40ea24a). The top was rebuilt from the
 tree (run T13): skew 71.3 ps. Its whole sign-off (S33) then found one hold
 miss of 1.44 ps at FF on a scan stitch and a setup slack 21.5 ps below the
-recorded one. The ECO stage repaired the hold miss on the routed database,
-and from commit 7c68b13 the top's sign-off, checks and hand-off views read
-the ECO database. ``make signoff THREADS=8`` on a clean checkout of that
-commit gave the whole runs S35 and S36 and the project's checks (section 5),
-followed by the release runs S37 and S38.
+recorded one, and flat timing missed setup by 3.1 ps on a host input. The
+ECO stage on the routed database closed both (runs E1 to E3, sections 4
+and 5), and from commit 7c68b13 the top's sign-off, checks and hand-off
+views read the ECO database. ``make signoff THREADS=8`` on a clean checkout
+of commit a46b6ba, the release commit, gave the whole runs S37 and S38 and
+passed every project check (section 6), followed by the release runs S39
+and S40.
 
 2 Cause of the skew miss and the fix
 ====================================
@@ -125,8 +127,8 @@ path is now the host input ``host_rsp_ready`` into
 synchronizer's output path of T12 (+33.0 ps). That run was stopped after
 S33; its remaining project checks ran on a database that was then replaced.
 
-``make top-eco`` judged the routed top on its extraction and the sign-off
-budgets and found the same miss:
+``make top-eco`` (run E1) judged the routed top on its extraction and the
+sign-off budgets and found the same miss:
 
 ::
 
@@ -136,13 +138,134 @@ budgets and found the same miss:
     eco: 50983 nets keep their wires
     eco pass 1: 0 router violations
 
-The flow's report of the ECO database reads setup +20.0 ps and hold
-+5.3 ps. ``signoff run signoff/dcmp.toml --only slack --record`` on it (S34)
-passed at setup +11.5 ps and hold +5.3 ps, and renewed the record's slack
-figures. From commit 7c68b13 the top's sign-off configuration, the project's
-checks and the hand-off views read ``6_eco``.
+The flow's report of E1 reads setup +20.0 ps and hold +5.3 ps.
+``signoff run signoff/dcmp.toml --only slack --record`` on it (S34) passed
+at setup +11.5 ps and hold +5.3 ps and renewed the record's slack figures.
+From commit 7c68b13 the top's sign-off configuration, the project's checks
+and the hand-off views read ``6_eco``.
 
-5 Release commit
+5 Flat timing and the ECO's setup margin
+========================================
+
+The flat timing check of the whole run at 40ea24a, before it was stopped,
+failed on T13's final database at SS in ``func``: setup -3.1 ps on four
+endpoints, all from the host input ``host_rsp_ready`` into
+``u_host_return.host_rsp_data``. The top's sign-off read the same path
++11.5 ps. Both time the input from 650 ps after the mean clock arrival of
+the registers, which is 397.0 ps in the top's own timing, where each lane is
+its Liberty view, and 411.6 ps in flat timing, which counts the lanes'
+31,000 registers, clocked later than the top's own. The capture registers
+are clocked at 367.5 ps. The path, as flat timing gives it (ps):
+
+::
+
+      411.6  411.6   clock network delay (propagated)
+      650.0 1061.6 ^ input external delay
+        3.9 1065.5 ^ host_rsp_ready (in)
+       25.1 1090.6 ^ input60/Y (BUFx6f_ASAP7_75t_L)
+       63.5 1154.2 ^ _57412_/Y (AO21x2_ASAP7_75t_R)
+       63.1 1217.2 ^ place12338/Y (BUFx5_ASAP7_75t_L)
+       53.0 1270.2 ^ hold17925/Y (BUFx2_ASAP7_75t_R)
+       14.8 1285.1 v _57454_/Y (NOR2x1_ASAP7_75t_R)
+       36.8 1321.9 v _57455_/Y (AO21x1_ASAP7_75t_R)
+      367.5 1367.5   clock network delay (propagated)
+      -30.0 1337.5   clock uncertainty
+      -18.6 1318.9   library setup time
+       -3.1   slack (VIOLATED)
+
+The ECO stage therefore repairs setup too, to a margin above the budgets.
+The ECO session, which reads the flow's extraction, timed that path at
++20.0 ps, 8.5 ps above the sign-off, so the margin is 35 ps.
+
+========  ==========================================  =======================  ==============
+ECO run   Repair                                      Sign-off setup / hold    Flat setup
+========  ==========================================  =======================  ==============
+E1        hold to 3 ps                                +11.5 / +5.3 ps (S34)    -3.1 ps
+E2        setup to 35 ps, then hold to 3 ps with no   -5.8 / +5.3 ps (S35)     not run
+          setup margin
+E3        setup to 35 ps, then hold to 3 ps keeping   +20.5 / +5.3 ps (S36)    +6 ps (func, SS)
+          the 35 ps
+========  ==========================================  =======================  ==============
+
+In E2 the setup repair made 19 cells faster (16 of them by threshold
+voltage), and the hold repair then put a buffer (27 ps) behind the
+``host_rsp_ready`` input buffer, which every path from that input passes.
+E3 keeps the setup margin while it repairs hold; its hold repair found
+three endpoints under 3 ps, placed no cell, and left the worst at +3.8 ps
+in the ECO session (+5.3 ps in sign-off). Its detailed route of 40 nets
+finished its first pass with no violation. Flat timing of E3 passed in both
+modes at both corners (func: setup +6 ps at SS, hold +5 ps at FF).
+
+This leaves a known weakness: the top's flow and its sign-off count the
+port budgets from a mean that leaves out the lanes' registers, so they read
+the top's input and output paths up to about 15 ps easier than flat timing
+does. Only the ECO's margin and the flat timing check cover it.
+
+6 Release commit
 ================
 
-FILLED IN BELOW
+``make signoff THREADS=8`` on a clean checkout of commit a46b6ba reused every
+flow stage of runs L16 and T13 and of ECO run E3, whose inputs' content had
+not changed, and ran both whole sign-offs and the project's checks. The
+release runs followed on the same databases, each in a folder of its own,
+with four threads each.
+
+======  =========================  ===============================================
+Run     Level and kind             Verdict
+======  =========================  ===============================================
+S37     ``dcmp_lane``, whole       ``SIGNOFF PASS dcmp_lane: 28 passed``
+S38     ``dcmp``, whole            ``SIGNOFF PASS dcmp: 29 passed``
+S39     ``dcmp_lane``, release     ``SIGNOFF PASS dcmp_lane: 28 passed``
+S40     ``dcmp``, release          not finished when this commit was made (its checks so far passed)
+======  =========================  ===============================================
+
+S37 gave every figure of S28. S38: setup +20.5 ps at SS, hold +5.3 ps at FF,
+static drop 0.961% (6.73 mV at ``clkbuf_sram_7``) on VDD and 1.153%
+(8.07 mV in ``u_lane2``) on VSS, 373.3 mW with the lanes, clock latency
+369.9 ps and skew 62.6 ps at SS, coverage 99.2% of lines and 98.6% of
+branches, mutants 26 of 30 and 20 of 20. Every figure lay within the record.
+In the clean checkout the lock check had no locked copy to compare with
+and read N/A.
+
+=========================  ==================================================
+Check                      Result at a46b6ba (runs L16, T13, E3)
+=========================  ==================================================
+macro shapes               pass on 38 netlists and DEFs of both levels
+lane scan shift            pass: 2 chains, 7,870 scan flops, 603 s
+top scan shift             pass: 16 chains, 40,545 scan flops, 3,733 s
+four-state                 pass on the RTL, with the lane's netlist (106 s)
+                           and on the top's netlist (132 s)
+bench with read data lost  pass, 11 runs (117 s)
+flat timing                pass in both modes at SS and FF: setup +6 ps
+                           (func, SS), hold +5 ps (FF)
+SLVT share                 pass: lane 13.0%, top own 0%, flat 10.8%
+lane clocks                pass: skew 31.0 ps, insertion 216.3 ps at SS
+top clocks                 pass: skew 71.3 ps, insertion 412.8 ps at SS,
+                           utilization 71.3%; 64.3 ps at FF
+channel widths             pass: 10.458 um
+=========================  ==================================================
+
+The run ended ``12 passed, 0 failed``, counting the two whole sign-off runs
+and the ten checks.
+
+7 Report excerpts of run E3
+===========================
+
+The top's worst paths from the sign-off command's reports of run S38:
+
+=====  =====  =====================================  =====================================  ========
+Level  Check  Startpoint                             Endpoint                               Slack
+=====  =====  =====================================  =====================================  ========
+top    setup  ``host_rsp_ready`` (650 ps input       ``u_host_return.host_rsp_data[57]``    +20.5 ps
+       (SS)   budget)
+top    setup  ``host_rsp_ready``                     ``u_host_return.host_rsp_data[50]``    +20.7 ps
+       (SS)
+top    hold   ``u_register_block.cycles_max[0][1]``  ``u_register_block.cycles_sample``     +5.3 ps
+       (FF)   (scan path)                            ``[0][2]`` SI
+top    hold   ``u_header_cache.valid_bits[191]``     ``u_header_cache.valid_bits[182]``     +5.5 ps
+       (FF)   (scan path)                            SI
+=====  =====  =====================================  =====================================  ========
+
+The lane's paths and congestion are those of run L14
+(``excerpts_l14_t10.rst``), since L16 repeats it exactly. The congestion of
+run T13 at global route is in section 3.

@@ -16,28 +16,40 @@ The routed lane (run L15) is in `doc/images/dcmp_lane_routed.png`.
 
 ## Status
 
-**Release 1.0 is commit dccb388.** Every figure below comes from a clean
-checkout of that commit, built from an empty build folder by
-`make signoff THREADS=8`: lane run L15 with its whole sign-off run S28,
-top run T12 with its whole sign-off run S29, the project checks of the
-same run, and the release runs S30 (lane) and S31 (top) with
-`signoff run --release` (`runs/README.rst`, `runs/release_1_0.rst`).
+**Release 1.0.1 is commit a46b6ba** (release 1.0 was commit dccb388). Every
+figure below comes from a clean checkout of that commit and
+`make signoff THREADS=8` on the build folder of its runs: lane run L16
+(which repeats L15 exactly) with its whole sign-off run S37, top run T13
+with the ECO stage's run E3 and its whole sign-off run S38, the project
+checks of the same run, and the release runs S39 (lane) and S40 (top) with
+`signoff run --release` (`runs/README.rst`, `runs/release_1_0_1.rst`).
 
-- **`dcmp_lane`: SIGNOFF PASS** (S28, 28 checks passed; release run S30
+- **`dcmp_lane`: SIGNOFF PASS** (S37, 28 checks passed; release run S39
   SIGNOFF PASS): setup +5.7 ps, hold +1.8 ps, static drop 0.34%, every rate
   goal at 8.00 bytes a cycle.
-- **`dcmp`: SIGNOFF PASS** (S29, 29 checks passed; release run S31
-  SIGNOFF PASS): setup +33.0 ps, hold +3.4 ps, static drop 0.96% on VDD and
+- **`dcmp`: SIGNOFF PASS** (S38, 29 checks passed; release run S40
+  not finished at this commit): setup +20.5 ps, hold +5.3 ps, static drop 0.96% on VDD and
   1.15% on VSS, 373.3 mW with the lanes (estimate).
-- Project checks of the same run: `10 passed, 2 failed`. The top's clock check misses by 0.2 ps (below), and the top's scan shift simulation timed out at its one-hour limit. With a three-hour limit (commit 0218330) the scan simulation passed on the same netlists in 3,551 s, outside that run.
+- Project checks of the same run: `12 passed, 0 failed` (the two whole
+  sign-off runs and the ten checks below), the top's scan shift simulation
+  included (3,733 s).
+
 - In the clean checkout the lock check has nothing to compare and reads N/A;
   the locked limits are the committed `signoff/*.limits.toml`, and the lock
-  check passed in the working copy at the release commit.
+  check passes in the working copy.
 
 Only `SIGNOFF PASS` from the `signoff` command at every level, with the
-project checks passing in the same run, is sign-off. The command passes at
-both levels, but the design is not signed off yet, because two project
-checks failed in that run (see Open).
+project checks passing in the same run, is sign-off.
+
+Since release 1.0:
+- The top's clock tree feeds each SRAM's clock buffer from the branch level
+  whose arrival best matches the registers' mean; the top's clock skew at SS
+  fell from 80.2 ps (a 0.2 ps miss) to 71.3 ps.
+- The top's sign-off, project checks and hand-off views read the ECO
+  stage's database (`6_eco`). The ECO stage repairs hold on the final
+  extraction and setup to 35 ps above the port budgets, because flat timing
+  reads the host inputs up to about 15 ps tighter than the top's own timing
+  (below, Open).
 
 Closed:
 - Specification, interface specification (every port and register, the
@@ -51,30 +63,19 @@ Closed:
 - Both levels at 1.0 GHz in layout and sign-off, with no router violation,
   no overflow, no slew or capacitance miss and the static drop inside each
   level's share. The lane's history read clock is taken late as useful skew,
-  and its last misses were closed by the final stage's threshold ECO.
+  and its last misses were closed by the final stage's threshold ECO; the
+  top's last hold miss and its flat-timing margin by the ECO stage.
 - The lane's Liberty views carry the derates, the input edge and the
-  registers' clock tree path (`runs/view_correction.rst`), so the top places
-  137 hold buffers where run T10 placed 514, and flat timing across both
-  levels passes.
+  registers' clock tree path (`runs/view_correction.rst`), and flat timing
+  across both levels passes.
 - Hand-off views of both levels (section 5 of the integration notes).
 
 Open:
-- The project's clock check of the top (`make check-clocks-top`) fails by
-  0.2 ps: skew 80.2 ps against 80 at SS on run T12, from a lane register
-  (lane pin plus its smallest clock tree path, 336.4 ps) to an SRAM clock pin
-  of the spine (416.5 ps). The top's registers alone spread over 63.5 ps,
-  and run T11 passed at 75.0 ps. It stands in `signoff/pending` as
-  `clock_report_top`, with no attempt at a fix yet. The sign-off command's own
-  clock check passes at both levels.
-- The top's scan shift simulation timed out in the release commit's whole
-  run and passed only when run alone afterwards with its new three-hour limit
-  (commit 0218330). A whole `make signoff` at that commit or later has not
-  been run yet.
 - Streams whose far sources keep history banks 0 and 1 busy in every cycle
   (the review's case R1) decode each sub-block in 128 cycles but take 189.8
   and 190.4 cycles a page, because lines held behind the host order find no
   idle port to be read back (design specification, section 13 b). It stands
-  in `signoff/pending` as `bench_page_cycles`.
+  in `signoff/pending` as `bench_page_cycles`; no RTL change has been tried.
 - Input left over after a match that fills a sub-block puts no line in error
   and is not counted, and the top reads no lane's `stat_error` pulse
   (section 13 c). Lane mutant 12 (that pulse without its reset) survives
@@ -85,59 +86,64 @@ Open:
   is read early, which the read schedule model shows to make no difference
   on 20,228 streams but which is not proven (`runs/release_1_0.rst`,
   section 4). Both bars are met.
-- The ECO stage of the routed top (`make top-eco`) is scripted and was
-  tested on run T11, but no figure above needs it, so it is not part of the
-  release.
+- The top's flow and its sign-off count the port budgets from the mean
+  clock arrival of the top's own registers, with each lane as its view, and
+  so read the top's port paths up to about 15 ps easier than flat timing,
+  which counts the lanes' registers (`runs/release_1_0_1.rst`, section 5).
+  The ECO stage's 35 ps setup margin and the flat timing check cover it;
+  the budgets' reference itself is unchanged.
 
 ## Targets against measured results
 
 The table compares each target of the specification with the figure
-measured, and names the run that gave it, all at commit dccb388.
+measured, and names the run that gave it, all at commit a46b6ba. The top's
+database is run T13 after its ECO stage (run E3).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane setup at SS, extracted | WNS at least 0 | +5.7 ps, TNS 0 | L15, S28 |
-| Lane hold at FF, extracted | at least 0 | +1.8 ps | L15, S28 |
-| Top setup at SS, lanes as their views | at least 0 | +33.0 ps, TNS 0 | T12, S29 |
-| Top hold at FF, lanes as their views | at least 0 | +3.4 ps | T12, S29 |
-| Flat setup and hold across both levels | at least 0 | setup +6 ps (func, SS), hold +3 ps (FF), both modes | L15, T12 |
-| Lane routing | no DRC | 0 violations, no overflow | L15, S28 |
-| Top routing | no DRC | 0 violations, no overflow | T12, S29 |
+| Lane setup at SS, extracted | WNS at least 0 | +5.7 ps, TNS 0 | L16, S37 |
+| Lane hold at FF, extracted | at least 0 | +1.8 ps | L16, S37 |
+| Top setup at SS, lanes as their views | at least 0 | +20.5 ps, TNS 0 | E3, S38 |
+| Top hold at FF, lanes as their views | at least 0 | +5.3 ps | E3, S38 |
+| Flat setup and hold across both levels | at least 0 | setup +6 ps (func, SS), hold +5 ps (FF), both modes | L16, E3 |
+| Lane routing | no DRC | 0 violations, no overflow | L16, S37 |
+| Top routing | no DRC | 0 violations, no overflow | E3, S38 |
 | SLVT share | at most 28% of logic cells | lane 13.0%, top own 0%, flat 10.8% | L15, T12 |
-| Lane clock skew and insertion at SS | 60 ps, 250 ps | 31.0 ps, 216.3 ps; history read clocks 88 to 97 ps late by design | L15 |
-| Top clock skew and insertion at SS | 80 ps, 450 ps | 80.2 ps (open, 0.2 ps over), 416.5 ps; the top's registers alone 63.5 ps | T12 |
-| Top utilization, cells and macros | at most 75% | 71.4% | T12, S29 |
-| Top static IR drop, top share | 1.5% | 0.96% on VDD and 1.15% on VSS (estimate) | T12, S29 |
-| Static IR drop, lane share | 0.5% | 0.34% (estimate) | L15, S28 |
-| Lane starting utilization | 53% | 183.654 x 95.04 um, 54.8% at placement | L15 |
-| Top outline, channels between lanes | at most 12 um | 388.224 x 290.88 um, 10.458 um | T12 |
-| Withdrawn 128x64 shape | in no netlist or DEF | none, checked at every stage | L15, T12 |
-| Page period, sustained run | at most 128 cycles | 128.0 | S29 |
-| Lane decode rate, sustained run | at least 8 bytes a cycle | 8.00 | S28 |
-| Short-token and far-straddle rates | at least 8 bytes a cycle | 8.00, 8.00 | S28 |
-| History round trip | at most 5 cycles | 5 | S28 |
-| Line and branch coverage | at least 90% | lane 99.1%, 98.1%; top 99.2%, 98.6% | S28, S29 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | lane 28 of 30, 16 of 20; top 26 of 30, 20 of 20 | S28, S29 |
-| Lane cell count | limit 76,000 | 56,228 synthesized, 61,622 placed and routed | L15 |
-| Top own cell count | limit 90,000 | 44,366 synthesized, 50,079 at the clock tree | T12 |
-| Power, sustained workload at TT | reported | lane 70.4 mW, top 373.3 mW with the lanes (estimates: abstract SRAM models) | S28, S29 |
+| Lane clock skew and insertion at SS | 60 ps, 250 ps | 31.0 ps, 216.3 ps; history read clocks 88 to 97 ps late by design | L16 |
+| Top clock skew and insertion at SS | 80 ps, 450 ps | 71.3 ps, 412.8 ps; SRAM clock pins 369.2 to 406.8 ps, registers' mean 378.3 ps | E3 |
+| Top utilization, cells and macros | at most 75% | 71.3% | E3, S38 |
+| Top static IR drop, top share | 1.5% | 0.96% on VDD and 1.15% on VSS (estimate) | E3, S38 |
+| Static IR drop, lane share | 0.5% | 0.34% (estimate) | L16, S37 |
+| Lane starting utilization | 53% | 183.654 x 95.04 um, 54.8% at placement | L16 |
+| Top outline, channels between lanes | at most 12 um | 388.224 x 290.88 um, 10.458 um | T13 |
+| Withdrawn 128x64 shape | in no netlist or DEF | none, checked at every stage | L16, T13, E3 |
+| Page period, sustained run | at most 128 cycles | 128.0 | S38 |
+| Lane decode rate, sustained run | at least 8 bytes a cycle | 8.00 | S37 |
+| Short-token and far-straddle rates | at least 8 bytes a cycle | 8.00, 8.00 | S37 |
+| History round trip | at most 5 cycles | 5 | S37 |
+| Line and branch coverage | at least 90% | lane 99.1%, 98.1%; top 99.2%, 98.6% | S37, S38 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | lane 28 of 30, 16 of 20; top 26 of 30, 20 of 20 | S37, S38 |
+| Lane cell count | limit 76,000 | 56,228 synthesized, 61,622 placed and routed | L16 |
+| Top own cell count | limit 90,000 | 44,366 synthesized, 49,648 at the clock tree, 50,193 placed and routed | T13, S38 |
+| Power, sustained workload at TT | reported | lane 70.4 mW, top 373.3 mW with the lanes (estimates: abstract SRAM models) | S37, S38 |
 
 ## Project checks
 
 These scripts cover what the sign-off command does not measure. Each was
 seen to fail on a bad input (in `tests/cases/` or named in its help). The
-results are those of `make signoff` at commit dccb388 (runs L15, T12).
+results are those of `make signoff` at commit a46b6ba (runs L16, T13 with
+its ECO run E3).
 
 | Check | Command | Result |
 |---|---|---|
-| Scan shift through every chain | `make check-scan-lane check-scan-top` | lane pass: 2 chains, 7,870 scan flops, 4,918 cycles in 716 s; top timed out at its one-hour limit in the release commit's run (about cycle 4,700 of 4,918 on a loaded machine); at commit 0218330, with a three-hour limit, it passes: 16 chains, 40,545 scan flops, only the 10 reset synchronizer flops off the chains, 3,551 s |
-| Four-state simulation | `make check-four-state` | pass on the RTL, with the lane's final netlist (108 s), and on the top's final netlist with the lanes' (161 s) |
-| Bench against macros that lose read data | `make check-read-hold` | pass, all 11 runs (355 s) |
-| Flat timing across the hierarchy | `make check-flat-timing` | pass in `func` and `shift` at SS and FF: setup +6 ps (func, SS), hold +3 ps (FF), no unannotated net |
+| Scan shift through every chain | `make check-scan-lane check-scan-top` | pass: lane 2 chains, 7,870 scan flops, 4,918 cycles in 603 s; top 16 chains, 40,545 scan flops, only the 10 reset synchronizer flops off the chains, 3,733 s |
+| Four-state simulation | `make check-four-state` | pass on the RTL, with the lane's final netlist (106 s), and on the top's final netlist with the lanes' (132 s) |
+| Bench against macros that lose read data | `make check-read-hold` | pass, all 11 runs (117 s) |
+| Flat timing across the hierarchy | `make check-flat-timing` | pass in `func` and `shift` at SS and FF: setup +6 ps (func, SS), hold +5 ps (FF), no unannotated net |
 | SLVT share | `make check-slvt` | pass: lane 13.0%, top own 0%, flat 10.8% |
-| Utilization, skew, insertion | `make check-clocks-lane check-clocks-top` | lane pass (57.7%, 31.0 ps, 216.3 ps, late read clocks 88 to 97 ps in their window of 30 to 130); top fails by 0.2 ps: skew 80.2 ps against 80 at SS between a lane register (336.4 ps) and an SRAM clock pin (416.5 ps), insertion 416.5 ps, utilization 71.4%, FF 60.1 ps (open) |
+| Utilization, skew, insertion | `make check-clocks-lane check-clocks-top` | lane pass (57.7%, 31.0 ps, 216.3 ps, late read clocks 88 to 97 ps in their window of 30 to 130); top pass (utilization 71.3%, skew 71.3 ps, insertion 412.8 ps at SS; FF 64.3 ps) |
 | Channel widths | `make check-channels` | pass: 10.458 um between the lanes |
-| Macro shapes in every netlist and DEF | `make check-shapes` | pass: 36 netlists and DEFs of both levels, none with the withdrawn shape |
+| Macro shapes in every netlist and DEF | `make check-shapes` | pass: 38 netlists and DEFs of both levels, none with the withdrawn shape |
 
 ## Using the repository
 
@@ -153,7 +159,7 @@ the flow; it may be a link to a larger disk.
 | `make ci` | the test command (about 30 minutes on 4 threads from a fresh clone, ending with `4 passed, 0 failed`): reference model self-test, sign-off of the RTL and testbench (lock, design, bench, coverage, mutants), the lane through placement with its checks, the early constraint checks of both levels, and the four-state simulation |
 | `make` | both levels to GDS with the hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC) in `build/dcmp_lane/views` and `build/dcmp/views` |
 | `make signoff THREADS=8` | both levels to GDS and views, a whole `signoff run` of each level and the project checks; the lane's sign-off runs beside the top's flow. From an empty build folder it takes about 3 hours on 15 cores; the flows repeat exactly only at the same thread count, and the release was built with 8 |
-| `make top-eco` | the ECO stage on the routed top: hold, slew and capacitance repair on the extracted parasitics, then up to three passes of the detailed router (not used by the release) |
+| `make top-eco` | the ECO stage on the routed top: slew, capacitance, setup (35 ps margin) and hold repair on the extracted parasitics, then up to three passes of the detailed router; its database `6_eco` is the top's final one |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `make cases` | regenerates the test pages in `tests/cases/` and fails if they differ |
 | `make model` | the two Murphi models (outside CI) |
