@@ -10,9 +10,9 @@ level `dcmp` with four instances of the hardened partition `dcmp_lane` and 34
 SRAM macros, all on the 64x64 two-port shape and the two single-port header
 cache shapes, since the memory release withdrew the 128x64 two-port shape.
 
-![Routed top level with the four lanes, drawn without fill (run T12)](doc/images/dcmp_routed.png)
+![Routed top level with the four lanes, drawn without fill (run T13 after its ECO stage, run E3)](doc/images/dcmp_routed.png)
 
-The routed lane (run L15) is in `doc/images/dcmp_lane_routed.png`.
+The routed lane (runs L15 and L16, identical) is in `doc/images/dcmp_lane_routed.png`.
 
 ## Status
 
@@ -108,7 +108,7 @@ database is run T13 after its ECO stage (run E3).
 | Flat setup and hold across both levels | at least 0 | setup +6 ps (func, SS), hold +5 ps (FF), both modes | L16, E3 |
 | Lane routing | no DRC | 0 violations, no overflow | L16, S37 |
 | Top routing | no DRC | 0 violations, no overflow | E3, S38 |
-| SLVT share | at most 28% of logic cells | lane 13.0%, top own 0%, flat 10.8% | L15, T12 |
+| SLVT share | at most 28% of logic cells | lane 13.0%, top own 0%, flat 10.8% | L16, E3 |
 | Lane clock skew and insertion at SS | 60 ps, 250 ps | 31.0 ps, 216.3 ps; history read clocks 88 to 97 ps late by design | L16 |
 | Top clock skew and insertion at SS | 80 ps, 450 ps | 71.3 ps, 412.8 ps; SRAM clock pins 369.2 to 406.8 ps, registers' mean 378.3 ps | E3 |
 | Top utilization, cells and macros | at most 75% | 71.3% | E3, S38 |
