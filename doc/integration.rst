@@ -267,7 +267,7 @@ Release 1.0.1 is commit a46b6ba (release 1.0 was commit dccb388).
 of each level on the routed databases of lane run L16 and top run T13 after
 its ECO stage (run E3): SIGNOFF PASS for the lane (run S37) and SIGNOFF PASS
 for the top (run S38). The project's checks of the same run all passed (``12 passed, 0 failed``). The release runs with
-``signoff run --release`` gave SIGNOFF PASS for the lane (run S39); the top's (run S40) had not finished at this commit. The README lists every target
+``signoff run --release`` gave SIGNOFF PASS for the lane (run S39) and SIGNOFF PASS for the top (run S40). The README lists every target
 against its measured figure.
 
 One item stays open and is kept in the project's list of pending items. It

@@ -146,7 +146,7 @@ S37    dcmp_lane, whole, from ``make signoff``  SIGNOFF PASS: 28 checks pass, fi
 S38    dcmp, whole, on E3, from ``make          SIGNOFF PASS: 29 checks pass; setup +20.5 ps, hold +5.3 ps,
        signoff`` at a46b6ba (release 1.0.1)     drop 0.96% and 1.15%, 373.3 mW
 S39    dcmp_lane, ``--release`` at a46b6ba      SIGNOFF PASS: 28 checks pass, figures as S37
-S40    dcmp, ``--release`` at a46b6ba           not finished at this commit
+S40    dcmp, ``--release`` at a46b6ba           SIGNOFF PASS: 29 checks pass, figures as S38
 =====  =======================================  ==========================================================
 
 3 Run records

@@ -216,7 +216,7 @@ Run     Level and kind             Verdict
 S37     ``dcmp_lane``, whole       ``SIGNOFF PASS dcmp_lane: 28 passed``
 S38     ``dcmp``, whole            ``SIGNOFF PASS dcmp: 29 passed``
 S39     ``dcmp_lane``, release     ``SIGNOFF PASS dcmp_lane: 28 passed``
-S40     ``dcmp``, release          not finished when this commit was made (its checks so far passed)
+S40     ``dcmp``, release          ``SIGNOFF PASS dcmp: 29 passed``
 ======  =========================  ===============================================
 
 S37 gave every figure of S28. S38: setup +20.5 ps at SS, hold +5.3 ps at FF,

@@ -28,7 +28,7 @@ checks of the same run, and the release runs S39 (lane) and S40 (top) with
   SIGNOFF PASS): setup +5.7 ps, hold +1.8 ps, static drop 0.34%, every rate
   goal at 8.00 bytes a cycle.
 - **`dcmp`: SIGNOFF PASS** (S38, 29 checks passed; release run S40
-  not finished at this commit): setup +20.5 ps, hold +5.3 ps, static drop 0.96% on VDD and
+  SIGNOFF PASS): setup +20.5 ps, hold +5.3 ps, static drop 0.96% on VDD and
   1.15% on VSS, 373.3 mW with the lanes (estimate).
 - Project checks of the same run: `12 passed, 0 failed` (the two whole
   sign-off runs and the ten checks below), the top's scan shift simulation
