@@ -34,7 +34,7 @@ cases:
 model-test:
 	python3 model/test_model.py
 	python3 model/read_schedule.py
-	python3 model/return_model.py --group all --stagger-bound 18
+	python3 model/return_model.py --group all --scheme free_list --extra-slots 8 --gate-lines 11 --gate-latency 10
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -4,6 +4,7 @@
 # ======================================================================
 
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -42,7 +43,7 @@ PAGE_CYCLES_LIMIT = 128.5
 
 SCHEMES = ("released", "free_list", "spine_store", "copy_ports")
 GRANT_ORDERS = ("host", "lane_reversed")
-GROUPS = ("testbench", "stagger", "all")
+GROUPS = ("testbench", "stagger", "all", "sweep")
 
 
 class ModelError(Exception):
@@ -188,7 +189,7 @@ class Lane:
                 return
             if ordinal >= 2 and not (ordinal - 2 in self.retired and self.retired[ordinal - 2] < cycle):
                 return
-            if not model.may_begin(ordinal):
+            if not model.may_begin(ordinal, cycle):
                 return
             self.active = ordinal
             self.step = 0
@@ -328,12 +329,17 @@ class Page:
 
 class Model:
     def __init__(self, pages, scheme="free_list", grant_order="host", trace=False, store_lines=1, extra_slots=0,
-                 first_issue_delay=None, stagger_bound=None):
+                 first_issue_delay=None, stagger_bound=None, gate_lines=None, gate_latency=10):
         if scheme not in SCHEMES:
             raise ModelError(f"unknown scheme {scheme}")
         self.scheme = scheme
         self.first_issue_delay = first_issue_delay or FIRST_ISSUE_DELAY
         self.stagger_bound = stagger_bound
+        self.gate_lines = gate_lines
+        self.gate_latency = gate_latency
+        self.gate_open = {}
+        self.lines_seen = {}
+        self.latest_seen = [-1] * LANES
         self.grant_order = grant_order
         self.trace = trace
         self.pages = [Page(profiles, requested) for profiles, requested in pages]
@@ -370,11 +376,19 @@ class Model:
             return page.taken + self.first_issue_delay[fetch_rank]
         return page.taken + self.first_issue_delay[0]
 
-    # With a stagger bound of B cycles a lane begins page N+1 only once
-    # every lane has begun page N and has at most 8 B bytes of it left to
-    # write, so the lanes stay within about B cycles of each other
-    def may_begin(self, ordinal):
-        if self.stagger_bound is None or ordinal == 0:
+    # Behind a command gate a lane begins page N+1 at the earliest L cycles
+    # after the gate opens. With a stagger bound of B cycles a lane begins
+    # page N+1 only once every lane has begun page N and has at most 8 B
+    # bytes of it left to write, so the lanes stay within about B cycles of
+    # each other.
+    def may_begin(self, ordinal, cycle):
+        if ordinal == 0:
+            return True
+        if self.gate_lines is not None:
+            opened = self.gate_open.get(ordinal)
+            if opened is None or cycle < opened + self.gate_latency:
+                return False
+        if self.stagger_bound is None:
             return True
         for lane, (next_ordinal, active, step) in enumerate(self.progress):
             if next_ordinal < ordinal:
@@ -385,6 +399,20 @@ class Model:
                 if 1024 - written > 8 * self.stagger_bound:
                     return False
         return True
+
+    # Command gate. The top passes a lane's command of page N+1 only once it
+    # has seen every lane start K lines of page N, or a line of a later page.
+    # The gate is a register, so it opens in the cycle after the last count
+    # reaches K.
+    def open_gates(self, cycle):
+        ordinal = len(self.gate_open)
+        while ordinal + 1 < len(self.pages):
+            for lane in range(LANES):
+                if self.lines_seen.get((lane, ordinal), 0) < self.gate_lines and self.latest_seen[lane] <= ordinal:
+                    return
+            self.gate_open[ordinal + 1] = cycle + 1
+            self.log(cycle + 1, f"gate of page {ordinal + 1} opens")
+            ordinal += 1
 
     def lane_start(self, cycle, lane, ordinal, line, source):
         self.arrivals.setdefault(cycle + FIRST_TRANSFER_DELAY, []).append((lane, ordinal, line))
@@ -517,8 +545,12 @@ class Model:
             for lane, ordinal, line in self.arrivals.pop(cycle, []):
                 self.place(cycle, lane, ordinal, line)
                 self.started_seen[lane][line] += 1
+                self.lines_seen[(lane, ordinal)] = self.lines_seen.get((lane, ordinal), 0) + 1
+                self.latest_seen[lane] = max(self.latest_seen[lane], ordinal)
                 self.in_flight[(lane, line)] = cycle + WRITTEN_DELAY - FIRST_TRANSFER_DELAY - 1
                 pages[ordinal].written[LANE_LINES * lane + line] = cycle + WRITTEN_DELAY - FIRST_TRANSFER_DELAY
+            if self.gate_lines is not None:
+                self.open_gates(cycle)
             for page, number in self.frees.pop(cycle, []):
                 self.release(page, number)
                 # The next page becomes the returning page, whose missing
@@ -579,13 +611,25 @@ def page_cycles(done, first):
     return (done[-1] - done[first]) / (len(done) - 1 - first)
 
 
+# Every case of one seed and stream draws the same sub-blocks in the same
+# order, so they are scheduled once and shared
+STREAM_PROFILES = {}
+
+
+def bank_pair_pages(seed, literals, match, count):
+    """Sub-blocks of the first `count` pages of a bank-pair stream, lane by lane."""
+    rng, profiles = STREAM_PROFILES.setdefault((seed, literals, match), (random.Random(seed), []))
+    while len(profiles) < LANES * count:
+        profiles.append(Profile(bank_pair_tokens(rng, literals, match)))
+    return [profiles[LANES * page:LANES * page + LANES] for page in range(count)]
+
+
 def bank_pair_batch(seed, literals, match):
     """The testbench's batch: two pages ahead, then four, requested lines as
     in its directed rate runs."""
-    rng = random.Random(seed)
     index = 22 if match == 8 else 28
     lines = [0, 40] + [(21 * (index + 2 + page) + 63) % 64 for page in range(4)]
-    return [([Profile(bank_pair_tokens(rng, literals, match)) for _ in range(LANES)], line) for line in lines]
+    return list(zip(bank_pair_pages(seed, literals, match, len(lines)), lines))
 
 
 def requested_run(seed, source, lines, lead, delay_pages=()):
@@ -593,14 +637,12 @@ def requested_run(seed, source, lines, lead, delay_pages=()):
     requests line 0 of lane `lead`. The first page's fetch order staggers the
     lanes, lane `lead` first, and the stagger stays while no lane waits.
     Sub-blocks listed in `delay_pages` as (page, lane) decode in 137 cycles."""
-    rng = random.Random(seed)
     requested = [LANE_LINES * lead] + list(lines)
     if source == "workload":
         pages = [(list(WORKLOAD[page % len(WORKLOAD)][0]), line) for page, line in enumerate(requested)]
     else:
         literals, match = source
-        pages = [([Profile(bank_pair_tokens(rng, literals, match)) for _ in range(LANES)], line)
-                 for line in requested]
+        pages = list(zip(bank_pair_pages(seed, literals, match, len(requested)), requested))
     for page, lane in delay_pages:
         pages[page][0][lane] = SLOW_PROFILE[0]
     return pages
@@ -684,9 +726,36 @@ def stagger_cases():
     return found
 
 
+def sweep_cases():
+    """Every three-page pattern of the lines 15, 31, 47 and 63 but the four
+    repeats, every slow sub-block and every trailing offset, each lane leading."""
+    found = []
+    lines = (15, 31, 47, 63)
+    for name, source in STREAMS.items():
+        for lead in range(LANES):
+            for pattern in itertools.product(lines, repeat=3):
+                if len(set(pattern)) > 1:
+                    found.append((f"{name} lines {pattern[0]}, {pattern[1]}, {pattern[2]} lead {lead}",
+                                  requested_run(2, source, (list(pattern) * 6)[:18], lead), 3, None))
+    for line in lines:
+        for lead in range(LANES):
+            for slow_lane in range(LANES):
+                found.append((f"bank_pair_far8 line {line} lead {lead} slow {slow_lane}",
+                              requested_run(2, STREAMS["bank_pair_far8"], [line] * 23, lead, [(1, slow_lane)]), 4,
+                              None))
+    for offset in TRAILING_OFFSETS:
+        delays = [42, 52, 59, 42 + offset]
+        for name, source in STREAMS.items():
+            for line in lines:
+                for lead in range(LANES):
+                    found.append((f"{name} line {line} lead {lead} trailing {offset}",
+                                  requested_run(2, source, [line] * 15, lead), 3, delays))
+    return found
+
+
 def measure(name, pages, first, delays, options, scheme, limit):
     model = Model(pages, scheme, options.grant_order, options.trace, options.store_lines, options.extra_slots,
-                  delays, options.stagger_bound)
+                  delays, options.stagger_bound, options.gate_lines, options.gate_latency)
     try:
         done = model.run()
     except ModelError as error:
@@ -715,10 +784,16 @@ def main(arguments):
     parser.add_argument("--no-calibration", action="store_true", help="skip the released design's figures")
     parser.add_argument("--only", help="run only the cases whose name contains this")
     parser.add_argument("--stagger-bound", type=int, help="cycles that a lane may lead the last lane by")
+    parser.add_argument("--gate-lines", type=int, help="lines of page N every lane starts before page N+1 is passed")
+    parser.add_argument("--gate-latency", type=int, default=10, help="cycles from the gate's register to a begin")
     parser.add_argument("--group", choices=GROUPS, default="testbench",
-                        help="cases at the testbench's stagger, off it, or both")
+                        help="cases at the testbench's stagger, off it, both, or the wider sweep")
     parser.add_argument("--trace", action="store_true")
     options = parser.parse_args(arguments)
+    if options.gate_lines is not None and not 1 <= options.gate_lines <= LANE_LINES:
+        parser.error(f"--gate-lines must be 1 to {LANE_LINES}")
+    if options.gate_latency < 0:
+        parser.error("--gate-latency must not be negative")
 
     WORKLOAD.extend(workload_pages(ROOT))
     SLOW_PROFILE.append(Profile(slow_tokens()))
@@ -727,23 +802,29 @@ def main(arguments):
         chosen += cases()
     if options.group in ("stagger", "all"):
         chosen += stagger_cases()
+    if options.group == "sweep":
+        chosen += sweep_cases()
     all_cases = [case for case in chosen if not options.only or options.only in case[0]]
     failures = 0
 
-    # The released design against its testbench figures
+    # The released design against its testbench figures. It has neither
+    # the bound nor the gate, so both are left off here.
     if not options.no_calibration:
         print(f"released design against the testbench, within {CALIBRATION_LIMIT} cycle")
+        released = argparse.Namespace(**{**vars(options), "stagger_bound": None, "gate_lines": None})
         for name, pages, first, delays in all_cases:
             if name in BENCH_FIGURES:
                 bench = BENCH_FIGURES[name]
                 print(f"{'':<40} testbench {bench:.1f}")
-                if not measure(name, pages, first, delays, options, "released",
+                if not measure(name, pages, first, delays, released, "released",
                                lambda figure: abs(figure - bench) <= CALIBRATION_LIMIT):
                     failures += 1
 
     store = f", {options.store_lines} store lines a lane" if options.scheme == "spine_store" else ""
     extra = f", {options.extra_slots} extra slots" if options.extra_slots else ""
     bound = f", stagger bound {options.stagger_bound}" if options.stagger_bound is not None else ""
+    if options.gate_lines is not None:
+        bound += f", gate {options.gate_lines} lines, latency {options.gate_latency}"
     print(f"scheme {options.scheme}{store}{extra}{bound}, grant order {options.grant_order}, "
           f"limit {PAGE_CYCLES_LIMIT} cycles a page")
     for name, pages, first, delays in all_cases:
