@@ -80,12 +80,15 @@ Unit                  Cleared                                         Kept
 request queue         entry count, pointers, ready flop               entry data
 header cache          the 256 valid bits, lookup state, open miss     header and tag macros, so every lookup
                                                                       after the reset misses
-dispatch, fetch       state, commands, beat counts; 32 credits a      slot addresses
-                      lane
+dispatch, fetch       state, commands and the lanes' command          slot addresses
+                      registers, page sequence numbers, beat
+                      counts; 32 credits a lane
 memory skid, FIFOs    valid flags, counts                             beat data
 lanes                 every control flop                              input buffer and history macros
-return buffer, order  drain stage valid flags, written and free       line data in the macros
-                      state of every line slot, page records
+return buffer, order  drain stage valid flags, free list (all 72      line data in the macros and the line
+                      slots free), slot maps, first-transfer counts,  registers
+                      grants and reservations, page records and
+                      their sequence numbers
 host return stage     entry valid flags, line count                   entry data
 register block        every register (section 4.2), the access        --
                       state, request synchronizer and acknowledge
@@ -562,9 +565,9 @@ The table below gives the outcomes on the return path.
 Case                                              Outcome
 ================================================  ======================================================
 returns of two requests                           never interleave
-next page's line meets the line being returned    the next page's line is written into the return buffer
-                                                  only after the earlier line of that number has been
-                                                  read out (section 9.3)
+next page's line meets the line being returned    the next page's line takes any free slot of the return
+                                                  buffer; a lane starts it only while it holds a grant,
+                                                  and no line of a later page starts (section 9.3)
 host holds ``host_rsp_ready`` low                 ``host_rsp_valid`` and the return stay unchanged. No
                                                   line is read out while the three entries of the host
                                                   return stage are taken, so the lanes hold their
@@ -624,7 +627,7 @@ Port                         Dir    Width  Description
 ``in_data``                  in     256    one 32-byte beat
 ``in_credit``                out    1      one beat of input buffer space freed (one-cycle pulse)
 ``drain_phase``              in     2      column pair that this lane may write in this cycle
-``drain_free``               in     16     return buffer slot of each of this lane's lines is free
+``drain_free``               in     16     the lane may start its next line of each number
 ``drain_valid``              out    1      drain transfer valid
 ``drain_line``               out    4      line within the sub-block
 ``drain_pair``               out    2      column pair: bytes ``16p`` to ``16p+15`` of the line
@@ -648,8 +651,13 @@ Port                         Dir    Width  Description
 ------------
 
 A command describes one sub-block. The lane accepts a command while it decodes
-the previous one, so commands of consecutive pages follow without a gap. A
-command with ``cmd_error`` or a length of 0 reads no input.
+the previous one. The top fetches a sub-block's input before it offers the
+command, and offers the command of page N+1 only once every lane has started
+at least ``GATE_LINES`` (11) of its lines of page N, or page N has been
+returned. A lane therefore leads the last one by a bounded number of cycles,
+and on valid pages whose sub-blocks decode in 128 cycles the commands of
+consecutive pages still follow without a gap. A command with ``cmd_error`` or
+a length of 0 reads no input.
 
 9.2 Input beats
 ---------------
@@ -671,10 +679,22 @@ is set. A line whose bit is clear at that time is held in the lane's history
 and leaves later, once the bit is set. Held lines leave the requested line
 first, when it is held, and then in ascending order. Lines of one number leave
 in sub-block order, so a line is never sent ahead of the line of the same
-number of an earlier sub-block. The top clears the bit from the first
-transfer of the line and sets it again in the cycle after return ordering
-has read the line out of the return buffer. A lane starts a line only after it has seen the bit low since it last
-started a line of that number, so it never acts on a stale free bit.
+number of an earlier sub-block. A lane starts a line only after it has seen
+the bit low since it last started a line of that number, so it never acts on
+a stale bit.
+
+The top sets each bit by the page that the lane's next line of that number
+belongs to, as listed below. The bit is low while a transfer of the line is
+on its way, from the first transfer at the lane's output until the line is
+written, and for at least one cycle after each first transfer reaches the top.
+
+====================  ==========================================================
+Next line's page      ``drain_free``
+====================  ==========================================================
+returning page        high
+next page             high while the lane holds a grant of a return buffer slot
+later pages           low
+====================  ==========================================================
 
 A line takes four transfers in four consecutive cycles. The top drives
 ``drain_phase`` of lane ``k`` with ``(t + k) mod 4`` from a free-running cycle

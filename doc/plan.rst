@@ -1111,44 +1111,97 @@ two-line store a lane. Whether that store and its read path to the host return
 stage fit the frozen top outline and its 320 ps host timing has not been
 checked.
 
-12.2 Line stores
-----------------
+12.2 Shared line store and command gate
+---------------------------------------
 
-Release 1.1 adds the store of two lines a lane that section 12.1 found
-sufficient on its 54 cases. The review of the change (Kington-DCMP design
-review, section 4, R11-1) found that it holds only at the testbench's lane
-stagger and with the requested line repeated or evenly spread. The return
-path model then gained 61 cases off that stagger (a trailing lane up to 64
-cycles behind, mixed requested lines, a 137-cycle sub-block), of which the
-store misses 53 at 128.7 to 203.5 cycles a page. With a bound under which a
-lane begins page N+1 only once every lane has begun page N and has at most
-144 bytes of it left to write, which keeps the lanes within 18 cycles of
-each other, the store meets all 115 cases. The bound has no margin: at 17
-cycles or less it delays the bank-pair batches' second page once (128.6 to
-132.0 over six pages), and at 19 or more lines are held again. How the top
-learns each lane's progress, the bound's own latency and the store's size
-are therefore open, as are the review's other findings. Each lane has two 512-bit line registers in the spine beside the
-return buffer, 4,096 flops in all, written only by that lane's drain through
-the same column pair rotation as the buffer's macros (section 3.5). A lane
-that wants a line of the next page and gets no slot grant, because F - U
-grants are out, is granted one of its own free line registers instead, held
-in the same way as a slot grant, and its line takes that register at its
-first transfer. The store is private to its lane, so its grants need no
-count across lanes.
+The review of the change (Kington-DCMP design review, section 4, R11-1) found
+that a store of two lines a lane holds 128 cycles a page only at the
+testbench's lane stagger. The return path model therefore gained 61 cases off
+that stagger (a trailing lane up to 64 cycles behind, mixed requested lines, a
+137-cycle sub-block), of which that store misses 53, and once lines are held
+the page period does not recover. Release 1.1 instead keeps the lanes within
+a bounded lead with a command gate, and gives the free list eight more slots
+held in line registers beside the return buffer's macros. The model meets all
+115 cases with a shared store of 8 lines at every bound on the lanes' lead
+from 18 to 28 cycles, where a store of two lines a lane holds only at 18.
 
-Return ordering keeps, for each line of the two pages that it tracks, whether
-it lies in a slot or in a line register, and which. A stored line leaves
-directly from its register. The read entry of the host return stage selects
-between the macros' read data and the eight line registers with a select
-decided a cycle earlier, and the line register is free in the cycle after
-the read. Stored lines are never copied into a slot.
+The free list has 72 slots. Slots 0 to 63 are the register files' word
+addresses, and slots 64 to 71 are eight line registers. Each column pair keeps
+its 16 bytes of the eight stored lines (1,024 flops a pair) next to its two
+macros and writes them from the pair's own write bus, so the store adds no
+net across the spine. A read of a stored line selects, at each pair, the line
+register in place of the macros' read data, with the select registered at the
+read, and the read entry of the host return stage takes either in the cycle
+after the read. A slot is free again in the cycle after its read, and a line
+register is written at the earliest two cycles later, so the captured data
+never changes under the read entry.
 
-The stores add about 4,100 flops and their write enables and read select,
-about 2,100 um\ :sup:`2` of cells (0.29 um\ :sup:`2` a flop), which takes the top
-from 71.3% to about 73% of its core against the 75% limit. The read select
-adds one gate level before the read entry, which takes the macros' data in
-the cycle after the read and lies away from the 320 ps input
-``host_rsp_ready``.
+The lane's sub-block commands pass through a one-entry register a lane in the
+top. Dispatch loads the fetch of a sub-block when it moves the command into
+that register, as it did on the lane's accept before, so the input is fetched
+as early as in release 1.0.2. The register offers the command of page N+1 to
+its lane only once every lane has been seen to start at least ``GATE_LINES``
+(11) of the 16 lines of page N (first transfers at the top, lines read back
+from the history included), or page N has been returned. The first page after
+an idle block is therefore not gated. A lane's K-th line starts 8 K + 3 cycles
+after its sub-block begins, the top sees it 2 cycles later and the gate opens
+in the next cycle. The lane takes the command and issues its first window L
+cycles after that, about 9 (its parser loads a command 11 cycles before the
+sub-block's first history write at the least, in the testbench's
+``+test=short_tokens``). The lanes' lead therefore settles at 122 - 8 K - L
+cycles, about 25.
+
+The return path model (Kington-DCMP reference model, section 5) meets all 115
+cases with the shared store of 8 lines and a gate of 11 lines for every L from
+6 to 16, the slowest at 128.3 cycles a page, and none of the 672 cases of its
+wider sweep misses for L from 6 to 34. With a shorter L a trailing lane is let
+lag by 29 cycles or more and lines are held again, and with a longer one the
+gate delays the bank-pair batches' second page once (128.6 at L = 17). A gate
+of 10 or 12 lines meets every case only for L from 14 to 24 or from 0 to 8.
+On the bank-pair batches and the sustained run the gate never delays a page.
+
+The rules of the slots and the grants are listed below. F is the number of
+free slots, U the number of lines of the returning page without a slot, and H
+the number of grants held.
+
+===============================  ===============================================================
+Item                             Rule
+===============================  ===============================================================
+first transfer                   the first ``drain_valid`` of a lane after reset or after its
+                                 ``drain_last``; it takes a slot and counts for the grants in
+                                 the cycle in which it reaches the top
+allocation                       up to four first transfers in one cycle; lane 0 takes the
+                                 lowest free slot, lane 1 the lowest one left, lane 2 the
+                                 highest and lane 3 the highest one left, which are distinct
+                                 because no more lines start than slots are free
+slot map                         slot, written and error bit of every line of the returning
+                                 page and the next one, kept in two banks by page parity; a
+                                 bank is cleared when its page has been returned
+page of a lane's next line       count of first transfers of each line of each lane, modulo 4,
+                                 against the returning page's sequence number
+``drain_free``, returning page   high unless a transfer of the line is on its way (F is never
+                                 below U)
+``drain_free``, next page        high in a lane that holds a grant, unless a transfer of the
+                                 line is on its way
+``drain_free``, later pages      low
+grant                            a lane that has a line of the next page to start is granted
+                                 while F - U - H is at least one; a granted lane holds one slot
+                                 until its first transfer arrives, or until three cycles after
+                                 its bits fall; every grant ends when the returning page has
+                                 been returned
+grant order                      the lane of the next page's requested line first while that
+                                 line waits, then the lanes in ascending order (the next page's
+                                 host order)
+read address                     the slot of the next line to send is looked up in the slot map
+                                 a cycle ahead, as its written bit is
+gate                             a lane's command of page N+1 is offered once every lane has
+                                 started ``GATE_LINES`` lines of page N or page N has been
+                                 returned; the gate's state is a register
+===============================  ===============================================================
+
+The lane is unchanged and its signed-off database is reused. The store and
+the free list add about 4,100 and 1,300 flops, which takes the top from 71.4%
+to about 74% of its core against the 75% limit.
 
 13 Known limits
 ===============
