@@ -34,7 +34,7 @@ cases:
 model-test:
 	python3 model/test_model.py
 	python3 model/read_schedule.py
-	python3 model/return_model.py --group all --scheme free_list --extra-slots 8 --gate-lines 11 --gate-latency 10
+	python3 model/return_model.py --group all --scheme free_list --extra-slots 10 --gate-lines 10 --gate-latency 10
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -153,7 +153,7 @@ ALL_CHAINS  = $(foreach chain,0 1 2 3 4 5 6 7,clk scan_in[$(chain)] scan_out[$(c
               $(foreach chain,8 9 10 11 12 13 14,clk scan_in[$(chain)] scan_out[$(chain)]) \
               reg_clk scan_in[15] scan_out[15]
 
-CHECK_STEPS = check-shapes check-scan-lane check-scan-top check-four-state check-read-hold \
+CHECK_STEPS = check-shapes check-scan-lane check-scan-top check-four-state check-read-hold check-directed \
               check-flat-timing check-slvt check-clocks-lane check-clocks-top check-channels
 
 .PHONY: signoff-lane signoff-top $(CHECK_STEPS)
@@ -181,6 +181,11 @@ check-four-state:
 
 check-read-hold:
 	scripts/read_hold_sim --work $(CHECKS)/read_hold --timeout 3600
+
+# Directed return path tests of release 1.1 on the RTL, about two minutes
+.PHONY: check-directed
+check-directed:
+	tests/directed/run_directed --work $(CHECKS)/directed --jobs $(THREADS)
 
 check-flat-timing:
 	scripts/flat_timing --netlist $(TOP_FINAL).v --netlist $(LANE_FINAL).v --spef $(TOP_FINAL).spef \

@@ -2,7 +2,13 @@
 // dcmp.sv   page decompressor top level
 // ======================================================================
 
-module dcmp (
+module dcmp #(
+  // Lines of a page, 0 to 16, that every lane starts before the next
+  // page's commands pass the command gate, and line registers of the
+  // return buffer beyond its 64 register-file slots, 1 to 16
+  parameter int GATE_LINES  = 10,
+  parameter int STORE_LINES = 10
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         reg_clk,
@@ -231,6 +237,7 @@ module dcmp (
   logic        cmd_raw [4];
   logic        cmd_error [4];
   logic [4:0]  cmd_first [4];
+  logic [1:0]  cmd_page;
   logic        fetch_idle [4];
   logic        load_valid [4];
   logic [35:0] load_slot;
@@ -261,12 +268,47 @@ module dcmp (
     .cmd_raw      (cmd_raw),
     .cmd_error    (cmd_error),
     .cmd_first    (cmd_first),
+    .cmd_page     (cmd_page),
     .fetch_idle   (fetch_idle),
     .load_valid   (load_valid),
     .load_slot    (load_slot),
     .load_beat    (load_beat),
     .load_beats   (load_beats),
     .first_lane   (first_lane)
+  );
+
+  // ==================================================================
+  // Command gate
+  // ==================================================================
+
+  logic [3:0]  page_open;
+  logic        lane_cmd_valid [4];
+  logic        lane_cmd_ready [4];
+  logic [10:0] lane_cmd_length [4];
+  logic [4:0]  lane_cmd_skip [4];
+  logic        lane_cmd_raw [4];
+  logic        lane_cmd_error [4];
+  logic [4:0]  lane_cmd_first [4];
+
+  dcmp_command_gate u_command_gate (
+    .clk         (clk),
+    .rst_n       (dispatch_rst_n),
+    .cmd_valid   (cmd_valid),
+    .cmd_ready   (cmd_ready),
+    .cmd_length  (cmd_length),
+    .cmd_skip    (cmd_skip),
+    .cmd_raw     (cmd_raw),
+    .cmd_error   (cmd_error),
+    .cmd_first   (cmd_first),
+    .cmd_page    (cmd_page),
+    .page_open   (page_open),
+    .lane_valid  (lane_cmd_valid),
+    .lane_ready  (lane_cmd_ready),
+    .lane_length (lane_cmd_length),
+    .lane_skip   (lane_cmd_skip),
+    .lane_raw    (lane_cmd_raw),
+    .lane_error  (lane_cmd_error),
+    .lane_first  (lane_cmd_first)
   );
 
   // ==================================================================
@@ -373,13 +415,13 @@ module dcmp (
   dcmp_lane u_lane0 (
     .clk                (clk),
     .rst_n              (lane_rst_n[0]),
-    .cmd_valid          (cmd_valid[0]),
-    .cmd_ready          (cmd_ready[0]),
-    .cmd_length         (cmd_length[0]),
-    .cmd_skip           (cmd_skip[0]),
-    .cmd_raw            (cmd_raw[0]),
-    .cmd_error          (cmd_error[0]),
-    .cmd_first          (cmd_first[0]),
+    .cmd_valid          (lane_cmd_valid[0]),
+    .cmd_ready          (lane_cmd_ready[0]),
+    .cmd_length         (lane_cmd_length[0]),
+    .cmd_skip           (lane_cmd_skip[0]),
+    .cmd_raw            (lane_cmd_raw[0]),
+    .cmd_error          (lane_cmd_error[0]),
+    .cmd_first          (lane_cmd_first[0]),
     .in_valid           (in_valid[0]),
     .in_ready           (in_ready[0]),
     .in_data            (in_data[0]),
@@ -404,13 +446,13 @@ module dcmp (
   dcmp_lane u_lane1 (
     .clk                (clk),
     .rst_n              (lane_rst_n[1]),
-    .cmd_valid          (cmd_valid[1]),
-    .cmd_ready          (cmd_ready[1]),
-    .cmd_length         (cmd_length[1]),
-    .cmd_skip           (cmd_skip[1]),
-    .cmd_raw            (cmd_raw[1]),
-    .cmd_error          (cmd_error[1]),
-    .cmd_first          (cmd_first[1]),
+    .cmd_valid          (lane_cmd_valid[1]),
+    .cmd_ready          (lane_cmd_ready[1]),
+    .cmd_length         (lane_cmd_length[1]),
+    .cmd_skip           (lane_cmd_skip[1]),
+    .cmd_raw            (lane_cmd_raw[1]),
+    .cmd_error          (lane_cmd_error[1]),
+    .cmd_first          (lane_cmd_first[1]),
     .in_valid           (in_valid[1]),
     .in_ready           (in_ready[1]),
     .in_data            (in_data[1]),
@@ -435,13 +477,13 @@ module dcmp (
   dcmp_lane u_lane2 (
     .clk                (clk),
     .rst_n              (lane_rst_n[2]),
-    .cmd_valid          (cmd_valid[2]),
-    .cmd_ready          (cmd_ready[2]),
-    .cmd_length         (cmd_length[2]),
-    .cmd_skip           (cmd_skip[2]),
-    .cmd_raw            (cmd_raw[2]),
-    .cmd_error          (cmd_error[2]),
-    .cmd_first          (cmd_first[2]),
+    .cmd_valid          (lane_cmd_valid[2]),
+    .cmd_ready          (lane_cmd_ready[2]),
+    .cmd_length         (lane_cmd_length[2]),
+    .cmd_skip           (lane_cmd_skip[2]),
+    .cmd_raw            (lane_cmd_raw[2]),
+    .cmd_error          (lane_cmd_error[2]),
+    .cmd_first          (lane_cmd_first[2]),
     .in_valid           (in_valid[2]),
     .in_ready           (in_ready[2]),
     .in_data            (in_data[2]),
@@ -466,13 +508,13 @@ module dcmp (
   dcmp_lane u_lane3 (
     .clk                (clk),
     .rst_n              (lane_rst_n[3]),
-    .cmd_valid          (cmd_valid[3]),
-    .cmd_ready          (cmd_ready[3]),
-    .cmd_length         (cmd_length[3]),
-    .cmd_skip           (cmd_skip[3]),
-    .cmd_raw            (cmd_raw[3]),
-    .cmd_error          (cmd_error[3]),
-    .cmd_first          (cmd_first[3]),
+    .cmd_valid          (lane_cmd_valid[3]),
+    .cmd_ready          (lane_cmd_ready[3]),
+    .cmd_length         (lane_cmd_length[3]),
+    .cmd_skip           (lane_cmd_skip[3]),
+    .cmd_raw            (lane_cmd_raw[3]),
+    .cmd_error          (lane_cmd_error[3]),
+    .cmd_first          (lane_cmd_first[3]),
     .in_valid           (in_valid[3]),
     .in_ready           (in_ready[3]),
     .in_data            (in_data[3]),
@@ -507,6 +549,7 @@ module dcmp (
   logic         done_error [4];
   logic         send_allowed;
   logic         send;
+  logic [6:0]   send_slot;
   logic [5:0]   send_line;
   logic [15:0]  send_tag;
   logic         send_last;
@@ -517,10 +560,15 @@ module dcmp (
   logic [2:0]   page_kind;
   logic [3:0]   page_lanes;
   logic [15:0]  done_tag;
+  logic         first_valid [4];
+  logic [6:0]   first_slot [4];
+  logic [6:0]   stage_slot [4];
   logic         port_valid_q;
   logic         request_returned;
 
-  dcmp_return_buffer u_return_buffer (
+  dcmp_return_buffer #(
+    .STORE_LINES (STORE_LINES)
+  ) u_return_buffer (
     .clk          (clk),
     .rst_n        (return_rst_n),
     .drain_valid  (drain_valid),
@@ -529,16 +577,22 @@ module dcmp (
     .drain_data   (drain_data),
     .drain_last   (drain_last),
     .drain_error  (drain_error),
+    .first_valid  (first_valid),
+    .first_slot   (first_slot),
     .stage_busy   (stage_busy),
+    .stage_slot   (stage_slot),
     .done_valid   (done_valid),
     .done_line    (done_line),
     .done_error   (done_error),
     .read_enable  (send),
-    .read_address (send_line),
+    .read_slot    (send_slot),
     .read_data    (read_data)
   );
 
-  dcmp_return_order u_return_order (
+  dcmp_return_order #(
+    .GATE_LINES  (GATE_LINES),
+    .STORE_LINES (STORE_LINES)
+  ) u_return_order (
     .clk          (clk),
     .rst_n        (return_rst_n),
     .record_valid (record_valid),
@@ -548,13 +602,19 @@ module dcmp (
     .record_error (record_error),
     .drain_valid  (drain_valid),
     .drain_line   (drain_line),
+    .drain_last   (drain_last),
     .stage_busy   (stage_busy),
     .done_valid   (done_valid),
     .done_line    (done_line),
     .done_error   (done_error),
     .drain_free   (drain_free),
+    .first_valid  (first_valid),
+    .first_slot   (first_slot),
+    .stage_slot   (stage_slot),
+    .page_open    (page_open),
     .send_allowed (send_allowed),
     .send         (send),
+    .send_slot    (send_slot),
     .send_line    (send_line),
     .send_tag     (send_tag),
     .send_last    (send_last),

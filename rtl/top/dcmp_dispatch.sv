@@ -23,7 +23,7 @@ module dcmp_dispatch (
   output logic [5:0]  record_line,
   output logic        record_error,
 
-  // Lane commands
+  // Commands to the lanes' command registers
   output logic        cmd_valid [4],
   input  logic        cmd_ready [4],
   output logic [10:0] cmd_length [4],
@@ -31,6 +31,7 @@ module dcmp_dispatch (
   output logic        cmd_raw [4],
   output logic        cmd_error [4],
   output logic [4:0]  cmd_first [4],
+  output logic [1:0]  cmd_page,
 
   // Fetch loads
   input  logic        fetch_idle [4],
@@ -128,12 +129,17 @@ module dcmp_dispatch (
   // Issue
   // ------------------------------------------------------------------
 
+  // Pages are numbered modulo 4 in record order, as return ordering
+  // numbers them, and a page's number moves on once its last command has
+  // been issued.
+  //
   // A command waits until its lane has fetched every beat of the
   // previous one, because one set of fetch counters serves each lane.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state  <= IDLE;
-      issued <= 4'd0;
+      state    <= IDLE;
+      issued   <= 4'd0;
+      cmd_page <= 2'd0;
       for (int lane = 0; lane < 4; lane++) begin
         cmd_valid[lane] <= 1'b0;
       end
@@ -158,7 +164,8 @@ module dcmp_dispatch (
             end
           end
           if (issued == 4'hf) begin
-            state <= IDLE;
+            state    <= IDLE;
+            cmd_page <= cmd_page + 2'd1;
           end
         end
         default: begin
