@@ -29,6 +29,18 @@ LINE_DEADLINE = 4
 FIRST_TRANSFER_DELAY = 2
 WRITTEN_DELAY = 7
 
+# On the bank-pair streams the token parser finishes a sub-block 7 cycles
+# before the copy issues its last window, and a command load is followed by
+# the first window issue 8 cycles later. Before the first header the parser
+# drops, one 16-byte chunk a cycle, the rest of the last sub-block's final
+# 32-byte beat (the first chunk in the load cycle itself) and the chunk below
+# the new start when it lies at byte 16 or above of its beat.
+PARSER_LEAD = 7
+LOAD_TO_ISSUE = 8
+CHUNK_BYTES = 16
+BEAT_BYTES = 32
+HEADER_BYTES = 8
+
 # First issue of the first page of a batch in each lane after the page is
 # taken, in fetch order from the requested line's lane, as the testbench
 # trace of the bank-pair batches shows them
@@ -56,9 +68,13 @@ class ModelError(Exception):
 
 class Profile:
     """Copy schedule of one sub-block: the banks the copy reads in each
-    cycle from its first issue, and the issue cycle that finishes each line."""
+    cycle from its first issue, the issue cycle that finishes each line, the
+    coded length, and the cycles by which the parser finishes ahead of the
+    last issue (None where it is not modelled)."""
 
-    def __init__(self, tokens):
+    def __init__(self, tokens, coded=None, parser_lead=PARSER_LEAD):
+        self.coded = coded if coded is not None else sum(token_bytes(*token) for token in tokens)
+        self.parser_lead = parser_lead
         windows = read_schedule.plan_windows(tokens)
         issue, reads = read_schedule.schedule(windows, read_schedule.LOOKAHEAD)
         self.length = issue[-1] + 1
@@ -73,6 +89,22 @@ class Profile:
             for line in range(LANE_LINES):
                 if position <= LINE_BYTES * line + LINE_BYTES - 1 < position + size:
                     self.finishes.setdefault(issue[index], []).append(line)
+
+
+def extension_bytes(value):
+    return value // 255 + 1
+
+
+def token_bytes(literals, match, offset):
+    """Coded length of one token, as the testbench writes it."""
+    size = 1 + literals
+    if literals >= 15:
+        size += extension_bytes(literals - 15)
+    if match >= 19:
+        size += extension_bytes(match - 19)
+    if match:
+        size += 2
+    return size
 
 
 def bank_pair_tokens(rng, literals, match):
@@ -139,7 +171,10 @@ def workload_pages(root):
         for lane in range(LANES):
             body = slot[header.starts[lane]:header.ends[lane]]
             tokens = [(1024, 0, 0)] if header.raw[lane] else sub_block_tokens(body)
-            profiles.append(Profile(tokens))
+            # The parser finishes these sub-blocks 7 to 23 cycles ahead of the
+            # last issue, which hides the restart in all but 4 of 188 in the
+            # +test=workload trace, so no gap is modelled for them
+            profiles.append(Profile(tokens, len(body), None))
         images.append(profiles)
     return [(images[word >> 72], (word >> 6) & 63) for word in requests]
 
@@ -147,6 +182,15 @@ def workload_pages(root):
 # ----------------------------------------------------------------------
 # Lane: copy schedule and line drain
 # ----------------------------------------------------------------------
+
+def parser_drops(previous, page, lane):
+    """Chunks that the parser drops ahead of the lane's sub-block of `page`:
+    those left in the last beat of the sub-block before, and the one below
+    its start."""
+    end = previous.spans[lane][1]
+    start = page.spans[lane][0]
+    return 2 * -(-end // BEAT_BYTES) - end // CHUNK_BYTES, (start % BEAT_BYTES) // CHUNK_BYTES
+
 
 class Lane:
     def __init__(self, index, model):
@@ -187,6 +231,10 @@ class Lane:
             ordinal = self.next_ordinal
             if ordinal >= len(model.pages) or cycle < model.available(ordinal, self.index):
                 return
+            if ordinal >= 1:
+                restart = self.restart(ordinal)
+                if restart is None or cycle < restart:
+                    return
             if ordinal >= 2 and not (ordinal - 2 in self.retired and self.retired[ordinal - 2] < cycle):
                 return
             if not model.may_begin(ordinal, cycle):
@@ -210,6 +258,28 @@ class Lane:
         self.step += 1
         if self.step == profile.length:
             self.active = None
+            self.issued_last = cycle
+
+    # Earliest first issue of the lane's next sub-block, or None while the
+    # gate holds its command. The parser loads the command once it has
+    # finished the sub-block before and the command has arrived; chunks it
+    # drops after the load each cost a cycle.
+    def restart(self, ordinal):
+        model = self.model
+        lead = model.pages[ordinal - 1].profiles[self.index].parser_lead
+        finish = None if lead is None else self.issued_last - lead
+        load = finish
+        if model.gate_lines is not None:
+            opened = model.gate_open.get(ordinal)
+            if opened is None:
+                return None
+            gated = opened + model.gate_latency - LOAD_TO_ISSUE
+            load = gated if finish is None else max(finish, gated)
+        if load is None:
+            return self.issued_last + 1
+        left, skip = parser_drops(model.pages[ordinal - 1], model.pages[ordinal], self.index)
+        left = 0 if finish is None else max(left - (load - finish + 1), 0)
+        return max(self.issued_last + 1, load + LOAD_TO_ISSUE + left + skip)
 
     # Drain --------------------------------------------------------------
 
@@ -314,6 +384,11 @@ class Page:
     def __init__(self, profiles, requested):
         self.profiles = profiles
         self.requested = requested
+        self.spans = []
+        position = HEADER_BYTES
+        for profile in profiles:
+            self.spans.append((position, position + profile.coded))
+            position += profile.coded
         self.order = [requested] + [line for line in range(PAGE_LINES) if line != requested]
         self.position = {line: index for index, line in enumerate(self.order)}
         self.slot = {}
@@ -376,18 +451,13 @@ class Model:
             return page.taken + self.first_issue_delay[fetch_rank]
         return page.taken + self.first_issue_delay[0]
 
-    # Behind a command gate a lane begins page N+1 at the earliest L cycles
-    # after the gate opens. With a stagger bound of B cycles a lane begins
-    # page N+1 only once every lane has begun page N and has at most 8 B
-    # bytes of it left to write, so the lanes stay within about B cycles of
-    # each other.
+    # With a stagger bound of B cycles a lane begins page N+1 only once
+    # every lane has begun page N and has at most 8 B bytes of it left to
+    # write, so the lanes stay within about B cycles of each other. The
+    # gate is applied at the lane's command load.
     def may_begin(self, ordinal, cycle):
         if ordinal == 0:
             return True
-        if self.gate_lines is not None:
-            opened = self.gate_open.get(ordinal)
-            if opened is None or cycle < opened + self.gate_latency:
-                return False
         if self.stagger_bound is None:
             return True
         for lane, (next_ordinal, active, step) in enumerate(self.progress):
@@ -607,8 +677,38 @@ class Model:
 # Runs
 # ----------------------------------------------------------------------
 
+# The testbench clears the lane counters after a batch's first page has
+# returned and counts from the last page returned by the end of those two
+# register writes. Its traces show a second page 126 cycles after the first
+# counted, and one 236 cycles after it not, so the writes are taken to end
+# 180 cycles after the first return. Gated runs put the second page 126 to
+# 140 cycles behind, so no figure here depends on that choice.
+BENCH_CLEAR_CYCLES = 180
+
+
+def counted_from(done, first):
+    if first is None:
+        return 1 if done[1] - done[0] <= BENCH_CLEAR_CYCLES else 0
+    return first
+
+
 def page_cycles(done, first):
     return (done[-1] - done[first]) / (len(done) - 1 - first)
+
+
+def lane_bound(pages, first):
+    """Cycles a page of the slowest lane over the counted pages, with every
+    sub-block begun as early as the parser allows."""
+    worst = 0
+    for lane in range(LANES):
+        cycles = 0
+        for previous, page in zip(pages[first:], pages[first + 1:]):
+            cycles += page.profiles[lane].length
+            if previous.profiles[lane].parser_lead is not None:
+                left, skip = parser_drops(previous, page, lane)
+                cycles += max(left - 1, 0) + skip
+        worst = max(worst, cycles / (len(pages) - 1 - first))
+    return worst
 
 
 # Every case of one seed and stream draws the same sub-blocks in the same
@@ -667,11 +767,12 @@ STREAMS = {"bank_pair_far8": (0, 8), "bank_pair_4_5": (4, 5)}
 
 
 def cases():
-    """Name, pages, the completion that the figure counts from, and the first
-    issue delays of the batch's first page, at the testbench's stagger."""
+    """Name, pages, the completion that the figure counts from (None for the
+    testbench's rule), and the first issue delays of the batch's first page,
+    at the testbench's stagger."""
     found = []
     for name, (literals, match) in STREAMS.items():
-        found.append((f"{name} batch", bank_pair_batch(1, literals, match), 0, None))
+        found.append((f"{name} batch", bank_pair_batch(1, literals, match), None, None))
     found.append(("workload", WORKLOAD, 4, None))
     for name, source in list(STREAMS.items()) + [("workload", "workload")]:
         for line in (15, 31, 47, 63):
@@ -761,18 +862,22 @@ def measure(name, pages, first, delays, options, scheme, limit):
     except ModelError as error:
         print(f"{name:<40} {error}  FAIL")
         return False
+    first = counted_from(done, first)
     figure = page_cycles(done, first)
+    bound = lane_bound(model.pages, first)
     longest = max(page.profiles[lane.index].length + lane.stalls.get(ordinal, 0)
                   for lane in model.lanes for ordinal, page in enumerate(model.pages))
-    passed = limit(figure)
-    print(f"{name:<40} {figure:7.1f} cycles a page  held {model.held_lines:4d}  longest sub-block {longest:3d}  "
-          f"{'pass' if passed else 'FAIL'}")
+    passed = limit(figure, bound, name)
+    print(f"{name:<40} {figure:7.1f} cycles a page  lanes {bound:5.1f}  held {model.held_lines:4d}  "
+          f"longest sub-block {longest:3d}  {'pass' if passed else 'FAIL'}")
     return passed
 
 
 # Figures of the released design on the testbench (run S38)
 BENCH_FIGURES = {"bank_pair_far8 batch": 189.8, "bank_pair_4_5 batch": 190.4}
 CALIBRATION_LIMIT = 1.0
+BATCH_LIMIT = 128.0
+LANE_BOUND_MARGIN = 0.5
 
 
 def main(arguments):
@@ -788,6 +893,8 @@ def main(arguments):
     parser.add_argument("--gate-latency", type=int, default=10, help="cycles from the gate's register to a begin")
     parser.add_argument("--group", choices=GROUPS, default="testbench",
                         help="cases at the testbench's stagger, off it, both, or the wider sweep")
+    parser.add_argument("--against-lanes", action="store_true",
+                        help="limit each case by its lanes' own bound, and the batches by the testbench's 128.0")
     parser.add_argument("--trace", action="store_true")
     options = parser.parse_args(arguments)
     if options.gate_lines is not None and not 1 <= options.gate_lines <= LANE_LINES:
@@ -817,7 +924,7 @@ def main(arguments):
                 bench = BENCH_FIGURES[name]
                 print(f"{'':<40} testbench {bench:.1f}")
                 if not measure(name, pages, first, delays, released, "released",
-                               lambda figure: abs(figure - bench) <= CALIBRATION_LIMIT):
+                               lambda figure, bound, name: abs(figure - bench) <= CALIBRATION_LIMIT):
                     failures += 1
 
     store = f", {options.store_lines} store lines a lane" if options.scheme == "spine_store" else ""
@@ -825,10 +932,21 @@ def main(arguments):
     bound = f", stagger bound {options.stagger_bound}" if options.stagger_bound is not None else ""
     if options.gate_lines is not None:
         bound += f", gate {options.gate_lines} lines, latency {options.gate_latency}"
-    print(f"scheme {options.scheme}{store}{extra}{bound}, grant order {options.grant_order}, "
-          f"limit {PAGE_CYCLES_LIMIT} cycles a page")
+    # The lanes' own bound is the slowest lane's cycles a page with every
+    # sub-block begun as early as its parser allows, which no return path
+    # can beat. A batch must print as the testbench's goal of 128.0.
+    def within(figure, bound, name):
+        if not options.against_lanes:
+            return figure <= PAGE_CYCLES_LIMIT
+        if name in BENCH_FIGURES:
+            return round(figure, 1) <= BATCH_LIMIT
+        return figure <= max(PAGE_CYCLES_LIMIT, bound + LANE_BOUND_MARGIN)
+
+    limit = (f"limit the lanes' bound + {LANE_BOUND_MARGIN} or {PAGE_CYCLES_LIMIT}, batches {BATCH_LIMIT}"
+             if options.against_lanes else f"limit {PAGE_CYCLES_LIMIT}")
+    print(f"scheme {options.scheme}{store}{extra}{bound}, grant order {options.grant_order}, {limit} cycles a page")
     for name, pages, first, delays in all_cases:
-        if not measure(name, pages, first, delays, options, options.scheme, lambda figure: figure <= PAGE_CYCLES_LIMIT):
+        if not measure(name, pages, first, delays, options, options.scheme, within):
             failures += 1
     print(f"{failures} failed")
     return 1 if failures else 0
