@@ -367,8 +367,10 @@ specification, sections 12.1 and 12.2). The change was reviewed twice before
 its RTL: first the plan (FL1 to FL3), then the specification of the change
 with its two models, by a reviewer who had no part in it and got only the
 requirements, the specification, the change and the released RTL (R11-1 to
-R11-6). Every fix below is open until the RTL of the change is written, and
-every RTL test below is still to be written.
+R11-6). The RTL of the change (design specification, section 12.2) carries
+the fixes below, and the directed tests named are in the directed bench
+(``tests/directed``, ``make check-directed``), run on that RTL with the
+outcomes given.
 
 .. list-table::
    :header-rows: 1
@@ -390,19 +392,22 @@ every RTL test below is still to be written.
        holding one slot until its start is seen or three cycles after its
        bits fall.
      - ``return_free_list`` in ``make model`` and its variant without the
-       reservation, which fails; RTL directed test D1 (lane 0 owing lines
-       14 and 15 behind three fast lanes)
+       reservation, which fails; directed tests D1 (lane 0 owing lines 14
+       and 15 behind three fast lanes) and FL1 pass, with no next-page start
+       beyond F - U
    * - FL2
      - With the requested line last in its sub-block (15, 31, 47, 63) a
        page stays whole until about cycle 137, and two or three lines of
        the next page are held and read back late.
      - medium
-     - Grant freed slots in the next page's host order. The cycle model
-       shows this alone misses 128 cycles on 17 of 54 cases, and a store of
-       two lines a lane meets all 54 (section 12.1), but see R11-1.
-     - ``return_model.py`` in ``make model-test``; RTL test of back-to-back
-       bank-pair pages requesting lines 15, 31, 47 and 63 with their page
-       cycles asserted
+     - Grant freed slots in the next page's host order, with ten line
+       registers as slots 64 to 73 of the free list and the command gate of
+       R11-1.
+     - ``return_model.py`` in ``make model-test``; the testbench's
+       bank-pair batches read 128.0; directed test FL2 fails on 5 of 8
+       batches at 129.0 to 130.0 cycles a page, with no line held, because
+       those lanes begin each sub-block two or three cycles after the last
+       (design specification, section 13)
    * - FL3
      - After a long host stall a lane starts lines of page N+2 while page N
        is returned, and a model of two pages would accept a bit raised for
@@ -411,7 +416,9 @@ every RTL test below is still to be written.
      - The model queues a third page and lets a lane hold a line while it
        takes its next command; bits for a page after the next stay low.
      - ``return_free_list`` and its variant with bits for page N+2, which
-       fails; RTL directed test D3
+       fails; directed test D3 passes its checks, but with the gate no lane
+       takes page N+2's command during the stall, so that state is not
+       reached in RTL
    * - R11-1
      - The store of two lines a lane meets 128 cycles only at the
        testbench's lane stagger (0, 10, 17, 22 cycles) with one requested
@@ -421,14 +428,14 @@ every RTL test below is still to be written.
        sub-block ahead of bank-pair pages gives 203.5 with no recovery,
        where unlimited slots give 128.
      - high
-     - Open. Bound the lanes' stagger (a lane waits before page N+1 until
-       every lane has begun page N) or add a way out of the held state,
-       then size the store against the bound.
-     - ``return_model.py --group all --stagger-bound 18`` in ``make
-       model-test``: 0 of 115 cases miss, where without the bound 53 of the
-       61 stagger cases do; a bound of 17 or 19 cycles misses. Open until
-       the bound's RTL and its latency are modelled; testbench batches of
-       the same cases still to be written
+     - The command gate of section 12.2 bounds the lanes' lead at about 32
+       cycles (a lane's command of page N+1 waits until every lane has
+       started 10 lines of page N), and ten line registers absorb it.
+     - ``return_model.py`` in ``make model-test`` with the gate and its
+       latency: 0 of 115 cases miss for a latency of 7 to 24 cycles, about
+       10 in RTL; directed gate test (the model's five slow sub-block
+       cases) holds the lead at 33 cycles and holds no line, and reads 128.0
+       or 129.0 cycles a page, for the lane restart of FL2
    * - R11-2
      - One slot reserved per granted lane is safe only because the decision
        of the cycle in which a first transfer reaches the top counts it.
@@ -436,41 +443,48 @@ every RTL test below is still to be written.
        a next-page line in the slot that a returning line needs. No
        protocol model checks the grant pipeline with its latencies.
      - medium
-     - Open. State the same-cycle count as a rule with an assertion, and
-       model the grant pipeline cycle by cycle, or reserve one slot for
-       each raised bit.
-     - A cycle-level Murphi model with a variant of one more cycle of
-       latency that must fail; a testbench assertion in every run
+     - The RTL counts a start in the cycle after it arrives and gives the
+       arriving lane no next-page bit in its arrival cycle, since a start
+       leaves F - U - H unchanged (section 12.2). Assertions check F at
+       least U + H and no more starts in a cycle than free slots.
+     - Cycle-level Murphi model ``return_grant_pipeline`` in ``make model``
+       (Kington-DCMP protocol models, section 6) with its failing variants;
+       the RTL assertions run in every testbench run
    * - R11-3
      - The line store is in no protocol model, and the specification does
        not say whether a grant survives the page switch or whether a line
        takes the register of its grant or of its page. One mix of the two
        writes a register that holds a line not yet read.
      - medium
-     - Open. State both rules, count a register as taken from its grant,
-       and add line registers and the page switch to the Murphi model.
-     - Murphi model with stores; directed test D5 (the returning page's
-       last read one to three cycles after a store-granted start)
+     - The line registers are slots of the one free list, taken at the
+       first transfer like any slot, so no grant names a register; every
+       grant ends when the returning page has been returned (section 12.2).
+     - Both Murphi models cover the registers as slots; directed test D5
+       passes (starts one to three cycles after a page's last read into the
+       slot it freed, macro slot and line register, and into a line
+       register one to three cycles before it)
    * - R11-4
      - The interface specification still gives the released rules for
        ``drain_free`` (sections 9.3, 7.4, 8) and no reset state for the
        free list, slot maps, grants or line registers (section 2.1), so a
        testbench written from it would flag correct behaviour.
      - medium
-     - Open. Rewrite those sections with the RTL of the change.
-     - Lane-port checker rewritten from the new section 9.3;
-       ``+test=resets`` with ``rst_n`` during a page held in the store
+     - Sections 2.1, 7.4, 8, 9.1 and 9.3 give the rules of release 1.1.
+     - The directed bench's ``drain_free`` and gate monitors are written
+       from them. A reset during a page held in the line registers is not
+       tested: the locked testbench's ``+test=resets`` cannot be changed and
+       the directed bench has no reset test (open)
    * - R11-5
      - The stores' place and read path are not shown. At the return buffer
        880 crossing nets use 1,023 tracks (section 7.3), so 512 more nets
        from stores east of the read entry need 1,392; west of the buffer
        the region would be about 150% full.
      - medium
-     - Open. Place the stores by the data flow, for example a shared store
-       on the column pairs' write buses with the select at each pair, and
-       redo the spine's track count.
-     - Top floorplan and placement trial with the stores: spine overflow,
-       local density and the read path's setup slack at SS
+     - The line registers sit at the column pairs on their write buses,
+       with the read select at each pair, so no net crosses the spine.
+     - Top placement with the RTL of the change: 76% of the core; spine
+       congestion and the read path at global route are in the run record
+       of release 1.1
    * - R11-6
      - Return ordering's own growth (slot maps, free vector, page counts,
        about 1,200 flops) is left out of the area figure (about 73.7%, not
@@ -479,10 +493,11 @@ every RTL test below is still to be written.
        of the grant order, the timing of the slot map lookup for the read
        address, and F - U less the reservations still held.
      - low
-     - Open. Add the flops to the area figures and state the five rules.
-     - ``scripts/unit_cells`` after the RTL change; a bench run with four
-       lanes finishing lines in one cycle against the slot ownership
-       scoreboard
+     - The rules are in section 12.2's table. Return ordering has 1,672
+       flops and the return buffer about 5,200, and the top's first
+       placement covers 76% of its core, over the 75% planned.
+     - Directed bench slot ownership monitor in every test (four lanes
+       starting in one window in FL1); area open against the 75% plan
 
 The reviewer found sound the 2 + 2 cycle latencies against the released RTL,
 one reservation a granted lane given exactly those latencies, the fall of a

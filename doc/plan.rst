@@ -1120,45 +1120,51 @@ testbench's lane stagger. The return path model therefore gained 61 cases off
 that stagger (a trailing lane up to 64 cycles behind, mixed requested lines, a
 137-cycle sub-block), of which that store misses 53, and once lines are held
 the page period does not recover. Release 1.1 instead keeps the lanes within
-a bounded lead with a command gate, and gives the free list eight more slots
-held in line registers beside the return buffer's macros. The model meets all
-115 cases with a shared store of 8 lines at every bound on the lanes' lead
-from 18 to 28 cycles, where a store of two lines a lane holds only at 18.
+a bounded lead with a command gate, and gives the free list ten more slots
+held in line registers beside the return buffer's macros.
 
-The free list has 72 slots. Slots 0 to 63 are the register files' word
-addresses, and slots 64 to 71 are eight line registers. Each column pair keeps
-its 16 bytes of the eight stored lines (1,024 flops a pair) next to its two
-macros and writes them from the pair's own write bus, so the store adds no
-net across the spine. A read of a stored line selects, at each pair, the line
-register in place of the macros' read data, with the select registered at the
-read, and the read entry of the host return stage takes either in the cycle
-after the read. A slot is free again in the cycle after its read, and a line
-register is written at the earliest two cycles later, so the captured data
-never changes under the read entry.
+The free list has 74 slots. Slots 0 to 63 are the register files' word
+addresses, and slots 64 to 73 are ten line registers (``STORE_LINES``). Each
+column pair keeps its 16 bytes of the stored lines (1,280 flops a pair) next
+to its two macros and writes them from the pair's own write bus, so the store
+adds no net across the spine. A read of a stored line selects, at each pair,
+the line register in place of the macros' read data, with the select
+registered at the read, and the read entry of the host return stage takes
+either in the cycle after the read. A slot is free again in the cycle after
+its read, and a line register is written at the earliest two cycles after the
+read, so the captured data never changes under the read entry.
 
 The lane's sub-block commands pass through a one-entry register a lane in the
 top. Dispatch loads the fetch of a sub-block when it moves the command into
 that register, as it did on the lane's accept before, so the input is fetched
 as early as in release 1.0.2. The register offers the command of page N+1 to
-its lane only once every lane has been seen to start at least ``GATE_LINES``
-(11) of the 16 lines of page N (first transfers at the top, lines read back
-from the history included), or page N has been returned. The first page after
-an idle block is therefore not gated. A lane's K-th line starts 8 K + 3 cycles
-after its sub-block begins, the top sees it 2 cycles later and the gate opens
-in the next cycle. The lane takes the command and issues its first window L
-cycles after that, about 9 (its parser loads a command 11 cycles before the
-sub-block's first history write at the least, in the testbench's
-``+test=short_tokens``). The lanes' lead therefore settles at 122 - 8 K - L
-cycles, about 25.
+its lane only once every lane has started at least ``GATE_LINES`` (10) of the
+16 lines of page N (first transfers seen at the top, lines read back from the
+history included), or page N has been returned. The first page after an idle
+block is therefore not gated. A lane's K-th line starts 8 K + 3 cycles after
+its sub-block begins and reaches the top 2 cycles later. The count is
+registered, the gate is registered from it, and ``cmd_valid`` is the gate's
+bit of the command's page, so the lane sees the command 2 cycles after the
+K-th start arrives. It issues its first window about 8 cycles after taking a
+command (its parser loads a command 11 cycles before the sub-block's first
+history write at the least, in the testbench's ``+test=short_tokens``). In
+the terms of the return path model (Kington-DCMP reference model, section 5),
+whose gate opens in the cycle after the arrival, the latency L is therefore
+about 10, and the lanes' lead settles at 122 - 8 K - L cycles, about 32.
 
-The return path model (Kington-DCMP reference model, section 5) meets all 115
-cases with the shared store of 8 lines and a gate of 11 lines for every L from
-6 to 16, the slowest at 128.3 cycles a page, and none of the 672 cases of its
-wider sweep misses for L from 6 to 34. With a shorter L a trailing lane is let
-lag by 29 cycles or more and lines are held again, and with a longer one the
-gate delays the bank-pair batches' second page once (128.6 at L = 17). A gate
-of 10 or 12 lines meets every case only for L from 14 to 24 or from 0 to 8.
-On the bank-pair batches and the sustained run the gate never delays a page.
+The return path model follows each lane's parser restart (section 13 b), and
+it judges each case against its lanes' own bound, the cycles a page of the
+slowest lane with every sub-block begun as early as its parser allows (129
+and 130 on the bank-pair streams). With ten line registers and a gate of 10
+lines no case of the 115 exceeds its bound by more than 0.5 for every L from
+7 to 26, and both testbench batches print 128.0 for L from 6 to 16. Eight
+registers and a gate of 11 lines were built first. They held the lead near
+23 cycles, and on the ``bank_pair_far8`` batch, whose lanes start 22 cycles
+apart and drift by a cycle a page, the gate held lane 0 from the second page
+on, and the batch read 128.8 cycles a page in the testbench and in the model.
+Eight registers with a gate of 10 lines meet the cases only at L of 15 and
+16, since lines are held again behind a trailing lane below that, so the
+store grew to ten.
 
 The rules of the slots and the grants are listed below. F is the number of
 free slots, U the number of lines of the returning page without a slot, and H
@@ -1168,27 +1174,29 @@ the number of grants held.
 Item                             Rule
 ===============================  ===============================================================
 first transfer                   the first ``drain_valid`` of a lane after reset or after its
-                                 ``drain_last``; it takes a slot and counts for the grants in
-                                 the cycle in which it reaches the top
+                                 ``drain_last``; it takes a slot in the cycle in which it
+                                 reaches the top
 allocation                       up to four first transfers in one cycle; lane 0 takes the
                                  lowest free slot, lane 1 the lowest one left, lane 2 the
                                  highest and lane 3 the highest one left, which are distinct
                                  because no more lines start than slots are free
+counts                           F, U, H and the gate's counts take a first transfer in the
+                                 cycle after it arrives; a start changes none of F - U - H, and
+                                 in the cycle of its arrival its lane gets no next-page bit
 slot map                         slot, written and error bit of every line of the returning
                                  page and the next one, kept in two banks by page parity; a
-                                 bank is cleared when its page has been returned
-page of a lane's next line       count of first transfers of each line of each lane, modulo 4,
-                                 against the returning page's sequence number
+                                 bank is cleared at its page's last read
+page of a lane's next line       count of first transfers of each line of each lane relative to
+                                 the returning page (0, 1 or 2), lowered when a page returns
 ``drain_free``, returning page   high unless a transfer of the line is on its way (F is never
                                  below U)
 ``drain_free``, next page        high in a lane that holds a grant, unless a transfer of the
                                  line is on its way
 ``drain_free``, later pages      low
-grant                            a lane that has a line of the next page to start is granted
-                                 while F - U - H is at least one; a granted lane holds one slot
-                                 until its first transfer arrives, or until three cycles after
-                                 its bits fall; every grant ends when the returning page has
-                                 been returned
+grant                            a lane with a line of the next page to start, whose record
+                                 is present, is granted while F - U - H is at least one; a
+                                 granted lane holds one slot until its next-page start arrives
+                                 or the returning page has been returned
 grant order                      the lane of the next page's requested line first while that
                                  line waits, then the lanes in ascending order (the next page's
                                  host order)
@@ -1196,12 +1204,25 @@ read address                     the slot of the next line to send is looked up 
                                  a cycle ahead, as its written bit is
 gate                             a lane's command of page N+1 is offered once every lane has
                                  started ``GATE_LINES`` lines of page N or page N has been
-                                 returned; the gate's state is a register
+                                 returned
 ===============================  ===============================================================
 
-The lane is unchanged and its signed-off database is reused. The store and
-the free list add about 4,100 and 1,300 flops, which takes the top from 71.4%
-to about 74% of its core against the 75% limit.
+The plan let a grant end three cycles after its bits fall. A grant never
+falls in the RTL before its start or the page's return, and the return path
+model, run with a check for such a fall on all 115 cases, found none, so the
+RTL has no such timer and an assertion checks that no grant is held by a
+lane with no next-page line to start. Assertions in the RTL check F = the
+free list's count, F at least U + H, no more starts in a cycle than free
+slots, every allocated slot free and not holding an unread line, no slot
+taken by two lanes, every read slot owned, every start of the returning or
+next page, every next-page start under a grant, and no ``drain_free`` bit of
+a page after the next. Each was seen to fire on a broken copy of the RTL.
+
+The lane is unchanged and its signed-off database is reused. Return ordering
+grows from 337 to 1,672 flops and the return buffer from 556 to about 5,200
+with its line registers (section 3.9). The top's placed cells cover 76% of
+its core on the first placement (85,161 um\ :sup:`2`), against 71.4% at release
+1.0.2 and the 75% planned (section 8).
 
 13 Known limits
 ===============
@@ -1213,15 +1234,28 @@ then cut before it, so streams of such tokens decode below the rate. The
 testbench decodes 4-byte far matches correctly in ``+test=offsets`` and
 ``+test=far_pairs`` but does not measure their rate.
 
-(b) A stream whose far sources keep a history bank busy in every cycle leaves
-that bank no idle read port. Lines held behind the host order are then read
-back only between sub-blocks, and a lane waits before its next sub-block. The
-two streams of the review's case R1 (every far source at byte 7 of a word 4q,
-so banks 0 and 1 are read in every cycle) decode each sub-block in 128 cycles
-but take 189.8 and 190.4 cycles a page (``+test=short_tokens``, figures
-``bank_pair_far8_page_cycles`` and ``bank_pair_4_5_page_cycles``), so the
-block misses 32 bytes a cycle on them. Section 12.1 gives the fix and its
-figures.
+(b) A lane begins a sub-block one cycle after the last window of the one
+before it only when its parser has no input chunk left to drop. The parser
+loads the next command about 10 cycles before the last history write and
+issues the first window 8 cycles later, plus one cycle for each 16-byte chunk
+that it drops after the load (the rest of the finished sub-block's last beat,
+and the new sub-block's first chunk when ``cmd_skip`` is 16 or more). On the
+two streams of the review's case R1, whose sub-blocks all have one coded
+length, lanes 1 to 3 of ``bank_pair_far8`` therefore begin a sub-block every
+129 cycles and lane 1 of ``bank_pair_4_5`` every 130, although each decodes
+in 128. Over the testbench's six-page batches, whose lanes start up to 22
+cycles apart, the command gate of section 12.2 lets the lanes drift, and both
+figures read 128.0. On long runs of these streams the block returns a page
+every 129 or 130 cycles (directed test FL2, section 12.2), 31.8 or 31.5 bytes
+a cycle. The sustained run is not affected, because its parser finishes 7 to
+23 cycles before the copy. The lane is signed off and unchanged in release
+1.1, so this stays open.
+
+Release 1.0.2 had a larger loss on the same streams, which release 1.1
+removes. A stream whose far sources keep a history bank busy in every cycle
+leaves that bank no idle read port. Lines held behind the host order were
+then read back only between sub-blocks, and a lane waited before its next
+sub-block, so the streams took 189.8 and 190.4 cycles a page (run S38).
 
 The held lines of the second page of the ``bank_pair_far8`` batch (requested
 line 40) are listed below. They were traced in ``+test=short_tokens`` with the
