@@ -1396,6 +1396,13 @@ File                                   Change                                   
                                        register-port reset                         ``reg_clk`` cycle of ``reg_rst_n``
                                                                                    (found while writing the reset rules of
                                                                                    the interface specification)
+``dcmp_return_order.sv``,              release 1.1: return buffer slots from a     goals ``bench_bank_pair_far8_page_cycles``
+``dcmp_return_buffer.sv``              free list of 74 (ten line registers at      and ``bench_bank_pair_4_5_page_cycles`` at
+                                       the column pairs), slot maps, grants of     189.8 and 190.4 against 128 (run S38;
+                                       F - U - H in host order (section 12.2)      known limit (b) of release 1.0.2)
+``dcmp_command_gate.sv`` (new),        release 1.1: command register a lane,       held lines without recovery off the
+``dcmp_dispatch.sv``, ``dcmp.sv``      offered once every lane has started 10      testbench's lane stagger (design review,
+                                       lines of the page before                    R11-1; return path model, 53 of 61 cases)
 =====================================  ==========================================  =============================================
 
 The outlines follow from synthesis, as sections 7.1 and 7.2 derive them. The
