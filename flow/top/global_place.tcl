@@ -76,6 +76,21 @@ proc hold_beside_pins {prefix pin_names inset} {
     if {![llength $held]} {
         error "global_place: no instance of $prefix"
     }
+
+    # The test-mode bypass after the second stage goes with them
+    foreach inst $held {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set gate [$load getInst]
+                if {[$load isInputSignal] && [lsearch -exact $held $gate] < 0 && ![[$gate getMaster] isBlock]} {
+                    $gate setLocation $x $y
+                    $gate setPlacementStatus FIRM
+                    lappend held $gate
+                }
+            }
+        }
+    }
     return $held
 }
 

@@ -386,8 +386,18 @@ module dcmp_return_order #(
   logic [3:0] ahead [4];
   logic [2:0] rank [4];
 
-  assign requested_lane  = next_first[5:4];
-  assign requested_waits = on_next[requested_lane][next_first[3:0]];
+  // The grant order comes from the cycle before, which only delays a
+  // change of order by a cycle, while the counts that keep the grants
+  // within the free slots stay current.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      requested_lane  <= 2'd0;
+      requested_waits <= 1'b0;
+    end else begin
+      requested_lane  <= next_first[5:4];
+      requested_waits <= on_next[next_first[5:4]][next_first[3:0]];
+    end
+  end
 
   always_comb begin
     hold_count = 3'd0;
