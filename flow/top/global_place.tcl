@@ -77,6 +77,32 @@ proc hold_beside_pins {prefix pin_names inset} {
         error "global_place: no instance of $prefix"
     }
 
+    # So do the gates in front of each pin, up to three levels back to the
+    # first flop
+    foreach name $pin_names {
+        set front [list [[$block findBTerm $name] getNet]]
+        for {set level 0} {$level < 3} {incr level} {
+            set behind {}
+            foreach net $front {
+                foreach iterm [$net getITerms] {
+                    set gate [$iterm getInst]
+                    set master [$gate getMaster]
+                    if {![$iterm isOutputSignal] || [$master isBlock] || [$master isSequential]} continue
+                    if {[lsearch -exact $held $gate] >= 0} continue
+                    $gate setLocation $x $y
+                    $gate setPlacementStatus FIRM
+                    lappend held $gate
+                    foreach input [$gate getITerms] {
+                        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                            lappend behind [$input getNet]
+                        }
+                    }
+                }
+            }
+            set front $behind
+        }
+    }
+
     # The test-mode bypass after the second stage goes with them
     foreach inst $held {
         foreach iterm [$inst getITerms] {
