@@ -1358,6 +1358,15 @@ even when the lane never saw the bit high. ``make model`` checks that the
 model fails without the reservation, without the fall and with bits for the
 later page.
 
+A fourth model checks the grants cycle by cycle with the block's latencies
+and the counting of section 12.2, in which a first transfer counts in the
+cycle after it arrives and its lane gets no next-page bit in the arrival
+cycle (Kington-DCMP protocol models, section 6). It fails with one more
+register on the first transfer's path to the top, without the withheld bits
+in the arrival cycle, and with a reservation of a withdrawn grant that ends
+two cycles after its bits fall. The RTL never withdraws a grant, so the
+last rule holds there without a timer.
+
 15 RTL freeze
 =============
 
