@@ -82,6 +82,13 @@ T15    dcmp         GDS                  +18.8       0           -2.1       0   
                                                                                                release 1.0.2
 E7     dcmp         ECO on T15           +35.6       0           +3.1       --          0      identical to E5;
                                                                                                release 1.0.2
+T16    dcmp         placement, release   -157.1      -8,431      --         --          --     75% of the core;
+                    1.1 RTL draft                                                              8 line registers
+T17    dcmp         global route, 10     -156.6      -299        --         0           --     76%; two port gates
+                    registers                                                                  only
+T18    dcmp         placement, 3343af1   -93.6       -2,225      --         --          --     76%
+T19    dcmp         placement, 8e55945   -62.5       -62.5       --         --          --     76%
+T20    dcmp         placement, 50b3dd4   -9.4        -9.6        --         --          --     85,198 um², 76%
 =====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
 
 2 Sign-off command runs
@@ -174,6 +181,14 @@ S44    dcmp, whole, on E7, release 1.0.2        SIGNOFF PASS: 29 checks pass; se
        build                                    drop 0.96% and 1.15%, 373.3 mW
 S45    dcmp_lane, ``--release`` at daac3dc      SIGNOFF PASS: 28 checks pass, figures as S43
 S46    dcmp, ``--release`` at daac3dc           SIGNOFF PASS: 29 checks pass, figures as S44
+S47    dcmp, lock, design and bench, 10         FAIL: ``+test=resets`` at 56495.5 ns, a testbench race
+       registers and gate of 10 lines, gate     (run record "Free-list return path and command gate",
+       in two registers                         section 3); bank-pair figures 128.0 and 128.0
+S48    dcmp, lock, design and bench, RTL of     PARTIAL (3 pass): all 11 runs pass; bank-pair 128.0 and
+       3343af1                                  128.0, far_aligned 128.1
+S49    dcmp, lock, design, bench, coverage,     PARTIAL (5 pass): lines 99.2%, branches 98.6%, mutants
+       mutants at 3343af1 (``make ci``'s set)   26/30 and 17/20
+S50    dcmp, lock, design and bench at 8e55945  PARTIAL (3 pass): figures as S48
 =====  =======================================  ==========================================================
 
 3 Run records
@@ -194,5 +209,6 @@ and release 1.0 (runs L15, T12, S24 to S31, ``release_1_0.rst``), and the
 top's clock balance, its ECO database and release 1.0.1 (runs L16, T13,
 S32 to S40, ``release_1_0_1.rst``), and the tree stage's divergence, the
 ECO stage's move set and release 1.0.2 (runs D1 to D6, T14, E4 on, S41 on,
-``release_1_0_2.rst``).
+``release_1_0_2.rst``), and the free-list return path and command gate of
+release 1.1 (runs T16 on, S47 on, ``release_1_1.rst``).
 ``signoff.csv`` is written by the sign-off command's ``--record`` option.

@@ -1,0 +1,148 @@
+.. ======================================================================
+.. release_1_1.rst   free-list return path and command gate
+.. ======================================================================
+
+=====================================================================
+Run record: free-list return path and command gate (T16 on, S47 on)
+=====================================================================
+
+1 Summary
+=========
+
+Release 1.0.2 took 189.8 and 190.4 cycles a page on the two bank-pair
+streams of the testbench's ``+test=short_tokens`` (run S38), because lines
+held behind the host order waited for the return buffer slot of their line
+number and were read back from the history only between sub-blocks. The
+return path of release 1.1 gives slots from a free list of 74 (64 register
+file words and ten line registers), and a command gate keeps the lanes'
+lead at about 32 cycles (design specification, section 12.2). On the RTL of
+commit 8e55945 all eleven testbench runs pass with both bank-pair figures at
+128.0 (run S50). The top was then placed again on the reused lane (runs T16
+to T20). The top was not taken through routing and sign-off in this record
+unless section 6 says so, and release 1.1 is not signed off.
+
+2 Before: held lines
+====================
+
+The held-line timeline of a ``bank_pair_far8`` page of release 1.0.1 is in
+the design specification, section 13 (b). From the batch's second page lane 3
+holds its lines 48 to 51 behind the host order, because their slots still
+hold the first page's lines of the same numbers, and reads them back only
+between sub-blocks. From the fifth page every line is held, and the pages
+take 200 to 210 cycles.
+
+3 Sizing the change
+===================
+
+The return path model (Kington-DCMP reference model, section 5) chose the
+store and the gate, and the testbench corrected it twice.
+
+=====================================  =============  =============  ====================================
+RTL                                    far8           4_5            Notes
+=====================================  =============  =============  ====================================
+release 1.0.2 (run S38)                189.8          190.4          lines held, read back late
+8 line registers, gate of 11 lines,    128.8          128.0          gate holds lane 0 to lanes 1 to 3
+gate in two registers                                                from the second page
+10 line registers, gate of 10 lines,   128.0          128.0          ``+test=resets`` fails (run S47),
+gate in two registers                                                see below
+10 line registers, gate of 10 lines,   128.0          128.0          all 11 runs pass (runs S48, S50)
+``cmd_valid`` from the gate's flop
+=====================================  =============  =============  ====================================
+
+The first cause was not in the return path. Lanes 1 to 3 of
+``bank_pair_far8`` and lane 1 of ``bank_pair_4_5`` begin each sub-block two
+or three cycles after the last window of the one before, because the parser
+drops the rest of the finished sub-block's last beat and, for a skip of 16
+bytes or more, the new one's first chunk after it loads the command. Those
+lanes run 129 and 130 cycles a sub-block (design specification, section
+13 b). Release 1.0.2 showed the same intervals behind its held lines. With
+eight registers the model needed a gate of 11 lines, which holds the lead
+near 23 cycles, and the lanes of the far8 batch start 22 cycles apart and
+drift by one a page, so the gate held lane 0 back from the second page on.
+The model then gained the parser restart and reproduced 128.8. A gate of 10
+lines allows a lead of about 32 cycles, which the batch does not reach, and
+needs ten registers to absorb a trailing lane (section 12.2).
+
+Run S47 failed ``+test=resets`` at 56495.5 ns: the testbench saw
+``host_req_ready`` high at a clock edge with ``rst_n`` low. The testbench
+drops ``rst_n`` at times drawn from a ``reg_clk`` of 10.03 ns, and here it
+fell on the very ``clk`` edge at which the testbench samples the ports, so
+the check read the port before the asynchronous reset had reached it. The
+design's ports fall in the same time step. The RTL of S47 drove
+``cmd_valid`` from a third flop after the count; with the gate's bit
+selected straight from its flop the command reaches the lane a cycle
+earlier, the testbench's later draws fall elsewhere, and all eleven runs
+pass (S48). The race stays in the locked testbench and can be met again by
+any change of the block's cycle timing.
+
+4 Page figures before and after
+===============================
+
+The figures of the testbench and of the directed bench (``tests/directed``)
+are listed below, before (runs S38 and S44, release 1.0.2) and after (runs
+S48 and S50, and ``make check-directed`` at 8e55945).
+
+===========================================  ==============  ==============
+Figure                                       Release 1.0.2   Release 1.1
+===========================================  ==============  ==============
+``page_cycles`` (sustained run)              128.0           128.0
+``sparse_page_cycles``                       128.0           128.0
+``far_aligned_page_cycles``                  128.1           128.1
+``bank_pair_far8_page_cycles``               189.8           128.0
+``bank_pair_4_5_page_cycles``                190.4           128.0
+every bytes-a-cycle figure (8)               8.00            8.00
+directed FL2, ``bank_pair_far8``, lines      194.6 to 194.9  128.0 to 129.0
+15 to 63, pages 3 to 10
+directed FL2, ``bank_pair_4_5``, lines       192.8 to 195.8  128.0 to 130.0
+15 to 63, pages 3 to 10
+directed gate test (slow sub-block ahead     203.9 to 204.2  128.0 to 129.0
+of bank-pair pages)
+===========================================  ==============  ==============
+
+The ``far_aligned`` figure is not moved by the change (design
+specification, section 12). FL2 and the gate test stay failing at 129 and
+130 cycles a page, with no line held, for the parser restart above.
+
+5 Top cells by unit
+===================
+
+The units of the top at release 1.0.2 and at commit 8e55945 are listed below
+(``scripts/unit_cells``, hierarchy kept).
+
+===================  =================  =================
+Unit                 1.0.2 cells/flops  1.1 cells/flops
+===================  =================  =================
+dispatch             1,140 / 253        1,171 / 255
+command gate         --                 480 / 104
+return buffer        2,193 / 556        30,568 / 5,713
+return ordering      2,186 / 337        13,206 / 1,677
+other units          39,006 / 7,930     39,013 / 7,930
+flat netlist         44,366 / 9,075     85,415 / 15,673
+===================  =================  =================
+
+6 Placement of the top
+======================
+
+Every run below reuses the routed lane of release 1.0.2 and the frozen
+outline, spine and channels. Timing is at SS with ideal clocks.
+
+=====  ==============================  ========  =========  =====  =================================================
+Run    RTL and flow                    WNS (ps)  TNS (ps)   Util.  Worst paths
+=====  ==============================  ========  =========  =====  =================================================
+T16    8 registers, gate of 11         -157.1    -8,431     75%    80 endpoints in ``drain_free``: grants computed
+                                                                   from the same cycle's arrivals (19 levels)
+T17    10 registers, gate of 10,       -104.4    -977       76%    ``host_req_ready``, ``host_rsp_valid``: the
+       grants from flops                                           ports' test-mode bypass placed 100 um away;
+                                                                   ``drain_free`` -41.9
+T18    3343af1                         -93.6     -2,225     76%    as T17; ``drain_free`` -61.7 from the page
+                                                                   return through the 64-way requested-line lookup
+T19    8e55945 (grant order from the   -62.5     -62.5      76%    ``host_req_ready`` only: its AND gate and
+       cycle before, bypass held)                                  buffers 60 ps of wire from the pin
+T20    50b3dd4 (gates in front of      -9.4      -9.6       76%    a lane's ``cmd_valid`` input, one host return
+       the pins held)                                              flop (-0.2)
+=====  ==============================  ========  =========  =====  =================================================
+
+T17 was taken on to global route: no overflow after the router's extra
+iterations (M2 33%, M3 28%, M4 31%), and the repair left only the two port
+gates (-156.6 ps), which T19 and T20 then moved. Its clock tree gave a
+register mean of 451 ps at SS, against 413.8 ps at release 1.0.2.
