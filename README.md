@@ -56,15 +56,29 @@ Since release 1.0.1:
   outlines, and it gives the synthesized cells and flops of every unit of
   both levels (sections 3.9, 4.6, 7.1, 7.2).
 
-After the release commit, on the way to release 1.1 (no RTL or flow change):
-- The top's configuration carries the two bank-pair page periods as goals,
-  pending with their figures (below, Open), so at the current commit the
-  top is not signed off.
-- The return path's cycle model, the free-list Murphi model, the held-line
-  timeline and the review of the change are written (design specification,
-  sections 12.1, 12.2, 13 and 14; design review, section 4).
-- `make ci` runs its three long steps side by side: 21 minutes from a fresh
-  clone with an empty HOME, where it took 38.
+**Release 1.1 is not signed off.** The current commit carries its RTL, which
+removes the bank-pair page period loss, but the top has not yet been built
+through routing and sign-off on it, so the figures above and in the tables
+below are those of release 1.0.2 unless a row names a later run. What the
+current commit adds (run record "Free-list return path and command gate"):
+- Return buffer slots from a free list of 74 (64 register-file words and
+  ten line registers at the column pairs), grants of next-page lines within
+  the free slots, and a command gate that offers a lane page N+1 once every
+  lane has started 10 lines of page N (design specification, section 12.2).
+  The lane is unchanged.
+- All eleven testbench runs pass on that RTL with the two bank-pair figures
+  at 128.0 and 128.0 (189.8 and 190.4 at release 1.0.2), the sustained run
+  at 128.0 and every rate at 8.00 (runs S48, S50). The top's RTL sign-off
+  set of `make ci` passes (run S49: coverage 99.2% and 98.6%, mutants 26 of
+  30 and 17 of 20, at 3343af1).
+- The return path model, now with each lane's parser restart, reproduces
+  the testbench's figures and meets all 115 cases against the lanes' own
+  bound (`make model-test`); a fourth Murphi model checks the grant pipeline
+  cycle by cycle (`make model`); a directed bench (`make check-directed`)
+  checks slot ownership, the grant rules and the gate.
+- The top places at -9.4 ps WNS at SS with 76% of its core (run T20), over
+  the 75% planned.
+- Release 1.0.2 stays buildable from commit daac3dc.
 
 Closed:
 - Specification, interface specification (every port and register, the
@@ -86,20 +100,24 @@ Closed:
 - Hand-off views of both levels (section 5 of the integration notes).
 
 Open:
-- Streams whose far sources keep history banks 0 and 1 busy in every cycle
-  (the review's case R1) decode each sub-block in 128 cycles but take 189.8
-  and 190.4 cycles a page, because lines held behind the host order wait for
-  their return buffer slots and no idle port is left to read them back
-  (design specification, section 13 b). They stand in `signoff/pending` as
-  the top's goals `bench_bank_pair_far8_page_cycles` and
-  `bench_bank_pair_4_5_page_cycles` (added after the release commit, so at
-  the current commit the top is not signed off). Release 1.1 is to remove
-  this with return buffer slots from a free list. Its held-line timeline, its
-  cycle model and its Murphi model are written (design specification,
-  sections 12.1, 12.2, 13 and 14), and its review found six faults, one high:
-  the store of two lines a lane that the cycle model found sufficient holds
-  128 cycles only at the testbench's lane stagger (design review, section 4,
-  R11-1). No RTL of the change is written.
+- Release 1.1: the top on its RTL through the clock tree, routing, the ECO
+  stage and a whole sign-off, `make signoff` from a fresh clone and the
+  release runs are not done. The goals `bench_bank_pair_far8_page_cycles`
+  and `bench_bank_pair_4_5_page_cycles` stay in `signoff/pending` with the
+  figures of release 1.0.2 until a whole sign-off run reads them.
+- On long runs of the bank-pair streams the block returns a page every 129
+  or 130 cycles, because those lanes' parsers begin each sub-block two or
+  three cycles after the last (design specification, section 13 b). The
+  directed tests FL2 and the gate test fail on it and are listed as misses;
+  the testbench's six-page batches read 128.0. The lane is unchanged.
+- The locked testbench's `+test=resets` can sample the ports in the very
+  time step in which `rst_n` falls. One RTL variant of release 1.1 failed on
+  it (run S47); the RTL as committed passes, but any change of the block's
+  cycle timing can meet it again.
+- The top's first placements cover 76% of its core against the 75% planned.
+- Mutant survivors of the top's new draw (run S49): 5, 13, 16 and 23, and
+  control 99, 100 and 102, not yet argued or killed; a reset while a page
+  is held in the line registers is not tested (design review, R11-4).
 - The top's tree stage does not repeat across checkouts (above). Only the
   two results seen have been closed through the ECO stage; another checkout
   may give a third, which the ECO stage has not been shown to close.
@@ -146,7 +164,7 @@ measured, and names the run that gave it, all from the build of release
 | Top outline, channels between lanes | at most 12 um | 388.224 x 290.88 um (112,926.6 um2 against the frozen 112,927), 10.458 um | T15, S44 |
 | Withdrawn 128x64 shape | in no netlist or DEF | none, checked at every stage | L17, T15, E7 |
 | Page period, sustained run | at most 128 cycles | 128.0 | S44 |
-| Page period, bank-pair streams of the review's case R1 | at most 128 cycles (32 bytes a cycle) | 189.8 and 190.4: open, to be removed in release 1.1 | S44 |
+| Page period, bank-pair streams of the review's case R1 | at most 128 cycles (32 bytes a cycle) | 189.8 and 190.4 at release 1.0.2; 128.0 and 128.0 on the RTL of release 1.1, not signed off (129 and 130 on long runs, section 13 b) | S44; S48, S50 |
 | Lane decode rate, sustained run | at least 8 bytes a cycle | 8.00 | S43 |
 | Short-token and far-straddle rates | at least 8 bytes a cycle | 8.00, 8.00 | S43 |
 | History round trip | at most 5 cycles | 5 | S43 |
@@ -173,6 +191,7 @@ clone of commit daac3dc (runs L17, T15 with its ECO run E7).
 | Utilization, skew, insertion | `make check-clocks-lane check-clocks-top` | lane pass (57.7%, 31.0 ps, 216.3 ps, late read clocks 88 to 97 ps in their window of 30 to 130); top pass (utilization 71.4%, skew 68.0 ps, insertion 413.8 ps at SS; FF 62.9 ps) |
 | Channel widths | `make check-channels` | pass: 10.458 um between the lanes |
 | Macro shapes in every netlist and DEF | `make check-shapes` | pass: 38 netlists and DEFs of both levels, none with the withdrawn shape |
+| Directed tests of the release 1.1 return path | `make check-directed` | added after release 1.0.2, not in its run; at 8e55945: 6 passed, 2 failed (FL2 and the gate test at 129 to 130 cycles a page, section 13 b), D3 and D4 stimuli unreached, 96 s |
 
 ## Using the repository
 
@@ -191,7 +210,7 @@ the flow; it may be a link to a larger disk.
 | `make top-eco` | the ECO stage on the routed top: slew, capacitance, setup (35 ps margin, by threshold swaps, sizing and net-splitting buffers only) and hold repair on the extracted parasitics, then up to three passes of the detailed router on every net whose pins or cells changed; its database `6_eco` is the top's final one |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `make cases` | regenerates the test pages in `tests/cases/` and fails if they differ |
-| `make model` | the three Murphi models and the free-list model's three failing variants (outside CI) |
+| `make model` | the four Murphi models, the free-list model's three failing variants and the grant pipeline model's three (outside CI; about 25 minutes at 2 threads) |
 
 A stage is redone when the content of its inputs changes, not their dates.
 `DRT_END_ITER` stops the detailed router after that many rounds.
