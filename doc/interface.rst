@@ -653,7 +653,7 @@ Port                         Dir    Width  Description
 A command describes one sub-block. The lane accepts a command while it decodes
 the previous one. The top fetches a sub-block's input before it offers the
 command, and offers the command of page N+1 only once every lane has started
-at least ``GATE_LINES`` (11) of its lines of page N, or page N has been
+at least ``GATE_LINES`` (10) of its lines of page N, or page N has been
 returned. A lane therefore leads the last one by a bounded number of cycles,
 and on valid pages whose sub-blocks decode in 128 cycles the commands of
 consecutive pages still follow without a gap. A command with ``cmd_error`` or
