@@ -103,8 +103,16 @@ Open:
 - Release 1.1: the top on its RTL through the clock tree, routing, the ECO
   stage and a whole sign-off, `make signoff` from a fresh clone and the
   release runs are not done. The goals `bench_bank_pair_far8_page_cycles`
-  and `bench_bank_pair_4_5_page_cycles` stay in `signoff/pending` with the
-  figures of release 1.0.2 until a whole sign-off run reads them.
+  and `bench_bank_pair_4_5_page_cycles` are met by the testbench on the
+  current RTL and have left `signoff/pending`.
+- The top's mutant bar: 25 of 30 caught against 26 at 8e55945 (`make ci`
+  from a fresh clone), listed in `signoff/pending` as `dcmp:mutants:all`.
+  Survivors 5, 13, 16, 23 and 33 (control: 99, 100, 102, within their bar)
+  are not answered by a test yet. Mutant 33, the tag RAM read in every
+  cycle, was set aside by the command at 3343af1, whose proof of it took
+  0.3 s; at 8e55945 that proof does not finish within its 86 s limit. The
+  locked testbench cannot take new tests, so the bar can only be met at a
+  release by tests that it already has.
 - On long runs of the bank-pair streams the block returns a page every 129
   or 130 cycles, because those lanes' parsers begin each sub-block two or
   three cycles after the last (design specification, section 13 b). The
@@ -115,9 +123,8 @@ Open:
   it (run S47); the RTL as committed passes, but any change of the block's
   cycle timing can meet it again.
 - The top's first placements cover 76% of its core against the 75% planned.
-- Mutant survivors of the top's new draw (run S49): 5, 13, 16 and 23, and
-  control 99, 100 and 102, not yet argued or killed; a reset while a page
-  is held in the line registers is not tested (design review, R11-4).
+- A reset while a page is held in the line registers is not tested (design
+  review, R11-4).
 - The top's tree stage does not repeat across checkouts (above). Only the
   two results seen have been closed through the ECO stage; another checkout
   may give a third, which the ECO stage has not been shown to close.
