@@ -146,3 +146,23 @@ T17 was taken on to global route: no overflow after the router's extra
 iterations (M2 33%, M3 28%, M4 31%), and the repair left only the two port
 gates (-156.6 ps), which T19 and T20 then moved. Its clock tree gave a
 register mean of 451 ps at SS, against 413.8 ps at release 1.0.2.
+
+T20 went on through the clock tree (WNS -2.5 ps, 76.5% of the core with
+the tree) to global route, which ended with no overflow, as listed below,
+and a repaired setup WNS of -25.9 ps (80 endpoints, -28.5 ps in all, the
+worst a lane's scan input). Before that repair the worst path was the
+host return's read entry behind the line registers' read select, at
+-216.7 ps. The tree's register mean rose to 451.8 ps, from 379.7 ps at
+release 1.0.2, and the return buffer's stage registers reach 469 ps, over
+the 450 ps planned (design specification, section 8).
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1071569        359689           33.57%             0 /  0 /  0
+    M3             1404811        403716           28.74%             0 /  0 /  0
+    M4             1079654        345346           31.99%             0 /  0 /  0
+    M5             1068480        102832            9.62%             0 /  0 /  0
+    M6              789422        150942           19.12%             0 /  0 /  0
+    M7              762065         15793            2.07%             0 /  0 /  0
+    Total          6176001       1378318           22.32%             0 /  0 /  0
