@@ -166,3 +166,48 @@ the 450 ps planned (design specification, section 8).
     M6              789422        150942           19.12%             0 /  0 /  0
     M7              762065         15793            2.07%             0 /  0 /  0
     Total          6176001       1378318           22.32%             0 /  0 /  0
+
+7 Mutants of the top
+====================
+
+The sign-off command's mutant check on the top's RTL caught 26 of 30 at
+3343af1 (run S49), with mutant 33 set aside by the command, and 25 of 30 at
+8e55945 in ``make ci`` from a fresh clone, twice, against a bar of 26. The
+control draw caught 17 of 20 both times (bar 14). The survivors of the
+draw over all modules were studied from the RTL and one mutated simulation.
+None is a completed proof.
+
+====  ==========================================  ===========================================
+No.   Mutant                                      Finding
+====  ==========================================  ===========================================
+5     lane 3's requested-line FIFO steps its      observable as timing only: the FIFO's head
+      write pointer by two                        names the wrong line, so lane 3 reads its
+                                                  held lines back in another order; in
+                                                  ``+test=backpressure`` the held requested
+                                                  line 57 came back 7th and the run passed
+                                                  (its latency check uses streamed lines).
+                                                  A page whose lane-3 sub-block fails from
+                                                  its first token, requesting line 63 after
+                                                  another page, would show it; the locked
+                                                  testbench has no such run
+13    token check, bit 5 of the offset of a       equivalent by reading: the offset is
+      token already in error                      changed only where the match length is
+                                                  forced to 0, and no stage reads it there
+16    a return buffer column read in every        equivalent by reading: the host return
+      cycle                                       stage takes read data only in the cycle
+                                                  after a read
+23    header RAM clocked on the falling edge      equivalent by reading at the cycle: every
+                                                  input comes from rising-edge flops and the
+                                                  data is used a cycle later
+33    tag RAM enabled in every cycle              equivalent by reading: writes set the
+                                                  enable anyway, and a read without a lookup
+                                                  is not used; the command set it aside at
+                                                  3343af1 after a 0.3 s proof, and at
+                                                  8e55945 the same proof stops at its 86 s
+                                                  limit and, by hand, at 600 s
+====  ==========================================  ===========================================
+
+The only RTL change between the two commits adds three flops to return
+ordering, and each of the command's proofs reads the whole design, so a
+change anywhere changes the problem the proof solves. The bar stays open in
+``signoff/pending``, since the locked testbench takes no new test.
