@@ -156,6 +156,17 @@ host return's read entry behind the line registers' read select, at
 release 1.0.2, and the return buffer's stage registers reach 469 ps, over
 the 450 ps planned (design specification, section 8).
 
+The stage's hold repair then found 1,670 endpoints (worst -87.2 ps, scan
+inputs of the landing FIFOs) and left -22.7 ps with 34 buffers. After the
+incremental route that follows it and the antenna repair (no violation),
+the stage's last report read -1,805.3 ps at SS (TNS -135,686 ps): lane 0's
+``drain_free[11]`` input is driven through an ``INVx1`` that sees 114.5 fF
+and a 1,805 ps edge, although it stands 31 um from the buffer that it
+drives, and the return buffer's write data show the same (-1,441 ps). The
+global route estimate of those nets after the incremental route is the
+suspect; it was not diagnosed in this session, and detailed routing was
+started on that database only to see whether the routed wires agree.
+
 ::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
