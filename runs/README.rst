@@ -89,6 +89,8 @@ T17    dcmp         global route, 10     -156.6      -299        --         0   
 T18    dcmp         placement, 3343af1   -93.6       -2,225      --         --          --     76%
 T19    dcmp         placement, 8e55945   -62.5       -62.5       --         --          --     76%
 T20    dcmp         placement, 50b3dd4   -9.4        -9.6        --         --          --     85,198 um², 76%
+T20    dcmp         global route         -1,805      -135,686    -22.7      0           --     -25.9 after setup
+                                                                                               repair; see record
 =====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
 
 2 Sign-off command runs
