@@ -77,7 +77,11 @@ current commit adds (run record "Free-list return path and command gate"):
   cycle by cycle (`make model`); a directed bench (`make check-directed`)
   checks slot ownership, the grant rules and the gate.
 - The top places at -9.4 ps WNS at SS with 76% of its core (run T20), over
-  the 75% planned.
+  the 75% planned, and its clock tree and global route hold -2.5 ps and,
+  after setup repair, -25.9 ps with no overflow. After the hold repair and
+  the incremental route that follow, the stage reports -1,805 ps on a few
+  nets whose drivers see over 100 fF across some 30 um; that is not
+  diagnosed, and the top has not been routed on this RTL.
 - Release 1.0.2 stays buildable from commit daac3dc.
 
 Closed:
