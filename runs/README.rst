@@ -91,6 +91,10 @@ T19    dcmp         placement, 8e55945   -62.5       -62.5       --         --  
 T20    dcmp         placement, 50b3dd4   -9.4        -9.6        --         --          --     85,198 um², 76%
 T20    dcmp         global route         -1,805      -135,686    -22.7      0           --     -25.9 after setup
                                                                                                repair; see record
+T20    dcmp         final (routed)       -1,332.9    -74,031     -0.9       0           0      long detours near
+                                                                                               the spine edge
+E8     dcmp         ECO on T20           -944.4      -124,090    --         --          --     1,054 resized, 43
+                                                                                               buffers; stopped
 =====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
 
 2 Sign-off command runs

@@ -167,6 +167,18 @@ global route estimate of those nets after the incremental route is the
 suspect; it was not diagnosed in this session, and detailed routing was
 started on that database only to see whether the routed wires agree.
 
+They do. The detailed router needed 40,492 violations in its first pass
+(15,468 for release 1.0.2's T15) and ended with none, and the final stage's
+extraction reads -1,332.9 ps setup (TNS -74,031 ps) and -0.9 ps hold, with
+slews up to 3.9 ns on the same nets. The guides of lane 0's
+``drain_free[11]`` net run from y 137 um to 285 um for two cells 31 um
+apart, so the router detoured it around crowded tracks near the lanes'
+spine edge. The ECO stage (run E8) resized 1,054 cells and split 43 loads
+and left -944.4 ps on 465 endpoints, since sizing cannot shorten such a
+route, and it was stopped while routing those nets again. The top needs
+its spine and the line registers' placement reworked (design review,
+R11-5) before it can close on this RTL.
+
 ::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow

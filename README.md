@@ -80,8 +80,13 @@ current commit adds (run record "Free-list return path and command gate"):
   the 75% planned, and its clock tree and global route hold -2.5 ps and,
   after setup repair, -25.9 ps with no overflow. After the hold repair and
   the incremental route that follow, the stage reports -1,805 ps on a few
-  nets whose drivers see over 100 fF across some 30 um; that is not
-  diagnosed, and the top has not been routed on this RTL.
+  nets whose drivers see over 100 fF across some 30 um. Detailed routing
+  ended with no violation, but its extraction reads -1,332.9 ps setup,
+  because those nets detour around crowded tracks near the lanes' spine
+  edge (lane 0's `drain_free[11]` guides span 148 um of height for cells
+  31 um apart), and the ECO stage left -944.4 ps (run E8, stopped). The
+  spine and the placement of the line registers need rework (design
+  review, R11-5) before the top closes on this RTL.
 - Release 1.0.2 stays buildable from commit daac3dc.
 
 Closed:
