@@ -482,9 +482,10 @@ outcomes given.
      - medium
      - The line registers sit at the column pairs on their write buses,
        with the read select at each pair, so no net crosses the spine.
-     - Top placement with the RTL of the change: 76% of the core; spine
-       congestion and the read path at global route are in the run record
-       of release 1.1
+     - Open. Top run T20 on the RTL of the change: 76% of the core, no
+       global route overflow, but the routed top reads -1,332.9 ps from
+       nets that detour around crowded tracks at the lanes' spine edge
+       (run record of release 1.1, section 6)
    * - R11-6
      - Return ordering's own growth (slot maps, free vector, page counts,
        about 1,200 flops) is left out of the area figure (about 73.7%, not
