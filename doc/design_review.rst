@@ -471,9 +471,15 @@ outcomes given.
      - medium
      - Sections 2.1, 7.4, 8, 9.1 and 9.3 give the rules of release 1.1.
      - The directed bench's ``drain_free`` and gate monitors are written
-       from them. A reset during a page held in the line registers is not
-       tested: the locked testbench's ``+test=resets`` cannot be changed and
-       the directed bench has no reset test (open)
+       from them. Directed test RST resets the core in four trials while
+       the page being returned holds 9 or 10 whole lines in the line
+       registers (stalled host or slow host, alone or with ``reg_rst_n``)
+       and passes its checks: ports low in reset, nothing returned from
+       before it, every one of the 74 slots written again after it, and
+       three pages after it returned whole (Kington-DCMP directed return
+       tests, section 4.1). It resets at four points of a page only.
+       The interface specification's reset table gave 72 free slots and
+       now gives 74
    * - R11-5
      - The stores' place and read path are not shown. At the return buffer
        880 crossing nets use 1,023 tracks (section 7.3), so 512 more nets

@@ -85,7 +85,7 @@ dispatch, fetch       state, commands and the lanes' command          slot addre
                       counts; 32 credits a lane
 memory skid, FIFOs    valid flags, counts                             beat data
 lanes                 every control flop                              input buffer and history macros
-return buffer, order  drain stage valid flags, free list (all 72      line data in the macros and the line
+return buffer, order  drain stage valid flags, free list (all 74      line data in the macros and the line
                       slots free), slot maps, first-transfer counts,  registers
                       grants and reservations, page records and
                       their sequence numbers

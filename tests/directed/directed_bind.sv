@@ -10,7 +10,8 @@
 // DIRECTED_FAULT gives the monitor a wrong view, which one check must
 // report: 1 shows every write of lane 2 into an odd slot as one into the
 // even slot below, 2 adds 4 to GATE_LINES, 3 shows lane 1's drain_free
-// always high, and 4 hides 8 slots.
+// always high, 4 hides 8 slots, and 5 keeps the slots' lines through a
+// core reset.
 
 `ifndef DIRECTED_FAULT
 `define DIRECTED_FAULT 0
@@ -26,8 +27,9 @@
 `ifdef DIRECTED_RELEASE_1_0
 
 bind dcmp directed_monitor #(
-  .SLOTS      (64 - `DIRECTED_HIDDEN),
-  .GATE_LINES (-1)
+  .SLOTS       (64 - `DIRECTED_HIDDEN),
+  .GATE_LINES  (-1),
+  .RESET_FREES (`DIRECTED_FAULT != 5)
 ) u_directed_monitor (
   .clk          (clk),
   .rst_n        (rst_n),
@@ -51,8 +53,9 @@ bind dcmp directed_monitor #(
 `else
 
 bind dcmp directed_monitor #(
-  .SLOTS      (64 + STORE_LINES - `DIRECTED_HIDDEN),
-  .GATE_LINES (GATE_LINES + `DIRECTED_GATE_FAULT)
+  .SLOTS       (64 + STORE_LINES - `DIRECTED_HIDDEN),
+  .GATE_LINES  (GATE_LINES + `DIRECTED_GATE_FAULT),
+  .RESET_FREES (`DIRECTED_FAULT != 5)
 ) u_directed_monitor (
   .clk          (clk),
   .rst_n        (rst_n),

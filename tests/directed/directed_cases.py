@@ -19,7 +19,7 @@ PAGE_BEATS = 128
 NEAR_BYTES = 64
 TRIAL_WORDS = 8
 
-TESTS = ("D1", "D2", "D3", "D4", "D5", "FL1", "FL2", "GATE")
+TESTS = ("D1", "D2", "D3", "D4", "D5", "FL1", "FL2", "GATE", "RST")
 
 
 # ----------------------------------------------------------------------
@@ -201,6 +201,12 @@ def stream_page(case, rng, stream, slow_lane=None):
 #   D4               phase and period of the host pattern, one cycle a period
 #   FL2              stream (0 far8, 1 4_5), requested line
 #   GATE             requested line, leading lane, slow lane
+#   RST              requests before the reset, returns of the first one
+#                    taken before the host slows, host period (0 for a
+#                    stall), reset point (0 after 300 cycles, 1 after a
+#                    line register's read, 2 after a write into one),
+#                    register-port reset too, cycles from release to the
+#                    next request (0 for the first cycle)
 
 def build(name, seed):
     rng = random.Random(f"{name}:{seed}")
@@ -294,6 +300,18 @@ def build(name, seed):
             for _ in range(22):
                 case.ask(stream_page(case, rng, "bank_pair_far8"), line)
             case.trial(first, line, lead, slow_lane)
+
+    elif name == "RST":
+        for lines, returns, period, point, both, gap in (((40, 0), 5, 0, 0, 0, 0),
+                                                         ((0, 20), 20, 0, 0, 1, 50),
+                                                         ((63, 0), 5, 4, 1, 0, 0),
+                                                         ((16, 40), 10, 3, 2, 1, 0)):
+            first = len(case.requests)
+            for line in lines:
+                case.ask(workload_page(case, rng), line)
+            for _ in range(3):
+                case.ask(workload_page(case, rng), rng.randrange(PAGE_LINES))
+            case.trial(first, len(lines), returns, period, point, both, gap)
 
     else:
         raise ValueError(f"unknown test {name}")

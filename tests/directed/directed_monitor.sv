@@ -7,7 +7,8 @@
 module directed_monitor #(
   parameter int SLOTS        = 64,
   parameter int GATE_LINES   = -1,
-  parameter int FREE_LATENCY = 2
+  parameter int FREE_LATENCY = 2,
+  parameter bit RESET_FREES  = 1
 ) (
   input logic        clk,
   input logic        rst_n,
@@ -77,6 +78,13 @@ module directed_monitor #(
   bit     read_ended_page [MAX_SLOTS];
   longint read_cycle [MAX_SLOTS];
 
+  // Slots across a core reset, which frees every slot
+  int     epoch;
+  bit     reset_before;
+  int     owner_epoch [MAX_SLOTS];
+  bit     held_at_reset [MAX_SLOTS];
+  bit     used [MAX_SLOTS];
+
   int     read_count;
   int     started_unread;
   int     page_started [MAX_PAGES];
@@ -94,7 +102,7 @@ module directed_monitor #(
     return (position - 1 < requested) ? position - 1 : position;
   endfunction
 
-  function automatic void reset_state();
+  function automatic void reset_state(input bit keep_slots);
     for (int lane = 0; lane < 4; lane++) begin
       first_next[lane]      = 1;
       line_slot[lane]       = -1;
@@ -111,10 +119,18 @@ module directed_monitor #(
       end
     end
     for (int slot = 0; slot < MAX_SLOTS; slot++) begin
-      owned[slot]           = 0;
-      was_read[slot]        = 0;
-      read_ended_page[slot] = 0;
+      if (!keep_slots) begin
+        owned[slot]           = 0;
+        was_read[slot]        = 0;
+        read_ended_page[slot] = 0;
+      end
+      used[slot] = 0;
     end
+    if (!keep_slots) begin
+      held_slots = 0;
+    end
+    most_held  = held_slots;
+    slots_used = 0;
     for (int page = 0; page < MAX_PAGES; page++) begin
       page_started[page]   = 0;
       page_end_cycle[page] = -1;
@@ -132,8 +148,13 @@ module directed_monitor #(
   endfunction
 
   initial begin
-    cycle = 0;
-    reset_state();
+    cycle        = 0;
+    epoch        = 0;
+    reset_before = 0;
+    reset_state(0);
+    for (int slot = 0; slot < MAX_SLOTS; slot++) begin
+      held_at_reset[slot] = 0;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -274,9 +295,21 @@ module directed_monitor #(
     end
 
     if (queue_first[lane][head]) begin
-      if (owned[slot]) begin
+      if (owned[slot] && owner_epoch[slot] != epoch) begin
+        reset_slot_errors++;
+        fail(CHECK_SLOTS, $sformatf("page %0d line %0d written into slot %0d, which holds page %0d line %0d from before the reset",
+                                    page, line, slot, owner_page[slot], owner_line[slot]));
+      end else if (owned[slot]) begin
         fail(CHECK_SLOTS, $sformatf("page %0d line %0d written into slot %0d, which holds page %0d line %0d not yet read",
                                     page, line, slot, owner_page[slot], owner_line[slot]));
+      end else begin
+        held_slots++;
+        most_held = (held_slots > most_held) ? held_slots : most_held;
+      end
+      if (!used[slot]) begin
+        used[slot] = 1;
+        slots_used++;
+        reset_reuses += held_at_reset[slot] ? 1 : 0;
       end
       if (was_read[slot]) begin
         least_write_gap[kind] = (cycle - read_cycle[slot] < least_write_gap[kind]) ? int'(cycle - read_cycle[slot])
@@ -295,6 +328,7 @@ module directed_monitor #(
       owner_line[slot]      = line;
       owner_page[slot]      = page;
       owner_transfers[slot] = 1;
+      owner_epoch[slot]     = epoch;
       line_slot[lane]       = slot;
     end else if (slot != line_slot[lane]) begin
       fail(CHECK_SLOTS, $sformatf("transfer of page %0d line %0d written into slot %0d, its first went to slot %0d",
@@ -311,6 +345,7 @@ module directed_monitor #(
     int slot;
     slot = int'(read_slot);
     if (slot < MAX_SLOTS) begin
+      held_slots -= owned[slot] ? 1 : 0;
       owned[slot]           = 0;
       was_read[slot]        = 1;
       read_cycle[slot]      = cycle;
@@ -388,7 +423,13 @@ module directed_monitor #(
     bit later [4];
     cycle <= cycle + 1;
     if (!rst_n) begin
-      reset_state();
+      if (reset_before) begin
+        for (int slot = 0; slot < MAX_SLOTS; slot++) begin
+          held_at_reset[slot] = owned[slot];
+        end
+        epoch++;
+      end
+      reset_state(!RESET_FREES);
     end else begin
       if (read_enable) begin
         check_read();
@@ -429,6 +470,7 @@ module directed_monitor #(
       end
       grant_page = returning();
     end
+    reset_before = rst_n;
   end
 
 endmodule

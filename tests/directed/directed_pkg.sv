@@ -46,6 +46,14 @@ package directed_pkg;
   int least_write_gap [2];
   int stored_lines;
 
+  // Slots across a core reset. The monitor restarts most_held and
+  // slots_used at each reset.
+  int held_slots;
+  int most_held;
+  int slots_used;
+  int reset_reuses;
+  int reset_slot_errors;
+
   function automatic void clear();
     for (int check = 0; check < CHECKS; check++) begin
       failures[check] = 0;
@@ -67,7 +75,9 @@ package directed_pkg;
       start_before_end[kind] = 0;
       least_write_gap[kind]  = 1 << 30;
     end
-    stored_lines = 0;
+    stored_lines      = 0;
+    reset_reuses      = 0;
+    reset_slot_errors = 0;
   endfunction
 
   function automatic void fail(input check_e check, input string message);

@@ -4,6 +4,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef DIRECTED_FAULT
+`define DIRECTED_FAULT 0
+`endif
+
 module directed_tb;
 
   import directed_pkg::*;
@@ -15,6 +19,13 @@ module directed_tb;
   localparam int  WAIT_LIMIT        = 4000;
   localparam real PAGE_CYCLES_LIMIT = 128.5;
   localparam int  RESET_CYCLES      = 16;
+  localparam real REGISTER_RESET_NS = 40.0;
+
+  // DIRECTED_FAULT gives the bench a wrong view of a core reset: 6 counts
+  // a request offered in its last cycle as lost in it, and 7 sees its
+  // release one clk edge late
+  localparam bit  OFFER_LOST_FAULT  = `DIRECTED_FAULT == 6;
+  localparam int  LATE_RELEASE      = (`DIRECTED_FAULT == 7) ? 1 : 0;
 
   // ------------------------------------------------------------------
   // Clocks, reset and design
@@ -23,6 +34,7 @@ module directed_tb;
   logic clk;
   logic reg_clk;
   logic rst_n;
+  logic reg_rst_n;
 
   initial begin
     clk = 1'b0;
@@ -62,7 +74,7 @@ module directed_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .reg_clk        (reg_clk),
-    .reg_rst_n      (rst_n),
+    .reg_rst_n      (reg_rst_n),
     .host_req_valid (host_req_valid),
     .host_req_ready (host_req_ready),
     .host_req_data  (host_req_data),
@@ -204,6 +216,14 @@ module directed_tb;
   longint first_return_cycle [MAX_REQUESTS];
   bit     completed [MAX_REQUESTS];
 
+  // Requests lost in a core reset, and the clk edges since its release
+  bit     reset_grace;
+  int     release_edges;
+  int     returns_lost;
+  int     stale_returns;
+  bit     lost [MAX_REQUESTS];
+  int     accept_edge [MAX_REQUESTS];
+
   initial begin
     cycle          = 0;
     progress_cycle = 0;
@@ -213,6 +233,10 @@ module directed_tb;
     host_phase     = 0;
     offer_active   = 0;
     return_index   = 0;
+    reset_grace    = 0;
+    release_edges  = 0;
+    returns_lost   = 0;
+    stale_returns  = 0;
     host_req_valid = 1'b0;
     host_req_data  = '0;
     host_rsp_ready = 1'b0;
@@ -234,11 +258,26 @@ module directed_tb;
     end
   endfunction
 
+  function automatic bit stale_return();
+    for (int request = 0; request < request_count; request++) begin
+      if (lost[request] && host_rsp_tag == request_words[request][63:48]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A transfer on the first edge after rst_n falls lies within the port
+  // gates' 1 ns, so it counts as made before the reset
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (rst_n) begin
+    release_edges = rst_n ? release_edges + 1 : -LATE_RELEASE;
+    if (rst_n || reset_grace) begin
       if (host_rsp_valid && host_rsp_ready) begin
         progress_cycle = cycle;
+        if (returns_lost > 0 && stale_return()) begin
+          stale_returns++;
+        end
         if (outstanding.size() == 0) begin
           return_errors++;
           bench_error($sformatf("return of line %0d tag %h with no request outstanding", host_rsp_line,
@@ -259,10 +298,12 @@ module directed_tb;
       end
       if (host_req_valid && host_req_ready) begin
         progress_cycle = cycle;
+        accept_edge[offer_request] = release_edges;
         outstanding.push_back(offer_request);
         offer_active = 0;
       end
     end
+    reset_grace = 0;
 
     if (!offer_active && offer_queue.size() > 0) begin
       offer_request = offer_queue.pop_front();
@@ -580,6 +621,292 @@ module directed_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Core reset
+  // ------------------------------------------------------------------
+
+  // rst_n is asserted and released 0.3 ns after a clk edge, away from
+  // the edge at which the ports are sampled
+  localparam real RESET_PHASE_NS  = 0.3;
+  localparam real GATE_CLOSE_NS   = 1.0;
+  localparam real FLAGS_RESET_NS  = 3.0;
+  localparam int  READY_EDGE      = 5;
+  localparam int  FILL_CYCLES     = 300;
+  localparam int  FILL_LIMIT      = 800;
+  localparam int  MACRO_SLOTS     = 64;
+
+  bit      reset_watch;
+  realtime reset_time;
+  realtime register_reset_time;
+  int      port_errors;
+  int      host_ready_edge;
+  int      memory_ready_edge;
+
+  initial begin
+    reset_watch         = 0;
+    reset_time          = -1.0e9;
+    register_reset_time = -1.0e9;
+    port_errors         = 0;
+  end
+
+  function automatic void port_error(input string message);
+    port_errors++;
+    bench_error(message);
+  endfunction
+
+  // Handshake outputs between clk edges, where they have settled
+  always @(negedge clk) begin
+    if (reset_watch) begin
+      if (((!rst_n && $realtime - reset_time > GATE_CLOSE_NS) || (rst_n && release_edges < READY_EDGE))
+          && (host_req_ready || host_rsp_valid || mem_req_valid || mem_rsp_ready)) begin
+        port_error($sformatf("%s: host_req_ready %0d host_rsp_valid %0d mem_req_valid %0d mem_rsp_ready %0d",
+                             rst_n ? $sformatf("clk edge %0d after rst_n was released", release_edges)
+                                   : $sformatf("%0.1f ns after rst_n fell", $realtime - reset_time),
+                             host_req_ready, host_rsp_valid, mem_req_valid, mem_rsp_ready));
+      end
+      if (!host_rsp_valid && (host_rsp_last || host_rsp_error)
+          && !(!rst_n && $realtime - reset_time < FLAGS_RESET_NS)) begin
+        port_error($sformatf("host_rsp_last %0d host_rsp_error %0d with host_rsp_valid low, rst_n %0d", host_rsp_last,
+                             host_rsp_error, rst_n));
+      end
+      if (!reg_rst_n && $realtime - register_reset_time > GATE_CLOSE_NS && (reg_ack || reg_rdata != 0)) begin
+        port_error($sformatf("%0.1f ns after reg_rst_n fell: reg_ack %0d reg_rdata %h", $realtime - register_reset_time,
+                             reg_ack, reg_rdata));
+      end
+      if (rst_n && host_ready_edge < 0 && host_req_ready) begin
+        host_ready_edge = release_edges;
+      end
+      if (rst_n && memory_ready_edge < 0 && mem_rsp_ready) begin
+        memory_ready_edge = release_edges;
+      end
+    end
+  end
+
+  // Whole lines in the line registers now, and those of the page being
+  // returned
+  int    held_lines;
+  int    held_returning;
+  string held_first;
+
+  function automatic void note_held_lines();
+    int page;
+    page           = dut.u_directed_monitor.read_count / 64;
+    held_lines     = 0;
+    held_returning = 0;
+    held_first     = "none";
+    for (int slot = MACRO_SLOTS; slot < dut.u_directed_monitor.SLOTS; slot++) begin
+      if (dut.u_directed_monitor.owned[slot] && dut.u_directed_monitor.owner_transfers[slot] == 4) begin
+        held_lines++;
+        if (dut.u_directed_monitor.owner_page[slot] == page) begin
+          if (held_returning == 0) begin
+            held_first = $sformatf("slot %0d line %0d", slot, dut.u_directed_monitor.owner_line[slot]);
+          end
+          held_returning++;
+        end
+      end
+    end
+  endfunction
+
+  // Requests in flight are lost, and the monitor counts pages from the
+  // reset on, so its page 0 becomes request `next`
+  function automatic void drop_requests(input int next);
+    for (int index = 0; index < outstanding.size(); index++) begin
+      lost[outstanding[index]] = 1;
+      returns_lost += 64 - ((index == 0) ? return_index : 0);
+    end
+    if (offer_active) begin
+      lost[offer_request] = 1;
+      returns_lost += 64;
+    end
+    foreach (offer_queue[index]) begin
+      lost[offer_queue[index]] = 1;
+      returns_lost += 64;
+    end
+    outstanding.delete();
+    offer_queue.delete();
+    offer_active = 0;
+    return_index = 0;
+    for (int page = 0; page < MAX_PAGES; page++) begin
+      requested_line[page] = (next + page < request_count) ? int'(request_words[next + page][11:6]) : 0;
+    end
+  endfunction
+
+  // rst_n for its minimum of 16 clk cycles, with reg_rst_n for its own
+  // 4 reg_clk cycles when `register_port` is set. Requests `next` on are
+  // offered from the last cycle of the reset when `offer` is set.
+  task automatic core_reset(input bit register_port, input int next, input int count, input bit offer);
+    @(posedge clk);
+    #(RESET_PHASE_NS);
+    note_held_lines();
+    reset_time        = $realtime;
+    host_ready_edge   = -1;
+    memory_ready_edge = -1;
+    rst_n             = 1'b0;
+    reset_grace       = 1;
+    if (register_port) begin
+      reg_rst_n           = 1'b0;
+      register_reset_time = $realtime;
+      fork
+        begin
+          #(REGISTER_RESET_NS);
+          @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+        end
+      join_none
+    end
+    set_host(HOST_READY);
+
+    @(posedge clk);
+    @(negedge clk);
+    drop_requests(next);
+    #(reset_time + real'(RESET_CYCLES - 1) - $realtime);
+    if (offer) begin
+      send(next, count);
+      if (OFFER_LOST_FAULT) begin
+        lost[next]   = 1;
+        returns_lost += 64;
+      end
+    end
+    #(reset_time + real'(RESET_CYCLES) - $realtime);
+    rst_n          = 1'b1;
+    progress_cycle = cycle;
+  endtask
+
+  // Point 1 is a read of a line register, point 2 a write into one, each
+  // seen between edges so that the reset follows the edge that makes it
+  task automatic wait_reset_point(input int point);
+    int waited;
+    bit seen;
+    if (point == 0) begin
+      wait_clk(FILL_CYCLES);
+      return;
+    end
+    waited = 0;
+    seen   = 0;
+    while (!seen && waited < WAIT_LIMIT && !hung) begin
+      @(negedge clk);
+      waited++;
+      if (point == 1) begin
+        seen = dut.u_directed_monitor.read_enable && dut.u_directed_monitor.read_slot >= MACRO_SLOTS;
+      end else begin
+        for (int pair = 0; pair < 4; pair++) begin
+          seen |= dut.u_directed_monitor.write_enable[pair]
+                  && dut.u_directed_monitor.write_slot[pair] >= MACRO_SLOTS;
+        end
+      end
+    end
+  endtask
+
+  // RST: lines of the returning page held in the line registers, a core
+  // reset in the middle of that page, then pages that need every slot
+  task automatic test_reset();
+    string points [3];
+    string resets;
+    int    first;
+    int    earlier;
+    int    later;
+    int    gap;
+    int    point;
+    int    returns_before;
+    int    returning;
+    int    waited;
+    int    filled;
+    int    written;
+    bit    register_port;
+    bit    valid_at_reset;
+    bit    reached;
+    bit    ready_right;
+    bit    filled_right;
+    int    misses;
+    int    ready_misses;
+    int    fill_misses;
+    points       = '{"after 300 cycles", "after a line register's read", "after a write into a line register"};
+    misses       = 0;
+    ready_misses = 0;
+    fill_misses  = 0;
+    reset_watch  = 1;
+
+    for (int index = 0; index < trial_count; index++) begin
+      first         = trial(index, 0);
+      earlier       = trial(index, 2);
+      later         = trial(index, 1) - earlier;
+      point         = trial(index, 5);
+      register_port = trial(index, 6) != 0;
+      gap           = trial(index, 7);
+
+      set_host(HOST_READY);
+      send(first, earlier);
+      wait_returns(first, trial(index, 3));
+      if (trial(index, 4) == 0) begin
+        set_host(HOST_STALL);
+      end else begin
+        set_host(HOST_PERIODIC, trial(index, 4), 1);
+      end
+      wait_reset_point(point);
+      returns_before = return_index;
+      returning      = (outstanding.size() > 0) ? outstanding[0] : -1;
+      reached        = returning == first && return_index > 0;
+      valid_at_reset = host_rsp_valid;
+      core_reset(register_port, first + earlier, later, gap == 0);
+      reached &= held_returning > 0;
+
+      if (gap > 0) begin
+        wait_clk(gap);
+        send(first + earlier, later);
+      end
+      wait_first_return(first + earlier);
+      set_host(HOST_STALL);
+      waited = 0;
+      while (most_held < dut.u_directed_monitor.SLOTS && waited < FILL_LIMIT && !hung) begin
+        @(posedge clk);
+        waited++;
+      end
+      filled  = most_held;
+      written = slots_used;
+      set_host(HOST_READY);
+      wait_idle();
+
+      ready_right  = host_ready_edge == READY_EDGE && memory_ready_edge == READY_EDGE
+                     && (gap > 0 || accept_edge[first + earlier] == host_ready_edge + 1);
+      filled_right = filled == dut.u_directed_monitor.SLOTS && written == dut.u_directed_monitor.SLOTS;
+      misses       += reached ? 0 : 1;
+      ready_misses += ready_right ? 0 : 1;
+      fill_misses  += filled_right ? 0 : 1;
+      resets = register_port ? "rst_n and reg_rst_n" : "rst_n alone";
+      $display("%s trial %0d: %s %s at return %0d of request %0d, host_rsp_valid %0d; %0d whole lines in line registers, %0d of the returning page (first %s)",
+               test_name, index, resets, points[point], returns_before,
+               returning, valid_at_reset, held_lines, held_returning, held_first);
+      $display("%s trial %0d: host_req_ready and mem_rsp_ready high from edges %0d and %0d after release, request %0d %s on edge %0d, then %0d slots held at once and %0d written",
+               test_name, index, host_ready_edge, memory_ready_edge, first + earlier,
+               (gap == 0) ? "offered from the first cycle, accepted" : $sformatf("offered %0d cycles later, accepted", gap),
+               accept_edge[first + earlier], filled, written);
+      if (!reached) begin
+        unreached("line register held at the reset",
+                  $sformatf("trial %0d: %0d lines of the returning page in line registers, return %0d of request %0d, the trial's first %0d",
+                            index, held_returning, returns_before, returning, first));
+      end
+    end
+    reset_watch = 0;
+
+    report(misses == 0, "stimulus",
+           $sformatf("a whole line of the returning page in a line register at the reset, in the middle of the page: %0d of %0d trials missed",
+                     misses, trial_count));
+    report(port_errors == 0, "ports in reset",
+           $sformatf("handshake outputs low from 1 ns after the assertion to the fourth clk edge after release, flags low with no valid, reg_ack and reg_rdata low in a register-port reset: %0d errors",
+                     port_errors));
+    report(ready_misses == 0, "first cycle after reset",
+           $sformatf("host_req_ready and mem_rsp_ready high from the fifth clk edge after release, and a request offered in the first cycle accepted on the next: %0d of %0d trials missed",
+                     ready_misses, trial_count));
+    report(stale_returns == 0, "no return from before the reset",
+           $sformatf("%0d returns of requests lost in a reset, %0d returns lost", stale_returns, returns_lost));
+    report(reset_slot_errors == 0 && reset_reuses > 0, "slots free after reset",
+           $sformatf("%0d first transfers after a reset into slots that held a line at it, %0d of them into a slot still held",
+                     reset_reuses, reset_slot_errors));
+    report(fill_misses == 0, "free list whole after reset",
+           $sformatf("%0d slots held at once and written after each reset: %0d of %0d trials short", dut.u_directed_monitor.SLOTS,
+                     fill_misses, trial_count));
+  endtask
+
+  // ------------------------------------------------------------------
   // Run
   // ------------------------------------------------------------------
 
@@ -594,6 +921,7 @@ module directed_tb;
   initial begin
     string folder;
     string hang_note;
+    string lost_note;
 
     checks_passed = 0;
     checks_failed    = 0;
@@ -610,7 +938,15 @@ module directed_tb;
     end
     $display("%s: %0d requests in %0d trials", test_name, request_count, trial_count);
 
-    rst_n = 1'b0;
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    fork
+      begin
+        #(REGISTER_RESET_NS);
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    join_none
     wait_clk(RESET_CYCLES);
     @(negedge clk);
     rst_n = 1'b1;
@@ -623,14 +959,17 @@ module directed_tb;
       "D4":        test_withdrawn_grant();
       "FL2":       test_last_lines();
       "GATE":      test_gate();
+      "RST":       test_reset();
       default:     $fatal(1, "unknown test %s", test_name);
     endcase
 
     // Checks of every test
     hang_note = hung ? ", block hung" : "";
-    report(!hung && return_errors == 0 && returns_checked == 64*request_count && u_memory.error_count == 0,
-           "returns", $sformatf("%0d of %0d returns checked against the reference model, %0d wrong, %0d memory errors%s",
-                               returns_checked, 64*request_count, return_errors, u_memory.error_count, hang_note));
+    lost_note = (returns_lost > 0) ? $sformatf(", %0d lost in resets", returns_lost) : "";
+    report(!hung && return_errors == 0 && returns_checked + returns_lost == 64*request_count && u_memory.error_count == 0,
+           "returns", $sformatf("%0d of %0d returns checked against the reference model, %0d wrong, %0d memory errors%s%s",
+                               returns_checked, 64*request_count, return_errors, u_memory.error_count, lost_note,
+                               hang_note));
     report(failures[CHECK_SLOTS] == 0, "slot ownership",
            $sformatf("%0d writes and %0d reads against the slots' owners, %0d errors, %0d lines in slots 64 and up",
                      writes, reads, failures[CHECK_SLOTS], stored_lines));

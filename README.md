@@ -207,7 +207,7 @@ clone of commit daac3dc (runs L17, T15 with its ECO run E7).
 | Utilization, skew, insertion | `make check-clocks-lane check-clocks-top` | lane pass (57.7%, 31.0 ps, 216.3 ps, late read clocks 88 to 97 ps in their window of 30 to 130); top pass (utilization 71.4%, skew 68.0 ps, insertion 413.8 ps at SS; FF 62.9 ps) |
 | Channel widths | `make check-channels` | pass: 10.458 um between the lanes |
 | Macro shapes in every netlist and DEF | `make check-shapes` | pass: 38 netlists and DEFs of both levels, none with the withdrawn shape |
-| Directed tests of the release 1.1 return path | `make check-directed` | added after release 1.0.2, not in its run; at 8e55945: 6 passed, 2 failed (FL2 and the gate test at 129 to 130 cycles a page, section 13 b), D3 and D4 stimuli unreached, 96 s |
+| Directed tests of the release 1.1 return path | `make check-directed` | added after release 1.0.2, not in its run; at the commit that added RST (directed reset test): 7 passed, 2 failed (FL2 and the gate test at 129 to 130 cycles a page, section 13 b), D3 and D4 stimuli unreached, 85 s |
 
 ## Using the repository
 
