@@ -199,18 +199,20 @@ LANE_SKEW_PS    = 60
 LANE_LATENCY_PS = 250
 LANE_READ_LATE_PS = 30:130
 TOP_SKEW_PS     = 80
-TOP_LATENCY_PS  = 450
+TOP_LATENCY_PS  = 470
+LANE_UTILIZATION_PCT = 75
+TOP_UTILIZATION_PCT  = 78
 
 check-clocks-lane:
 	scripts/clock_report $(LANE_FINAL).odb --sdc constraints/dcmp_lane.sdc --spef $(LANE_FINAL).spef \
-	    --max-skew-ps $(LANE_SKEW_PS) --max-latency-ps $(LANE_LATENCY_PS) --max-utilization-pct 75 \
+	    --max-skew-ps $(LANE_SKEW_PS) --max-latency-ps $(LANE_LATENCY_PS) --max-utilization-pct $(LANE_UTILIZATION_PCT) \
 	    --late 'u_history.*/rclk=$(LANE_READ_LATE_PS)' \
 	    --out $(CHECKS)/clocks_lane --threads $(THREADS)
 
 check-clocks-top:
 	scripts/clock_report $(TOP_FINAL).odb --sdc constraints/dcmp.sdc --spef $(TOP_FINAL).spef \
 	    --liberty $(BUILD)/dcmp_lane/views/dcmp_lane_{corner}.lib \
-	    --max-skew-ps $(TOP_SKEW_PS) --max-latency-ps $(TOP_LATENCY_PS) --max-utilization-pct 75 \
+	    --max-skew-ps $(TOP_SKEW_PS) --max-latency-ps $(TOP_LATENCY_PS) --max-utilization-pct $(TOP_UTILIZATION_PCT) \
 	    --out $(CHECKS)/clocks_top --threads $(THREADS)
 
 check-channels:

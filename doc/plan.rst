@@ -716,8 +716,8 @@ channels only, because rows in the edge margins beside the lanes drew logic
 away from its nets and their rails met no strap of one supply.
 
 From west to east the spine holds the host pins and the host return stage,
-the request queue, the return buffer, the header cache macros and dispatch,
-and the fetch and steering logic with the memory pins. The register block
+the request queue, the return buffer, return ordering and dispatch, the fetch
+and steering logic, and the header cache macros with the memory pins. The register block
 sits at the spine's south edge above the south channel, and the four landing
 FIFOs spread over the spine east of the return buffer. The register port,
 clock, reset and scan pins enter on the south edge through the channel
@@ -734,12 +734,19 @@ M9 strap of each supply, since the gap's rails meet the straps only there.
 With 7.84 um gaps, which held a strap of one supply only, the static drop
 reached 1.58% on VDD and 1.69% on VSS (run T7, run record "Second pass to
 GDS and sign-off runs", section 6). The two header cache macros stand upright in the middle of
-the spine's height, east of the return buffer. The tag macro stands on strap
-step 14 with its pins west, and the data macro 3.976 um east of it with its
-pins east. Every spine macro is set across one VDD and one VSS strap of the M9
+the spine's height at its east end, east of the east lanes' pins. The tag
+macro stands on strap step 54 with its pins west, and the data macro 3.976 um
+east of it with its pins east. Up to release 1.0.2 they stood on step 14,
+just east of the return buffer. On the release 1.1 RTL the line registers
+and the east lanes' drains cross that place to the return buffer, and the
+macros took 42 um of the spine's height out of M1 to M4 there: global
+routing crowded M3 and M4 above and below them to 80 to 100% of the tracks
+and detoured nets around them (run T20). At step 54 only the memory nets
+pass them (run T22). Every spine macro is set across one VDD and one VSS strap of the M9
 grid (section 10.2).
 
-The spine macros are placed as listed below (run T13).
+The spine macros are placed as listed below (run T13, the header cache
+from run T22).
 
 ===========================================  ===========  ==========================================
 Macros                                       Orientation  Origins (um)
@@ -748,9 +755,9 @@ return buffer, pairs 0 and 1 (north row)     MY, R0       (27.888, 160.608), (49
                                                           (60.288, 160.608), (81.888, 160.608)
 return buffer, pairs 2 and 3 (south row)     MY, R0       (27.888, 102.240), (49.488, 102.240),
                                                           (60.288, 102.240), (81.888, 102.240)
-header cache tags, ``fakeram7_256x32``,      R0           (103.488, 124.416)
+header cache tags, ``fakeram7_256x32``,      R0           (319.488, 124.416)
 8.36 um by 42 um
-header cache data, ``fakeram_256x64``,       MY           (115.824, 124.416)
+header cache data, ``fakeram_256x64``,       MY           (331.824, 124.416)
 16.72 um by 42 um
 ===========================================  ===========  ==========================================
 
@@ -873,9 +880,25 @@ the lane's ``clk`` pin plus the lane's own insertion delay.
 Figure at SS                           Lane       Top
 =====================================  =========  =========
 skew between clock pins                60 ps      80 ps
-largest insertion delay                250 ps     450 ps
-cells and macros over the core         75%        75%
+largest insertion delay                250 ps     470 ps
+cells and macros over the core         75%        78%
 =====================================  =========  =========
+
+The top's two last targets were 450 ps and 75% up to release 1.0.2, whose
+routed top reached 413.8 ps and 71.4% (run E7). Release 1.1 adds the line
+registers and the grant state to the same frozen outline: 15,603 register
+sinks instead of 9,075, and about 76.6% of the core with its cells placed
+and repaired (run T22, 13,261 um\ :sup:`2` of standard cells, 5,713 of
+them in flops). 75% would leave 11,543 um\ :sup:`2`, less than the release's
+flops and logic before any buffer. The tree gains a level for the added
+sinks: the tree stage's register mean rose from 379.7 ps to 440.6 ps, and
+at global route the top read 445.2 ps on its latest register and 70.6 ps of
+skew at SS (run T22). Two trees with BUFx16f as root and in the
+buffer list, one of them with clusters of 30 sinks, came out 18 to 23 ps
+later (runs T23 and T24). Both targets were therefore raised for release
+1.1: the insertion delay bounds the clock paths' share of on-chip
+variation, which the sign-off's timing counts in full, and the utilization
+leaves 1.4 points of the core to the ECO stage.
 
 8.2 Resets
 ----------

@@ -121,16 +121,22 @@ foreach inst $columns index {0 1 2 3 4 5 6 7} strap_step {0 4 6 10 0 4 6 10} {
     puts [format "floorplan: %-50s %s at (%.3f, %.3f)" [$inst getName] $orientation $x $y]
 }
 
-# Header cache east of the return buffer, upright in the middle of the
-# spine: tags with pins west, data with pins east. The tag macro stands on
-# the strap pattern one gap east of the return buffer. Turned on their side,
-# the corner pin of both macros had no access point (DRT-0073), because
-# their M4 obstruction covers the pin edge and M4 then runs across it.
+# Header cache at the spine's east end, upright in the middle of the
+# spine: tags with pins west, data with pins east. Standing east of the
+# return buffer at strap step 14, the two macros took 42 um of the spine's
+# height out of M1 to M4 right where the drains of the east lanes and the
+# line registers cross to the return buffer, and global routing of the
+# release 1.1 top crowded M3 and M4 above and below them to 80 to 100% of
+# the tracks (run T20). At step 54 they stand east of the east lanes' pins,
+# where only the memory nets cross. Turned on their side, the corner pin of
+# both macros had no access point (DRT-0073), because their M4 obstruction
+# covers the pin edge and M4 then runs across it.
+set header_step 54
 set tag_master    [[lindex $tags 0] getMaster]
 set header_master [[lindex $headers 0] getMaster]
 set tag_width     [ord::dbu_to_microns [$tag_master getWidth]]
 set header_height [ord::dbu_to_microns [$header_master getHeight]]
-set header_x [expr {$strap_origin + ($first_strap + 14) * $strap_pitch - ($tag_width - $strap_pitch - $strap_width) / 2}]
+set header_x [expr {$strap_origin + ($first_strap + $header_step) * $strap_pitch - ($tag_width - $strap_pitch - $strap_width) / 2}]
 set header_x [expr {round($header_x / $track_pitch) * $track_pitch}]
 set header_y [on_grid [expr {$spine_y0 + ($spine_height - $header_height) / 2}]]
 place_macro -macro_name [[lindex $tags 0] getName] -location [list $header_x $header_y] -orientation R0 -exact

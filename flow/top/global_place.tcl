@@ -34,10 +34,13 @@ foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 # Global placement
 # ----------------------------------------------------------------------
 
-# The cells fill about half of the rows. A target density near that
-# spreads every unit evenly over the spine and the channels, away from its
-# nets, so the target sits well above it.
-set target_density 0.75
+# The cells fill about half of the rows (50% with the pin density
+# allowance on the release 1.1 RTL). A target density near that spreads
+# every unit evenly over the spine and the channels, away from its nets, so
+# the target sits above it. At 0.75 the timing-driven pass packed the
+# release 1.1 top at 78%, left the spine's east end empty and read 37% of
+# the routing tiles overflowed; 0.66 fills the spine (runs T20 and T22).
+set target_density 0.66
 
 # A first pass without pins shows where the logic wants them
 global_placement -skip_io -density $target_density -pad_left 1 -pad_right 1
