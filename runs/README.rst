@@ -95,6 +95,28 @@ T20    dcmp         final (routed)       -1,332.9    -74,031     -0.9       0   
                                                                                                the spine edge
 E8     dcmp         ECO on T20           -944.4      -124,090    --         --          --     1,054 resized, 43
                                                                                                buffers; stopped
+T21    dcmp         global route,        -6.0        -6.0        --         --          --     placement; routing
+                    density 0.60                                                               stopped after 26
+                                                                                               extra rounds
+T22    dcmp         placement, header    -2.5        -5.4        --         --          --     density 0.66
+                    cache at step 54
+T22    dcmp         global route         -51.4       -6,141      +4.4       0           --     13,261 um², 76.6%;
+                                                                                               +9.9 before hold
+                                                                                               repair
+T22    dcmp         final (routed)       +5.1        0           -0.8       0           0      340 LVT swaps
+T23    dcmp         clock tree, BUFx16f  -0.9        --          --         --          --     register mean
+                    root and in list                                                           463.5 ps (440.6)
+T24    dcmp         clock tree, as T23,  +1.9        --          --         --          --     register mean
+                    clusters of 30                                                             458.7 ps
+E9     dcmp         ECO on T22           --          --          --         --          --     stopped at the
+                                                                                               first buffer move
+                                                                                               (RSZ-0074)
+E10    dcmp         ECO on T22, design   --          --          --         --          --     the same
+                    routed globally
+                    again first
+E11    dcmp         ECO on T22 without   +24.8       --          --         --          --     286 resized, 7
+                    the buffer move                                                            split; no access
+                                                                                               point (DRT-1231)
 =====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
 
 2 Sign-off command runs

@@ -109,8 +109,13 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 # remove a buffer (unbuffer), clone a gate or swap a cell's input pins
 # restructure nets whose wires stay, and are left out: on a clean build
 # of release 1.0.1 the buffer removal crashed the tool inside its slew
-# estimate (UnbufferMove, signal 11) and the stage failed.
-set setup_moves "vt_swap,sizeup,split,buffer"
+# estimate (UnbufferMove, signal 11) and the stage failed. The buffer move,
+# which lays a new tree along a net's global route, stopped the stage on
+# release 1.1 at its first move (RSZ-0074 on a net of three pins, two of
+# them 0.3 um apart, whose route it found to one pin; run T22, also with
+# the design routed globally again before it), so it is left out too and
+# split loads are the only buffers the repair adds.
+set setup_moves "vt_swap,sizeup,split"
 if {$setup_margin > 0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
         -sequence $setup_moves -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
@@ -151,7 +156,14 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] new or resized cells"
 
+# One site each side, as the tree stage legalizes the cells. Without it a
+# resized cell stood against a scan flop whose SE pin the detailed router
+# then found no access point for (DRT-1231, run T22). The padding holds for
+# this legalization only: the stages after the tree legalize without it,
+# and the placement check would count their abutted cells.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
