@@ -144,26 +144,39 @@ if {[llength $removed] > 0} {
 }
 
 # New and resized cells are legalized around the others, which are locked
-# so that their wires stay valid.
+# so that their wires stay valid. A cell that only changed its threshold
+# flavour has the same footprint and pins, as in the final stage's swaps,
+# so it stays where it is and its nets keep their wires. Routed again, the
+# 50-pin scan enable net of a BUFx24 taken from RVT to LVT stopped the
+# detailed router on a flop's SE pin (DRT-1231, "does not have access
+# point", runs E11 and E12, the second with the cells legalized with one
+# site of padding).
+proc threshold_stem {name} {
+    if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem flavour]} { return $stem }
+    return $name
+}
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
         lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        continue
+    }
+    set old_master [lindex [dict get $before $name] 0]
+    if {$old_master ne $master && [threshold_stem $old_master] ne [threshold_stem $master]} {
+        lappend changed $inst
+        continue
+    }
+    if {$old_master ne $master} { incr swapped }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
-puts "eco: [llength $changed] new or resized cells"
+puts "eco: [llength $changed] new or resized cells, $swapped threshold swaps kept in place with their wires"
 
-# One site each side, as the tree stage legalizes the cells. Without it a
-# resized cell stood against a scan flop whose SE pin the detailed router
-# then found no access point for (DRT-1231, run T22). The padding holds for
-# this legalization only: the stages after the tree legalize without it,
-# and the placement check would count their abutted cells.
-set_placement_padding -global -left 1 -right 1
 detailed_placement
-set_placement_padding -global -left 0 -right 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
