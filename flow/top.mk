@@ -255,7 +255,14 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_STAMPS)/gds.sum
 # and the hand-off views read the ECO database: on run T13 one scan stitch
 # held at -1.44 ps at FF after extraction, which the earlier stages'
 # estimates had not shown.
-TOP_ECO_SETTINGS = ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=35
+#
+# Every signal net is routed again from its guide (ECO_REROUTE_ALL). With
+# the other nets' wires kept, the detailed router stopped on release 1.1's
+# top at a scan flop's SE pin in its first pass (DRT-1231, "does not have
+# access point"; runs E11 to E13, whether the changed cells were legalized
+# with padding or threshold swaps kept in place), although the same pin
+# had been routed on the whole design.
+TOP_ECO_SETTINGS = ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=35 ECO_REROUTE_ALL=1
 
 top-eco: $(TOP_DIR)/6_eco.gds
 

@@ -146,11 +146,7 @@ if {[llength $removed] > 0} {
 # New and resized cells are legalized around the others, which are locked
 # so that their wires stay valid. A cell that only changed its threshold
 # flavour has the same footprint and pins, as in the final stage's swaps,
-# so it stays where it is and its nets keep their wires. Routed again, the
-# 50-pin scan enable net of a BUFx24 taken from RVT to LVT stopped the
-# detailed router on a flop's SE pin (DRT-1231, "does not have access
-# point", runs E11 and E12, the second with the cells legalized with one
-# site of padding).
+# so it stays where it is.
 proc threshold_stem {name} {
     if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem flavour]} { return $stem }
     return $name
