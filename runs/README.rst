@@ -117,6 +117,13 @@ E10    dcmp         ECO on T22, design   --          --          --         --  
 E11    dcmp         ECO on T22 without   +24.8       --          --         --          --     286 resized, 7
                     the buffer move                                                            split; no access
                                                                                                point (DRT-1231)
+E12    dcmp         ECO as E11, padded   --          --          --         --          --     the same
+                    legalization
+E13    dcmp         ECO as E11, swaps    --          --          --         --          --     the same
+                    kept in place
+E14    dcmp         ECO as E13, every    +26.6       0           +6.5       --          0      63 placed or
+                    net routed again                                                           resized, 202
+                                                                                               swapped
 =====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
 
 2 Sign-off command runs

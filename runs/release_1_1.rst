@@ -234,3 +234,101 @@ The only RTL change between the two commits adds three flops to return
 ordering, and each of the command's proofs reads the whole design, so a
 change anywhere changes the problem the proof solves. The bar stays open in
 ``signoff/pending``, since the locked testbench takes no new test.
+
+8 The header cache moved east (T21 to T24)
+==========================================
+
+The global route congestion of T20 was read from the guides of its global
+route stage, as the share of each layer's tracks that the guides of each
+3.4 um square take. M3 reached 80 to 100% in the 13 um gap between the
+return buffer's eastern column pair and the header cache's tag macro, and M3
+and M4 reached 80 to 90% in the bands above and below the two header cache
+macros (x 103 to 133 um), which block M1 to M4 over 42 um of the spine's
+height. The line registers had spread east of the columns up to x 190 um,
+and with the east lanes' drains (lane pins at x 266 to 278 um) all their
+nets crossed the return buffer's east edge through those two bands. The
+placement was also packed: at a target density of 0.75 the timing-driven
+pass raised the target to 0.78 against a fill of 50%, left the spine east
+of x 330 um nearly empty, and its own congestion estimate (RUDY) counted
+36.6% of the routing tiles overflowed.
+
+Two changes were tried side by side from T20's floorplan database, each
+with its own build folder and pinned to its own cores.
+
+=====  ===========================================  ==============================================
+Run    Change                                       Result
+=====  ===========================================  ==============================================
+T21    target density 0.60                          placed at -6.0 ps, RUDY 34.2% of the tiles
+                                                    overflowed; global routing needed 26 extra
+                                                    rounds and was stopped
+T22    header cache macros at strap step 54 (x      placed at -2.5 ps, RUDY 31.0%; global route
+       319.5 um, east of the east lanes' pins),     with 13 extra rounds (15 on T20) in 2:56 (6:34
+       target density 0.66                          on T20), 933,890 um of wire
+=====  ===========================================  ==============================================
+
+On T22 the setup repair at global route reached +9.9 ps. The hold repair
+(815 endpoints, against 1,670 on T20) and the incremental route that
+follows left -51.4 ps (TNS -6,141 ps): ``host_rsp_ready`` into the host
+return stage, whose registers are clocked 43 ps before the registers'
+mean, through two hold buffers on the shared fan-out (one of them a BUFx2
+driving 13 loads at 105 ps of slew). No net detoured, and the guides' peak
+use fell to 70 to 80% on M3 and M4 at the eastern column pair. Hold was
++4.4 ps. Detailed routing began with 29,551 violations (40,492 on T20) and
+ended with none after six passes. The final stage's extraction read -29.7
+ps and its threshold ECO swapped 340 cells to LVT for +5.13 ps setup and
+-0.82 ps hold, the latter with the flow's 12 ps margin on the host and
+memory inputs; on the budgets alone hold is +7.32 ps.
+
+Two clock trees with larger buffers were built from T22's placement: BUFx16f
+as root and in the buffer list (T23), and in addition clusters of at most
+30 sinks within 40 um (T24). Their register means were 463.5 ps and 458.7
+ps against T22's 440.6 ps, so T22's tree stands.
+
+9 ECO stage on T22
+==================
+
+The ECO stage repairs setup to 35 ps above the budgets, since flat timing
+reads the host inputs tighter than the top's own timing (``flow/top.mk``).
+Its first three runs on T22 failed:
+
+=====  ============================================  ===========================================
+Run    ECO script                                    Outcome
+=====  ============================================  ===========================================
+E9     as released (threshold swaps, sizing, split   stopped at the first buffer move: RSZ-0074,
+       loads, buffers)                               "found route to 1 pins, expected 3", on a
+                                                     three-pin net of ``stage_slot[4]``
+E10    E9 with the design routed globally again      the same
+       before the repair
+E11    without the buffer move                       setup repaired to +24.8 ps (286 cells
+                                                     resized, 7 split loads); the detailed router
+                                                     stopped at 90% of its first pass: DRT-1231,
+                                                     ``u_return_order.map_slot[0][2]`` SE pin
+                                                     "does not have access point"
+E12    E11 with the changed cells legalized with     the same error at the same pin
+       one site of padding
+E13    E11 with threshold swaps kept in place and    the same error at the same pin
+       their nets' wires kept
+=====  ============================================  ===========================================
+
+The pin had been routed in the whole design's detailed route, and pin
+access found an access point for every pin in E12 and E13, so the router
+fails on it only with the other nets' wires in place. E14 routes every
+signal net again from its guide (``ECO_REROUTE_ALL``).
+
+E14 repaired setup to +24.8 ps on the final stage's extraction (286 cells
+resized, 214 of them by threshold, 7 split loads), routed every net again
+and ended with no router violation after six passes (29,316 in the first).
+Its own extraction reads the lines below: setup +26.56 ps, hold +6.49 ps on
+the budgets, no slew, capacitance or antenna violation.
+
+::
+
+    eco: 0 slew or capacitance violations, worst hold slack 7.32 ps, worst setup slack 5.13 ps
+    [INFO RSZ-0045] Inserted 7 buffers, 7 to split loads.
+    [INFO RSZ-0051] Resized 286 instances: 72 up, 0 up match, 0 down, 214 VT
+    eco: 63 new or resized cells, 202 threshold swaps kept in place with their wires
+    [INFO DRT-0199]   Number of violations = 29316.
+    [INFO DRT-0199]   Number of violations = 0.
+    worst slack max 26.56
+    worst slack min 6.49
+
