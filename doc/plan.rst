@@ -880,25 +880,27 @@ the lane's ``clk`` pin plus the lane's own insertion delay.
 Figure at SS                           Lane       Top
 =====================================  =========  =========
 skew between clock pins                60 ps      80 ps
-largest insertion delay                250 ps     470 ps
+largest insertion delay                250 ps     450 ps
 cells and macros over the core         75%        78%
 =====================================  =========  =========
 
-The top's two last targets were 450 ps and 75% up to release 1.0.2, whose
-routed top reached 413.8 ps and 71.4% (run E7). Release 1.1 adds the line
-registers and the grant state to the same frozen outline: 15,603 register
-sinks instead of 9,075, and about 76.6% of the core with its cells placed
-and repaired (run T22, 13,261 um\ :sup:`2` of standard cells, 5,713 of
-them in flops). 75% would leave 11,543 um\ :sup:`2`, less than the release's
-flops and logic before any buffer. The tree gains a level for the added
-sinks: the tree stage's register mean rose from 379.7 ps to 440.6 ps, and
-at global route the top read 445.2 ps on its latest register and 70.6 ps of
-skew at SS (run T22). Two trees with BUFx16f as root and in the
-buffer list, one of them with clusters of 30 sinks, came out 18 to 23 ps
-later (runs T23 and T24). Both targets were therefore raised for release
-1.1: the insertion delay bounds the clock paths' share of on-chip
-variation, which the sign-off's timing counts in full, and the utilization
-leaves 1.4 points of the core to the ECO stage.
+The top's utilization target was 75% up to release 1.0.2, whose routed
+top reached 71.4% (run E7). Release 1.1 adds the line registers and the
+grant state to the same frozen outline: 15,603 register sinks instead of
+9,075, and 76.6% of the core with its cells placed and repaired (run T22,
+13,261 um\ :sup:`2` of standard cells, 5,713 of them in flops). 75% would
+leave 11,543 um\ :sup:`2`, less than the release's flops and logic before
+any buffer. The target was therefore raised to 78% for release 1.1, which
+leaves 1.4 points of the core to the ECO stage; the top routes without a
+violation at 76.6% (runs T22 and E14). The tree gained a level for the
+added sinks, and its largest insertion delay after the ECO stage is
+410.7 ps at SS (E14, against 413.8 ps at release 1.0.2), within the 450 ps
+target, but its skew is 82.3 ps at SS, over the 80 ps target: the
+return buffer's pair 3 macros are clocked at up to 410.7 ps against 328.4 ps
+for lane 1's earliest register (open). Two trees with BUFx16f as root and
+in the buffer list, one of them
+with clusters of 30 sinks, came out 18 to 23 ps later at the tree stage
+(runs T23 and T24), and were not taken on.
 
 8.2 Resets
 ----------
