@@ -1,8 +1,8 @@
 name,figure,value
 dcmp,bench_bank_pair_4_5_bytes_per_cycle,8
-dcmp,bench_bank_pair_4_5_page_cycles,190.4
+dcmp,bench_bank_pair_4_5_page_cycles,128
 dcmp,bench_bank_pair_far8_bytes_per_cycle,8
-dcmp,bench_bank_pair_far8_page_cycles,189.8
+dcmp,bench_bank_pair_far8_page_cycles,128
 dcmp,bench_copy_window_cycles,5
 dcmp,bench_far10_bytes_per_cycle,8
 dcmp,bench_far_aligned_bytes_per_cycle,8
@@ -13,19 +13,19 @@ dcmp,bench_page_cycles,128
 dcmp,bench_short_token_bytes_per_cycle,8
 dcmp,bench_sparse_page_cycles,128
 dcmp,bench_stalled_lane_bytes_per_cycle,8
-dcmp,cell_area_um2,7259.78
+dcmp,cell_area_um2,13095.4
 dcmp,core_area_um2,112342
 dcmp,die_area_um2,112927
 dcmp,excepted_endpoints,264
 dcmp,exceptions,13
-dcmp,hold_slack_ns,0.005328
+dcmp,hold_slack_ns,0.007594
 dcmp,max_delays_ns,1
 dcmp,period_ns,1
-dcmp,power_mw,373.298
-dcmp,setup_slack_ns,0.011511
-dcmp,synth_cells,44366
-dcmp,timed_endpoints,41434
-dcmp,wire_length_um,500508
+dcmp,power_mw,391.62
+dcmp,setup_slack_ns,0.023309
+dcmp,synth_cells,85415
+dcmp,timed_endpoints,67826
+dcmp,wire_length_um,780110
 dcmp_lane,bench_bank_pair_4_5_bytes_per_cycle,8
 dcmp_lane,bench_bank_pair_4_5_page_cycles,190.4
 dcmp_lane,bench_bank_pair_far8_bytes_per_cycle,8

@@ -161,3 +161,13 @@ max    = 128
 [[goal]]
 figure = "bench_bank_pair_4_5_page_cycles"
 max    = 128
+
+# ------------------------------------------------------------------
+# Extra bench
+# ------------------------------------------------------------------
+
+# Requested line first from a lane whose lines are all held in error
+[[extra_bench]]
+top      = "critical_line_tb"
+files    = ["tb/dcmp_tb_memory.sv", "tests/critical_line/critical_line_tb.sv"]
+plusargs = ["+test=critical_line"]
