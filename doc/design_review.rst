@@ -488,10 +488,14 @@ outcomes given.
      - medium
      - The line registers sit at the column pairs on their write buses,
        with the read select at each pair, so no net crosses the spine.
-     - Open. Top run T20 on the RTL of the change: 76% of the core, no
-       global route overflow, but the routed top reads -1,332.9 ps from
-       nets that detour around crowded tracks at the lanes' spine edge
-       (run record of release 1.1, section 6)
+     - Top run T20 on the RTL of the change: 76% of the core, no global
+       route overflow, but the routed top read -1,332.9 ps from nets that
+       detoured around the header cache macros, which stood in the return
+       buffer's crossing, and around a placement packed at 78%. With the
+       macros at the spine's east end and a target density of 0.66 (design
+       specification, section 7.2), run T22 routed without a violation and
+       its ECO stage E14 closed at +26.6 ps setup and +6.5 ps hold (run
+       record of release 1.1, sections 6, 8 and 9)
    * - R11-6
      - Return ordering's own growth (slot maps, free vector, page counts,
        about 1,200 flops) is left out of the area figure (about 73.7%, not
