@@ -224,6 +224,18 @@ S48    dcmp, lock, design and bench, RTL of     PARTIAL (3 pass): all 11 runs pa
 S49    dcmp, lock, design, bench, coverage,     PARTIAL (5 pass): lines 99.2%, branches 98.6%, mutants
        mutants at 3343af1 (``make ci``'s set)   26/30 and 17/20
 S50    dcmp, lock, design and bench at 8e55945  PARTIAL (3 pass): figures as S48
+S51    dcmp, whole run at 4834aa9 on T22/E14    FAIL: 26 passed; levels failed (the lane's report was
+       (working build, ``--record``)            release 1.0.2's, older than the top's RTL); mutants
+                                                open, 25 of 30; setup +23.3 ps, hold +7.6 ps, 391.6 mW
+S52    dcmp_lane, whole run at 9347949          PASS, 27 passed: setup +5.7 ps, hold +1.8 ps, static
+       (working build, ``--record``)            drop 0.34%, 70.5 mW
+S53    dcmp, whole run at 9347949 on T22/E14    FAIL: 27 passed, mutants 26 of 30 and 17 of 20 with the
+       (working build)                          extra bench; levels failed ("no run of its own has
+                                                judged this GDS") and record with it (109.9 mW without
+                                                the lanes' power): S52 had emptied the lane's report
+                                                folder when S53 started a minute later
+S54    dcmp, whole run at 7ae7c2b on T22/E14    S54_ROW
+       (working build)
 =====  =======================================  ==========================================================
 
 3 Run records

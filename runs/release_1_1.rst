@@ -18,8 +18,11 @@ file words and ten line registers), and a command gate keeps the lanes'
 lead at about 32 cycles (design specification, section 12.2). On the RTL of
 commit 8e55945 all eleven testbench runs pass with both bank-pair figures at
 128.0 (run S50). The top was then placed again on the reused lane (runs T16
-to T20). The top was not taken through routing and sign-off in this record
-unless section 6 says so, and release 1.1 is not signed off.
+to T20); T20 routed at -1,332.9 ps. With the header cache macros moved to
+the spine's east end the top routed and closed (runs T22 and E14, sections 8
+and 9), and the sign-off command's whole runs on that working build are in
+section 10. No `make signoff` from a fresh clone and no release run was
+made, and release 1.1 is not signed off.
 
 2 Before: held lines
 ====================
@@ -331,4 +334,32 @@ the budgets, no slew, capacitance or antenna violation.
     [INFO DRT-0199]   Number of violations = 0.
     worst slack max 26.56
     worst slack min 6.49
+
+10 Sign-off runs on the working build
+=====================================
+
+The sign-off command ran on the build of T22 and E14, with the lane of
+release 1.0.2 (identical GDS). S51 (top, commit 4834aa9) passed 26 checks
+and failed ``levels``: the lane's report in the build was release 1.0.2's,
+and the command counts the top's changed RTL files against it. Its mutant
+check caught 25 of 30 (open). S52 ran the lane's whole sign-off at commit
+9347949 and passed (27 checks). S53 ran the top's again at the same commit,
+with the extra bench of ``tests/critical_line`` in its coverage and mutant
+checks: S53_RECORD
+
+=====================================  ===============  ===============
+Figure                                 T15/E7 (1.0.2)   T22/E14 (1.1)
+=====================================  ===============  ===============
+setup slack at SS (sign-off)           +18.6 ps         +23.3 ps
+hold slack at FF (sign-off)            +3.1 ps          +7.6 ps
+power with the lanes (estimate)        373.3 mW         391.6 mW
+standard cell area (sign-off)          7,259.8 um²      13,095.4 um²
+synthesized cells                      44,366           85,415
+routed wire                            500,508 um       780,110 um
+utilization, cells and macros          71.4%            76.6%
+=====================================  ===============  ===============
+
+The release 1.0.2 column gives the slack and power of its run S44 and the
+area, cells and wire that ``runs/signoff.csv`` held at that release; the
+release 1.1 column those of run S51.
 

@@ -27,9 +27,9 @@ dcmp,synth_cells,85415
 dcmp,timed_endpoints,67826
 dcmp,wire_length_um,780110
 dcmp_lane,bench_bank_pair_4_5_bytes_per_cycle,8
-dcmp_lane,bench_bank_pair_4_5_page_cycles,190.4
+dcmp_lane,bench_bank_pair_4_5_page_cycles,128
 dcmp_lane,bench_bank_pair_far8_bytes_per_cycle,8
-dcmp_lane,bench_bank_pair_far8_page_cycles,189.8
+dcmp_lane,bench_bank_pair_far8_page_cycles,128
 dcmp_lane,bench_copy_window_cycles,5
 dcmp_lane,bench_far10_bytes_per_cycle,8
 dcmp_lane,bench_far_aligned_bytes_per_cycle,8
@@ -47,7 +47,7 @@ dcmp_lane,excepted_endpoints,0
 dcmp_lane,exceptions,2
 dcmp_lane,hold_slack_ns,0.001756
 dcmp_lane,period_ns,1
-dcmp_lane,power_mw,70.4263
+dcmp_lane,power_mw,70.4602
 dcmp_lane,setup_slack_ns,0.005664
 dcmp_lane,synth_cells,56228
 dcmp_lane,timed_endpoints,33242
