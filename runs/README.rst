@@ -234,8 +234,9 @@ S53    dcmp, whole run at 9347949 on T22/E14    FAIL: 27 passed, mutants 26 of 3
                                                 judged this GDS") and record with it (109.9 mW without
                                                 the lanes' power): S52 had emptied the lane's report
                                                 folder when S53 started a minute later
-S54    dcmp, whole run at 7ae7c2b on T22/E14    S54_ROW
-       (working build)
+S54    dcmp, whole run at 3dfd636 on T22/E14    PASS, 29 passed: setup +23.3 ps, hold +7.6 ps, static
+       (working build)                          drop 1.15%, 391.8 mW with the lanes, mutants 26 of 30
+                                                and 17 of 20, coverage 99.2% and 98.6%
 =====  =======================================  ==========================================================
 
 3 Run records

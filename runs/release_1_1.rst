@@ -345,7 +345,14 @@ and the command counts the top's changed RTL files against it. Its mutant
 check caught 25 of 30 (open). S52 ran the lane's whole sign-off at commit
 9347949 and passed (27 checks). S53 ran the top's again at the same commit,
 with the extra bench of ``tests/critical_line`` in its coverage and mutant
-checks: S53_RECORD
+checks: it caught 26 of 30 and 17 of 20, passed 27 checks and failed
+``levels`` ("no run of its own has judged this GDS") and ``record``
+(109.9 mW, the top without its lanes), because S52 had emptied the lane's
+report folder when S53 started a minute later. S54, run again at commit
+3dfd636 with the lane's report in place, reads SIGNOFF PASS with 29 checks
+passed: setup +23.3 ps, hold +7.6 ps, static drop 1.15%, 391.8 mW with the
+lanes. These runs are on a working build, not on ``make signoff`` from a
+fresh clone, and no release run was made.
 
 =====================================  ===============  ===============
 Figure                                 T15/E7 (1.0.2)   T22/E14 (1.1)
