@@ -34,7 +34,7 @@ cases:
 model-test:
 	python3 model/test_model.py
 	python3 model/read_schedule.py
-	python3 model/return_model.py --group all --scheme free_list --extra-slots 10 --gate-lines 10 --gate-latency 10 --against-lanes
+	python3 model/return_model.py --group all --scheme free_list --extra-slots 10 --gate-lines 10 --gate-latency 10 --gate-stagger 7
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -404,10 +404,11 @@ outcomes given.
        registers as slots 64 to 73 of the free list and the command gate of
        R11-1.
      - ``return_model.py`` in ``make model-test``; the testbench's
-       bank-pair batches read 128.0; directed test FL2 fails on 5 of 8
+       bank-pair batches read 128.0. Directed test FL2 failed on 5 of 8
        batches at 129.0 to 130.0 cycles a page, with no line held, because
-       those lanes begin each sub-block two or three cycles after the last
-       (design specification, section 13)
+       those lanes began each sub-block two or three cycles after the last
+       (design specification, section 13 b). With the lane's restart and
+       the gate's stagger of section 5 it passes, every batch at 128.0
    * - FL3
      - After a long host stall a lane starts lines of page N+2 while page N
        is returned, and a model of two pages would accept a bit raised for
@@ -517,3 +518,77 @@ absence of deadlock in the rules as given, slot reuse against the read
 entry's capture, the column rotation with line registers, the untouched
 320 ps ``host_rsp_ready`` path, the flop and scan budgets, and the cycle
 model's reproduction of the figures of section 12.1.
+
+5 Review of the lane restart and the gate stagger
+=================================================
+
+Release 1.1's lane loads its next command in the cycle that ends a
+sub-block and drops input chunks two a cycle between sub-blocks, and the
+command gate offers a page to the lanes one behind the other (design
+specification, sections 4.1, 4.2 and 12.2). The change was reviewed by a
+reviewer who had no part in it and got the requirements, both
+specifications and the change. The reviewer ran the testbench's
+``errors``, ``limits``, ``workload`` and ``resets`` tests and 160 pages of
+its own, whose sub-blocks end on a match that fills them, valid or bad,
+with monitors of the chunk accounting, the drops and the gate's offers. No
+fault was shown. The hazards found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R13-1
+     - ``command_load`` now comes from the late ends of HEADER and
+       LITERALS and selects about 70 flops, and the drop count of the end
+       cycle adds a bit after it, ahead of ``advance_two`` and the window
+       selects. The parser's margin is not known.
+     - medium
+     - None before layout. Both outcomes of the drop count can be prepared
+       if the lane's routed timing shows a parser path.
+     - Lane build of the change (run record of release 1.1, section 13)
+   * - R13-2
+     - The testbench loads a command in a HEADER end cycle once in four
+       tests and never with ``abort``, so the new branches are barely
+       exercised and a mutant there would likely survive.
+     - medium
+     - A bench of sub-blocks that end on a filling match, with assertions
+       on the chunk accounting and the drops.
+     - ``tests/restart`` (``make check-restart``)
+   * - R13-3
+     - A command is offered a cycle later than before, also where no lane
+       is ahead, because the gate's release is a flop. The gate latency of
+       the return path model grows from 10 to 11.
+     - low
+     - None. The interface specification gives the offer one cycle after
+       the gate opens.
+     - ``return_model.py`` with a stagger of 7 meets 128.5 in all 120 cases
+       at L of 10, 11 and 12
+   * - R13-4
+     - A lane one line behind lanes that have finished the page before
+       waits 14 cycles behind them, and it can be the lane of the next
+       page's requested line, whose return is then about 6 cycles late.
+       Lanes level at the gate's opening start up to 21 cycles apart.
+     - low
+     - None. The page rate is not changed, and the requested line's latency
+       has no bound in the specifications.
+     - None
+   * - R13-5
+     - The interface specification gave no rule for the stagger or for the
+       load in the end cycle, and still said that commands of consecutive
+       pages follow without a gap.
+     - low
+     - Interface specification, section 9.1 gives both.
+     - Directed gate monitor (the gate rule holds with the stagger)
+   * - R13-6
+     - The lane's floorplan keeps its outline and starts at 53.5%, not 53%.
+     - low
+     - The outline is the specification's outline goal of at most 17,455
+       um\ :sup:`2`, frozen at 53% at RTL freeze (design specification,
+       section 7.1), and the top is built around it.
+     - Lane build of the change, whose floorplan reports 53.5%
+

@@ -654,10 +654,19 @@ A command describes one sub-block. The lane accepts a command while it decodes
 the previous one. The top fetches a sub-block's input before it offers the
 command, and offers the command of page N+1 only once every lane has started
 at least ``GATE_LINES`` (10) of its lines of page N, or page N has been
-returned. A lane therefore leads the last one by a bounded number of cycles,
-and on valid pages whose sub-blocks decode in 128 cycles the commands of
-consecutive pages still follow without a gap. A command with ``cmd_error`` or
-a length of 0 reads no input.
+returned. Once that holds, the top offers the page's commands 7 cycles apart
+for each lane ahead of the lane: one that has started more lines of page N, or
+as many and comes earlier in page N+1's fetch order from the requested line's
+lane. A lane with none ahead, and every lane when page N has been returned, is
+offered its command one cycle after the gate opens, and no lane waits more
+than 22 cycles. A lane therefore leads the last one by a bounded number of
+cycles, and on valid pages whose sub-blocks decode in 128 cycles the commands
+of consecutive pages still follow without a gap. A command with ``cmd_error``
+or a length of 0 reads no input.
+
+A lane loads a command that it holds in the cycle that ends the sub-block
+before, unless the command is raw, has ``cmd_error`` or a length of 0, and
+such commands load in the cycle after.
 
 9.2 Input beats
 ---------------

@@ -305,6 +305,13 @@ other, so a 32-byte beat is written as two 16-byte halves in two cycles and
 ``in_ready`` is high at most every other cycle. A credit pulse is sent when
 the parser has consumed a whole beat.
 
+The parser's window holds two chunks, and two more wait in a queue behind
+it. The parser pops one chunk a cycle while it decodes. Between sub-blocks
+it may drop both window chunks in one cycle, and the window then takes the
+next two chunks that the queue and its landing register hold. Two adjacent
+chunks always hold exactly one second half of a beat, so such a drop sends
+one credit.
+
 4.2 Token parser
 ----------------
 
@@ -312,6 +319,17 @@ The parser reads an aligned 16-byte window from the input buffer every cycle
 and decodes one token header a cycle, with one cycle more for each extension
 byte. It pushes commands (literal run, match offset, match length) and the
 literal bytes into small FIFOs for the copy engine.
+
+A sub-block ends in the cycle that takes its last literal run, or in a cycle
+of its own after a last match. The next command loads in that cycle when it
+is already held and reads input without being raw. In the same cycle the
+parser starts to drop the chunks that hold nothing more of the sub-block, up
+to the end of its last beat, and the chunk below the new start when
+``cmd_skip`` is 16 or more. Chunks are dropped two a cycle while both are in
+the window. Commands of raw, empty or failed sub-blocks load in the cycle
+after the end, as before. On the bank-pair streams the copy engine thus
+issues a sub-block's first window in the cycle after the last window of the
+one before (section 13 b).
 
 4.3 Copy engine
 ---------------
@@ -619,7 +637,9 @@ sub-block starts at its byte 0 in the other slot.
 
 The lane is a rectangle of 183.654 um by 95.04 um, an area of
 17,454.5 um\ :sup:`2` against the outline goal of at most 17,455
-um\ :sup:`2` (run L16). Its core lies 1.08 um inside every edge. Its pins sit
+um\ :sup:`2` (run L16). The outline is frozen at this size, since the top's
+floorplan is built around it. Release 1.1's lane holds 1% more cell area,
+and starts at 53.5% utilization instead of 53.3%. Its core lies 1.08 um inside every edge. Its pins sit
 on the south edge, which faces the spine. The six ``fakeregfile_64x64``
 (8.36 um by 28 um, pins on one long edge on M4) stand in two columns of three
 against the west and east edges of the core, the west column in MY and the
@@ -1203,12 +1223,32 @@ the terms of the return path model (Kington-DCMP reference model, section 5),
 whose gate opens in the cycle after the arrival, the latency L is therefore
 about 10, and the lanes' lead settles at 122 - 8 K - L cycles, about 32.
 
-The return path model follows each lane's parser restart (section 13 b), and
-it judges each case against its lanes' own bound, the cycles a page of the
-slowest lane with every sub-block begun as early as its parser allows (129
-and 130 on the bank-pair streams). With ten line registers and a gate of 10
-lines no case of the 115 exceeds its bound by more than 0.5 for every L from
-7 to 26, and both testbench batches print 128.0 for L from 6 to 16. Eight
+Once a gate is open, it offers the page's commands one lane after another,
+7 cycles apart (``STAGGER``). A lane waits 7 cycles for each lane ahead of
+it, that is, each lane that has started more lines of page N, or as many and
+comes earlier in page N+1's fetch order from the requested line's lane. The
+page that follows a returned page is offered at once. Lanes that run one
+behind the other take their commands in the order in which they need them,
+so the wait costs nothing. Lanes that the gate has held level with each other
+leave it one behind the other, as the fetch would have started them. Without
+the stagger a lane held back for 74 cycles on the bank-pair streams brought
+the three others level, and with the lanes at 128 cycles a sub-block they
+stayed level. Every line but the lead lane's then waited for its slot
+behind the lead lane's lines in host order and was read back, and the block
+settled at 156.6 cycles a page (directed gate test, requested line 63). A
+stagger by fetch order alone, ignoring the lanes' progress, held the lead
+lane of the ``bank_pair_4_5`` batch and read 129.8 cycles a page in the
+testbench and in the return path model.
+
+The return path model follows each lane's parser restart (section 13 b). With
+the parser of release 1.0.2 it judged each case against its lanes' own bound,
+the cycles a page of the slowest lane with every sub-block begun as early as
+its parser allows (129 and 130 on the bank-pair streams). With ten line
+registers and a gate of 10 lines no case of the 115 exceeded its bound by more
+than 0.5 for every L from 7 to 26, and both testbench batches printed 128.0
+for L from 6 to 16. With the lane's restart of section 4.2 and the gate's
+stagger, every case of the 120 meets 128.5 cycles a page at L of 10, the five
+added ones holding a lane back for 74 cycles on its second page. Eight
 registers and a gate of 11 lines were built first. They held the lead near
 23 cycles, and on the ``bank_pair_far8`` batch, whose lanes start 22 cycles
 apart and drift by a cycle a page, the gate held lane 0 from the second page
@@ -1256,6 +1296,9 @@ read address                     the slot of the next line to send is looked up 
 gate                             a lane's command of page N+1 is offered once every lane has
                                  started ``GATE_LINES`` lines of page N or page N has been
                                  returned
+gate stagger                     once the gate is open, 7 cycles for each lane ahead (more lines
+                                 of page N started, or as many and earlier in fetch order); at
+                                 once when page N has been returned
 ===============================  ===============================================================
 
 The plan let a grant end three cycles after its bits fall. A grant never
@@ -1269,7 +1312,8 @@ taken by two lanes, every read slot owned, every start of the returning or
 next page, every next-page start under a grant, and no ``drain_free`` bit of
 a page after the next. Each was seen to fire on a broken copy of the RTL.
 
-The lane is unchanged and its signed-off database is reused. Return ordering
+The lane changes only in its parser's restart between sub-blocks (sections
+4.1 and 4.2), and its ports are those of release 1.0.2. Return ordering
 grows from 337 to 1,672 flops and the return buffer from 556 to about 5,200
 with its line registers (section 3.9). The top's placed cells cover 76% of
 its core on the first placement (85,161 um\ :sup:`2`), against 71.4% at release
@@ -1278,29 +1322,35 @@ its core on the first placement (85,161 um\ :sup:`2`), against 71.4% at release
 13 Known limits
 ===============
 
-The limits below are open.
+Limit (a) is open. Limit (b) was removed in release 1.1, and its record is
+kept here.
 
 (a) A token shorter than 8 bytes can put a third match into a window, which is
 then cut before it, so streams of such tokens decode below the rate. The
 testbench decodes 4-byte far matches correctly in ``+test=offsets`` and
 ``+test=far_pairs`` but does not measure their rate.
 
-(b) A lane begins a sub-block one cycle after the last window of the one
-before it only when its parser has no input chunk left to drop. The parser
-loads the next command about 10 cycles before the last history write and
-issues the first window 8 cycles later, plus one cycle for each 16-byte chunk
-that it drops after the load (the rest of the finished sub-block's last beat,
-and the new sub-block's first chunk when ``cmd_skip`` is 16 or more). On the
-two streams of the review's case R1, whose sub-blocks all have one coded
-length, lanes 1 to 3 of ``bank_pair_far8`` therefore begin a sub-block every
-129 cycles and lane 1 of ``bank_pair_4_5`` every 130, although each decodes
-in 128. Over the testbench's six-page batches, whose lanes start up to 22
-cycles apart, the command gate of section 12.2 lets the lanes drift, and both
-figures read 128.0. On long runs of these streams the block returns a page
-every 129 or 130 cycles (directed test FL2, section 12.2), 31.8 or 31.5 bytes
-a cycle. The sustained run is not affected, because its parser finishes 7 to
-23 cycles before the copy. The lane is signed off and unchanged in release
-1.1, so this stays open.
+(b) In release 1.0.2 a lane began a sub-block one cycle after the last window
+of the one before it only when its parser had no input chunk left to drop.
+The parser loaded the next command in the cycle after the sub-block's end,
+about 10 cycles before the last history write, and issued the first window 8
+cycles later, plus one cycle for each 16-byte chunk that it dropped after the
+load (the rest of the finished sub-block's last beat, and the new sub-block's
+first chunk when ``cmd_skip`` is 16 or more). On the two streams of the
+review's case R1, whose sub-blocks all have one coded length and end on a
+literal run, lanes 1 to 3 of ``bank_pair_far8`` therefore began a sub-block
+every 129 cycles and lane 1 of ``bank_pair_4_5`` every 130, although each
+decodes in 128. Over the testbench's six-page batches the command gate of
+section 12.2 let the lanes drift, and both figures read 128.0, but on long
+runs of these streams the block returned a page every 129 or 130 cycles
+(directed test FL2), 31.8 or 31.5 bytes a cycle. The sustained run was not
+affected, because its parser finishes 7 to 23 cycles before the copy.
+
+Release 1.1 loads the command in the end's own cycle and drops the chunks two
+a cycle from that cycle on (section 4.2), so at most one cycle of drops
+follows the load, and every lane of both streams begins a sub-block every 128
+cycles. With the lanes at the rate, the command gate needs its stagger
+(section 12.2).
 
 Release 1.0.2 had a larger loss on the same streams, which release 1.1
 removes. A stream whose far sources keep a history bank busy in every cycle
@@ -1463,11 +1513,18 @@ File                                   Change                                   
 ``dcmp_command_gate.sv`` (new),        release 1.1: command register a lane,       held lines without recovery off the
 ``dcmp_dispatch.sv``, ``dcmp.sv``      offered once every lane has started 10      testbench's lane stagger (design review,
                                        lines of the page before                    R11-1; return path model, 53 of 61 cases)
+``dcmp_token_parser.sv``,              release 1.1: next command loaded in the     directed test FL2 at 129 and 130 cycles a
+``dcmp_input_buffer.sv``,              sub-block's end cycle, chunks dropped two   page on long bank-pair runs against 128
+``dcmp_lane_input.sv``                 a cycle between sub-blocks (section 4.2)    (known limit (b))
+``dcmp_command_gate.sv``,              release 1.1: gate offers a page to the      directed gate test at 156.6 cycles a page
+``dcmp_return_order.sv``, ``dcmp.sv``  lanes 7 cycles apart by their progress      once the lanes run at the rate (section
+                                       (section 12.2)                              12.2)
 =====================================  ==========================================  =============================================
 
 The outlines follow from synthesis, as sections 7.1 and 7.2 derive them. The
-lane's is set by the floorplan script from the synthesized cell and macro area
-at 53% starting utilization, and the top's from the lane's. The outlines of
+lane's was set by the floorplan script from the synthesized cell and macro
+area at 53% starting utilization, and the top's from the lane's. Release 1.1
+keeps both outlines of release 1.0.2. The outlines of
 the earlier RTL were 124.308 um by 95.04 um for the lane and 269.568 um by
 290.88 um for the top (runs L10 and T8). The rebanked lane of the second
 freeze is 183.654 um by 95.04 um (runs L13 and L14), and the top built on it

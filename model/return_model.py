@@ -41,6 +41,17 @@ CHUNK_BYTES = 16
 BEAT_BYTES = 32
 HEADER_BYTES = 8
 
+# The released parser loads the next command in the cycle after a
+# sub-block's end and drops one chunk a cycle. The joined parser loads a
+# command that is there in the end's own cycle and drops two chunks a cycle
+# when both are in its window, as they are on these streams, whose coded
+# sub-blocks take about 3 bytes a cycle. The end's cycle drops up to two of
+# the chunks left in the last beat and below the new start; a command that
+# comes later finds the last beat's chunks dropping two a cycle from the
+# end's cycle on, and the chunk below its start dropped after its load.
+PARSERS = ("released", "joined")
+PARSER = ["joined"]
+
 # First issue of the first page of a batch in each lane after the page is
 # taken, in fetch order from the requested line's lane, as the testbench
 # trace of the bank-pair batches shows them
@@ -183,6 +194,23 @@ def workload_pages(root):
 # Lane: copy schedule and line drain
 # ----------------------------------------------------------------------
 
+def drop_cycles(left, skip, finish, load):
+    """Cycles between a command load and the parser's first header decode,
+    for `left` chunks of the last beat and `skip` chunks below the new start,
+    with the parser ready to load at `finish` (None where its lead is not
+    modelled) and loading at `load`."""
+    if PARSER[0] == "released":
+        left = 0 if finish is None else max(left - (load - finish + 1), 0)
+        return left + skip
+    if finish is None:
+        rest = skip
+    elif load == finish:
+        rest = max(left + skip - 2, 0)
+    else:
+        rest = max(left - 2 * (load - finish + 1), 0) + skip
+    return -(-rest // 2)
+
+
 def parser_drops(previous, page, lane):
     """Chunks that the parser drops ahead of the lane's sub-block of `page`:
     those left in the last beat of the sub-block before, and the one below
@@ -268,18 +296,22 @@ class Lane:
         model = self.model
         lead = model.pages[ordinal - 1].profiles[self.index].parser_lead
         finish = None if lead is None else self.issued_last - lead
+        if finish is not None and PARSER[0] == "joined":
+            finish -= 1
         load = finish
         if model.gate_lines is not None:
             opened = model.gate_open.get(ordinal)
             if opened is None:
                 return None
-            gated = opened + model.gate_latency - LOAD_TO_ISSUE
+            rank = model.gate_rank[ordinal][self.index]
+            gated = opened + rank * model.gate_stagger + model.gate_latency - LOAD_TO_ISSUE
             load = gated if finish is None else max(finish, gated)
+        # A lane whose input is held back begins its sub-block that much later
+        earliest = self.issued_last + 1 + model.holds.get((ordinal, self.index), 0)
         if load is None:
-            return self.issued_last + 1
+            return earliest
         left, skip = parser_drops(model.pages[ordinal - 1], model.pages[ordinal], self.index)
-        left = 0 if finish is None else max(left - (load - finish + 1), 0)
-        return max(self.issued_last + 1, load + LOAD_TO_ISSUE + left + skip)
+        return max(earliest, load + LOAD_TO_ISSUE + drop_cycles(left, skip, finish, load))
 
     # Drain --------------------------------------------------------------
 
@@ -404,7 +436,8 @@ class Page:
 
 class Model:
     def __init__(self, pages, scheme="free_list", grant_order="host", trace=False, store_lines=1, extra_slots=0,
-                 first_issue_delay=None, stagger_bound=None, gate_lines=None, gate_latency=10):
+                 first_issue_delay=None, stagger_bound=None, gate_lines=None, gate_latency=10, gate_stagger=0,
+                 holds=None):
         if scheme not in SCHEMES:
             raise ModelError(f"unknown scheme {scheme}")
         self.scheme = scheme
@@ -412,6 +445,9 @@ class Model:
         self.stagger_bound = stagger_bound
         self.gate_lines = gate_lines
         self.gate_latency = gate_latency
+        self.gate_stagger = gate_stagger
+        self.gate_rank = {}
+        self.holds = holds or {}
         self.gate_open = {}
         self.lines_seen = {}
         self.latest_seen = [-1] * LANES
@@ -481,8 +517,20 @@ class Model:
                 if self.lines_seen.get((lane, ordinal), 0) < self.gate_lines and self.latest_seen[lane] <= ordinal:
                     return
             self.gate_open[ordinal + 1] = cycle + 1
+            self.gate_rank[ordinal + 1] = self.ranks(ordinal)
             self.log(cycle + 1, f"gate of page {ordinal + 1} opens")
             ordinal += 1
+
+    # The gate offers page N+1 to the lanes one behind the other, the gate
+    # stagger apart: first the lanes that have started more lines of page
+    # N, and among lanes level with each other, in page N+1's fetch order
+    def ranks(self, ordinal):
+        progress = [self.lines_seen.get((lane, ordinal), 0) for lane in range(LANES)]
+        first = self.pages[ordinal + 1].requested // LANE_LINES
+        fetch = [(lane - first) % LANES for lane in range(LANES)]
+        return [sum(1 for other in range(LANES)
+                    if (progress[other], -fetch[other]) > (progress[lane], -fetch[lane]))
+                for lane in range(LANES)]
 
     def lane_start(self, cycle, lane, ordinal, line, source):
         self.arrivals.setdefault(cycle + FIRST_TRANSFER_DELAY, []).append((lane, ordinal, line))
@@ -704,9 +752,14 @@ def lane_bound(pages, first):
         cycles = 0
         for previous, page in zip(pages[first:], pages[first + 1:]):
             cycles += page.profiles[lane].length
-            if previous.profiles[lane].parser_lead is not None:
+            lead = previous.profiles[lane].parser_lead
+            if lead is not None:
+                # The parser is ready to load `lead` cycles before the last
+                # issue (one more for the joined parser), and the first issue
+                # comes LOAD_TO_ISSUE cycles after the load
                 left, skip = parser_drops(previous, page, lane)
-                cycles += max(left - 1, 0) + skip
+                ready = -lead - (1 if PARSER[0] == "joined" else 0)
+                cycles += max(ready + LOAD_TO_ISSUE + drop_cycles(left, skip, ready, ready) - 1, 0)
         worst = max(worst, cycles / (len(pages) - 1 - first))
     return worst
 
@@ -803,6 +856,9 @@ SLOW_CASES = [(15, 1, 0), (15, 2, 0), (31, 2, 1), (47, 3, 2), (63, 0, 3)]
 
 TRAILING_OFFSETS = (26, 32, 48, 64)
 
+# Cycles by which a held lane begins its second sub-block late
+HOLD_CYCLES = 74
+
 
 def stagger_cases():
     """Cases off the testbench's stagger: a trailing lane further behind,
@@ -824,6 +880,12 @@ def stagger_cases():
     for line, lead, slow_lane in SLOW_CASES:
         found.append((f"bank_pair_far8 line {line} lead {lead} slow {slow_lane}",
                       requested_run(2, STREAMS["bank_pair_far8"], [line] * 23, lead, [(1, slow_lane)]), 4, None))
+    # One lane's input held back on the second page, so that the gate holds
+    # the others, as the directed gate test does with its memory channel
+    for line, lead, slow_lane in SLOW_CASES:
+        found.append((f"bank_pair_far8 line {line} lead {lead} hold {slow_lane}",
+                      requested_run(2, STREAMS["bank_pair_far8"], [line] * 23, lead), 4, None,
+                      {(1, slow_lane): HOLD_CYCLES}))
     return found
 
 
@@ -854,9 +916,10 @@ def sweep_cases():
     return found
 
 
-def measure(name, pages, first, delays, options, scheme, limit):
+def measure(name, pages, first, delays, holds, options, scheme, limit, parser=None):
+    PARSER[0] = parser or options.parser
     model = Model(pages, scheme, options.grant_order, options.trace, options.store_lines, options.extra_slots,
-                  delays, options.stagger_bound, options.gate_lines, options.gate_latency)
+                  delays, options.stagger_bound, options.gate_lines, options.gate_latency, options.gate_stagger, holds)
     try:
         done = model.run()
     except ModelError as error:
@@ -891,10 +954,14 @@ def main(arguments):
     parser.add_argument("--stagger-bound", type=int, help="cycles that a lane may lead the last lane by")
     parser.add_argument("--gate-lines", type=int, help="lines of page N every lane starts before page N+1 is passed")
     parser.add_argument("--gate-latency", type=int, default=10, help="cycles from the gate's register to a begin")
+    parser.add_argument("--gate-stagger", type=int, default=0,
+                        help="cycles between the gate's offers to the lanes of a page, in fetch order")
     parser.add_argument("--group", choices=GROUPS, default="testbench",
                         help="cases at the testbench's stagger, off it, both, or the wider sweep")
     parser.add_argument("--against-lanes", action="store_true",
                         help="limit each case by its lanes' own bound, and the batches by the testbench's 128.0")
+    parser.add_argument("--parser", choices=PARSERS, default="joined",
+                        help="the released parser's restart between sub-blocks, or the joined one")
     parser.add_argument("--trace", action="store_true")
     options = parser.parse_args(arguments)
     if options.gate_lines is not None and not 1 <= options.gate_lines <= LANE_LINES:
@@ -911,7 +978,8 @@ def main(arguments):
         chosen += stagger_cases()
     if options.group == "sweep":
         chosen += sweep_cases()
-    all_cases = [case for case in chosen if not options.only or options.only in case[0]]
+    all_cases = [case if len(case) == 5 else case + (None,)
+                 for case in chosen if not options.only or options.only in case[0]]
     failures = 0
 
     # The released design against its testbench figures. It has neither
@@ -919,19 +987,19 @@ def main(arguments):
     if not options.no_calibration:
         print(f"released design against the testbench, within {CALIBRATION_LIMIT} cycle")
         released = argparse.Namespace(**{**vars(options), "stagger_bound": None, "gate_lines": None})
-        for name, pages, first, delays in all_cases:
+        for name, pages, first, delays, holds in all_cases:
             if name in BENCH_FIGURES:
                 bench = BENCH_FIGURES[name]
                 print(f"{'':<40} testbench {bench:.1f}")
-                if not measure(name, pages, first, delays, released, "released",
-                               lambda figure, bound, name: abs(figure - bench) <= CALIBRATION_LIMIT):
+                if not measure(name, pages, first, delays, holds, released, "released",
+                               lambda figure, bound, name: abs(figure - bench) <= CALIBRATION_LIMIT, "released"):
                     failures += 1
 
     store = f", {options.store_lines} store lines a lane" if options.scheme == "spine_store" else ""
     extra = f", {options.extra_slots} extra slots" if options.extra_slots else ""
     bound = f", stagger bound {options.stagger_bound}" if options.stagger_bound is not None else ""
     if options.gate_lines is not None:
-        bound += f", gate {options.gate_lines} lines, latency {options.gate_latency}"
+        bound += f", gate {options.gate_lines} lines, latency {options.gate_latency}, stagger {options.gate_stagger}"
     # The lanes' own bound is the slowest lane's cycles a page with every
     # sub-block begun as early as its parser allows, which no return path
     # can beat. A batch must print as the testbench's goal of 128.0.
@@ -944,9 +1012,10 @@ def main(arguments):
 
     limit = (f"limit the lanes' bound + {LANE_BOUND_MARGIN} or {PAGE_CYCLES_LIMIT}, batches {BATCH_LIMIT}"
              if options.against_lanes else f"limit {PAGE_CYCLES_LIMIT}")
-    print(f"scheme {options.scheme}{store}{extra}{bound}, grant order {options.grant_order}, {limit} cycles a page")
-    for name, pages, first, delays in all_cases:
-        if not measure(name, pages, first, delays, options, options.scheme, within):
+    print(f"scheme {options.scheme}{store}{extra}{bound}, grant order {options.grant_order}, "
+          f"{options.parser} parser, {limit} cycles a page")
+    for name, pages, first, delays, holds in all_cases:
+        if not measure(name, pages, first, delays, holds, options, options.scheme, within):
             failures += 1
     print(f"{failures} failed")
     return 1 if failures else 0

@@ -17,6 +17,7 @@ set dbu [$tech getDbUnitsPerMicron]
 # ----------------------------------------------------------------------
 
 set target_utilization 0.53
+set utilization_limit  0.56
 set row_height         0.270
 set site_width         0.054
 set halo               2.0
@@ -46,9 +47,19 @@ set column_height [expr {3 * $macro_height + 2 * $macro_gap}]
 set core_height   [expr {$south_rows * $row_height + $halo + $column_height}]
 set core_height   [expr {ceil($core_height / $row_height) * $row_height}]
 
-# The width follows from the area at the starting utilization, macros included.
-set core_width [expr {$cell_area / $target_utilization / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+# The width is frozen at release 1.0.2's, which followed from the area at
+# the starting utilization, since the top's frozen floorplan is built around
+# the lane. Cells that grow raise the starting utilization instead.
+set frozen_core_width 181.494
+set sized_width [expr {$cell_area / $target_utilization / $core_height}]
+set core_width  $frozen_core_width
+set starting_utilization [expr {$cell_area / ($core_width * $core_height)}]
+puts [format "floorplan: width at %.0f%% would be %.3f um, frozen at %.3f um, starting utilization %.1f%%" \
+    [expr {100 * $target_utilization}] $sized_width $core_width [expr {100 * $starting_utilization}]]
+if {$starting_utilization > $utilization_limit} {
+    error [format "floorplan: starting utilization %.1f%% above %.0f%% in the frozen outline" \
+        [expr {100 * $starting_utilization}] [expr {100 * $utilization_limit}]]
+}
 
 set die_width  [expr {$core_width + 2 * $edge_margin}]
 set die_height [expr {$core_height + 2 * $edge_margin}]

@@ -12,6 +12,7 @@ module dcmp_input_buffer (
   output logic         in_credit,
 
   input  logic         advance,
+  input  logic         advance_two,
   output logic [127:0] window_low,
   output logic [127:0] window_high,
   output logic [1:0]   window_chunks
@@ -92,7 +93,13 @@ module dcmp_input_buffer (
       chunks_held    <= 3'd0;
     end else begin
       fetched_chunks <= fetched_chunks + 7'(fetch);
-      chunks_held    <= advance ? held_after_fetch - 3'd1 : held_after_fetch;
+      if (advance_two) begin
+        chunks_held <= held_after_fetch - 3'd2;
+      end else if (advance) begin
+        chunks_held <= held_after_fetch - 3'd1;
+      end else begin
+        chunks_held <= held_after_fetch;
+      end
     end
   end
 
@@ -149,13 +156,19 @@ module dcmp_input_buffer (
   logic              queue_read;
   logic [1:0]        queue_level;
   logic              queue_take;
+  logic              queue_take_two;
   logic              source_valid;
   logic [127:0]      source_data;
+  logic              second_valid;
+  logic [127:0]      second_data;
   logic [1:0]        level_after_landing;
 
+  // The entry behind the first, for a window refilled with two chunks
   assign level_after_landing = queue_level + 2'(landing_valid);
   assign source_valid        = (queue_level != 2'd0) || landing_valid;
   assign source_data         = (queue_level != 2'd0) ? queue_data[queue_read] : landing_data;
+  assign second_valid        = (queue_level == 2'd2) || ((queue_level == 2'd1) && landing_valid);
+  assign second_data         = (queue_level == 2'd2) ? queue_data[!queue_read] : landing_data;
 
   always_ff @(posedge clk) begin
     if (landing_valid) begin
@@ -172,10 +185,17 @@ module dcmp_input_buffer (
       if (landing_valid) begin
         queue_write <= !queue_write;
       end
-      if (queue_take) begin
+      // Two entries taken at once leave the read pointer where it was
+      if (queue_take && !queue_take_two) begin
         queue_read <= !queue_read;
       end
-      queue_level <= queue_take ? level_after_landing - 2'd1 : level_after_landing;
+      if (queue_take_two) begin
+        queue_level <= level_after_landing - 2'd2;
+      end else if (queue_take) begin
+        queue_level <= level_after_landing - 2'd1;
+      end else begin
+        queue_level <= level_after_landing;
+      end
     end
   end
 
@@ -184,7 +204,9 @@ module dcmp_input_buffer (
   // ====================================================================
 
   // The parser pops the first chunk in the cycle it moves past it. Both
-  // outcomes are prepared, so that the late advance only selects.
+  // outcomes are prepared, so that the late advance only selects. Chunks
+  // that the parser drops between sub-blocks may leave two at a time from
+  // a full window, which then takes the next two entries that are there.
   logic [127:0] window_low_next;
   logic [127:0] window_high_next;
   logic [1:0]   window_chunks_next;
@@ -195,7 +217,14 @@ module dcmp_input_buffer (
     window_high_next   = window_high;
     window_chunks_next = window_chunks;
     queue_take         = 1'b0;
-    if (advance) begin
+    queue_take_two     = 1'b0;
+    if (advance_two) begin
+      window_low_next    = source_data;
+      window_high_next   = second_data;
+      window_chunks_next = {second_valid, source_valid && !second_valid};
+      queue_take         = source_valid;
+      queue_take_two     = second_valid;
+    end else if (advance) begin
       if (window_chunks == 2'd2) begin
         window_low_next    = window_high;
         window_high_next   = source_data;
@@ -221,7 +250,8 @@ module dcmp_input_buffer (
     window_high <= window_high_next;
   end
 
-  // One credit when the second chunk of a beat leaves
+  // One credit when the second chunk of a beat leaves. Two chunks that
+  // leave together always hold one second chunk.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_chunks <= 2'd0;
@@ -229,8 +259,8 @@ module dcmp_input_buffer (
       in_credit     <= 1'b0;
     end else begin
       window_chunks <= window_chunks_next;
-      odd_chunk     <= odd_chunk ^ advance;
-      in_credit     <= advance && odd_chunk;
+      odd_chunk     <= odd_chunk ^ (advance && !advance_two);
+      in_credit     <= advance_two || (advance && odd_chunk);
     end
   end
 

@@ -36,6 +36,7 @@ module dcmp_lane_input (
   // ====================================================================
 
   logic         advance;
+  logic         advance_two;
   logic [127:0] window_low;
   logic [127:0] window_high;
   logic [1:0]   window_chunks;
@@ -48,6 +49,7 @@ module dcmp_lane_input (
     .in_data       (in_data),
     .in_credit     (in_credit),
     .advance       (advance),
+    .advance_two   (advance_two),
     .window_low    (window_low),
     .window_high   (window_high),
     .window_chunks (window_chunks)
@@ -84,6 +86,7 @@ module dcmp_lane_input (
     .cmd_raw                  (cmd_raw),
     .cmd_error                (cmd_error),
     .advance                  (advance),
+    .advance_two              (advance_two),
     .window_low               (window_low),
     .window_high              (window_high),
     .window_chunks            (window_chunks),

@@ -14,6 +14,7 @@ module dcmp_token_parser (
   input  logic         cmd_error,
 
   output logic         advance,
+  output logic         advance_two,
   input  logic [127:0] window_low,
   input  logic [127:0] window_high,
   input  logic [1:0]   window_chunks,
@@ -59,6 +60,7 @@ module dcmp_token_parser (
   logic        pending_error;
   logic        command_accept;
   logic        command_load;
+  logic        command_follows;
 
   assign command_accept = cmd_valid && cmd_ready;
 
@@ -126,6 +128,17 @@ module dcmp_token_parser (
 
   assign window         = {window_high, window_low};
   assign before_start   = seeking && (chunk != start_chunk);
+
+  // Chunks left to drop up to the last sub-block's beat end, and up to the
+  // first chunk of the new one. Two of them go in one cycle when both are
+  // in the window.
+  logic [6:0] to_beat_end;
+  logic [6:0] to_start;
+  logic [6:0] to_end;
+
+  assign to_beat_end = beat_end - chunk;
+  assign to_start    = start_chunk - chunk;
+
   assign header         = window[{1'b0, byte_offset}];
   assign next_byte      = window[{1'b0, byte_offset} + 5'd1];
   assign literal_nibble = header[7:4];
@@ -286,6 +299,7 @@ module dcmp_token_parser (
   logic [4:0] consume;
   logic [4:0] offset_next;
   logic       drain;
+  logic       drain_two;
   logic       finish;
   logic       header_taken;
   logic [7:0] extension;
@@ -311,6 +325,8 @@ module dcmp_token_parser (
     consume                  = 5'd0;
     offset_next              = {1'b0, byte_offset};
     drain                    = 1'b0;
+    drain_two                = 1'b0;
+    to_end                   = 7'd0;
     finish                   = 1'b0;
     command_load             = 1'b0;
     header_taken             = 1'b0;
@@ -332,6 +348,7 @@ module dcmp_token_parser (
       IDLE: begin
         if (chunk != beat_end) begin
           drain       = first_present;
+          drain_two   = second_present && (to_beat_end[6:1] != 6'd0);
           offset_next = 5'd0;
         end
         if (pending_valid) begin
@@ -360,15 +377,20 @@ module dcmp_token_parser (
 
       // A match that fills the sub-block ends it, and the input must end
       // with its offset. A last token with no literals closes it.
+      // A sub-block that ends on a match takes a cycle of its own for its
+      // end. A next command that reads input and is not raw loads in the
+      // cycle that ends the sub-block, here or on its last literal run.
       HEADER: begin
         if (before_start) begin
-          drain = first_present;
+          drain     = first_present;
+          drain_two = second_present && (to_start[6:1] != 6'd0);
         end else if (output_full || input_empty) begin
           if (token_room) begin
             finish          = 1'b1;
             candidate_valid = 1'b1;
             candidate_last  = output_full && input_empty;
             candidate_error = !(output_full && input_empty);
+            command_load    = command_follows;
           end
         end else if (short_token) begin
           consume                  = {1'b0, literal_nibble} + 5'd3;
@@ -446,7 +468,8 @@ module dcmp_token_parser (
 
       LITERALS: begin
         if (before_start) begin
-          drain = first_present;
+          drain     = first_present;
+          drain_two = second_present && (to_start[6:1] != 6'd0);
         end else if (literals_first && literals_error) begin
           if (token_room) begin
             finish          = 1'b1;
@@ -459,7 +482,8 @@ module dcmp_token_parser (
             offset_next        = run_end;
             literal_push_run   = 1'b1;
             if (run_last) begin
-              finish = 1'b1;
+              finish       = 1'b1;
+              command_load = command_follows;
             end else begin
               state_next = HEADER;
             end
@@ -490,13 +514,29 @@ module dcmp_token_parser (
 
     endcase
 
+    // Every chunk from the current one up to the end of the sub-block's
+    // last beat, and the chunk below the start of a command loaded here,
+    // holds nothing more to take, so it starts to drop in the end's cycle
     if (finish) begin
-      state_next = IDLE;
+      if (command_load) begin
+        state_next = HEADER;
+      end else begin
+        state_next = IDLE;
+      end
+      to_end = to_beat_end + {6'd0, command_load && pending_skip[4]};
+      if (to_end != 7'd0) begin
+        drain       = first_present;
+        drain_two   = second_present && (to_end[6:1] != 6'd0);
+        offset_next = 5'd0;
+      end
     end
 
-    // A failed match check of the previous token ends the sub-block
+    // A failed match check of the previous token ends the sub-block. A
+    // command loaded at the end of the sub-block still starts its own.
     if (abort) begin
-      state_next         = IDLE;
+      if (!(finish && command_load)) begin
+        state_next = IDLE;
+      end
       consume            = 5'd0;
       offset_next        = {1'b0, byte_offset};
       literal_push_short = 1'b0;
@@ -513,11 +553,13 @@ module dcmp_token_parser (
   logic [5:0]  command_beats;
   logic        command_reads;
 
-  assign command_span  = {6'd0, pending_skip} + pending_length;
+  assign command_follows = pending_valid && !pending_error && (pending_length != 11'd0) && !pending_raw;
+  assign command_span    = {6'd0, pending_skip} + pending_length;
   assign command_beats = command_span[10:5] + 6'(command_span[4:0] != 5'd0);
   assign command_reads = !pending_error && (pending_length != 11'd0);
 
-  assign advance = offset_next[4] || drain;
+  assign advance     = offset_next[4] || drain;
+  assign advance_two = drain && drain_two;
 
   assign literal_push_start  = {1'b0, byte_offset} + {4'd0, (state == HEADER)};
   assign literal_short_count = literal_nibble;
@@ -548,7 +590,7 @@ module dcmp_token_parser (
 
   logic [6:0] chunk_next;
 
-  assign chunk_next = chunk + 7'd1;
+  assign chunk_next = chunk + (advance_two ? 7'd2 : 7'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -282,6 +282,8 @@ module dcmp #(
   // ==================================================================
 
   logic [3:0]  page_open;
+  logic [4:0]  lane_started [2][4];
+  logic [1:0]  page_returning;
   logic        lane_cmd_valid [4];
   logic        lane_cmd_ready [4];
   logic [10:0] lane_cmd_length [4];
@@ -301,7 +303,10 @@ module dcmp #(
     .cmd_error   (cmd_error),
     .cmd_first   (cmd_first),
     .cmd_page    (cmd_page),
+    .first_lane  (first_lane),
     .page_open   (page_open),
+    .lane_started   (lane_started),
+    .page_returning (page_returning),
     .lane_valid  (lane_cmd_valid),
     .lane_ready  (lane_cmd_ready),
     .lane_length (lane_cmd_length),
@@ -612,6 +617,8 @@ module dcmp #(
     .first_slot   (first_slot),
     .stage_slot   (stage_slot),
     .page_open    (page_open),
+    .lane_started (lane_started),
+    .page_returning (page_returning),
     .send_allowed (send_allowed),
     .send         (send),
     .send_slot    (send_slot),

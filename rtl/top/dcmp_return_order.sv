@@ -31,8 +31,12 @@ module dcmp_return_order #(
   output logic [6:0]  first_slot [4],
   input  logic [6:0]  stage_slot [4],
 
-  // Command gate, by page sequence number
+  // Command gate, by page sequence number, with the lines that each lane
+  // has started of the two pages that can have started lines, by the
+  // parity of the page's sequence number, and the page being returned
   output logic [3:0]  page_open,
+  output logic [4:0]  lane_started [2][4],
+  output logic [1:0]  page_returning,
 
   // Host read
   input  logic        send_allowed,
@@ -544,6 +548,8 @@ module dcmp_return_order #(
   logic [1:0] returning_next;
 
   assign returning_next = pop ? next_page : returning_page;
+  assign lane_started   = started;
+  assign page_returning = returning_page;
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
