@@ -153,7 +153,7 @@ ALL_CHAINS  = $(foreach chain,0 1 2 3 4 5 6 7,clk scan_in[$(chain)] scan_out[$(c
               $(foreach chain,8 9 10 11 12 13 14,clk scan_in[$(chain)] scan_out[$(chain)]) \
               reg_clk scan_in[15] scan_out[15]
 
-CHECK_STEPS = check-shapes check-scan-lane check-scan-top check-four-state check-read-hold check-directed \
+CHECK_STEPS = check-shapes check-scan-lane check-scan-top check-four-state check-read-hold check-directed check-restart \
               check-flat-timing check-slvt check-clocks-lane check-clocks-top check-channels
 
 .PHONY: signoff-lane signoff-top $(CHECK_STEPS)
@@ -186,6 +186,11 @@ check-read-hold:
 .PHONY: check-directed
 check-directed:
 	tests/directed/run_directed --work $(CHECKS)/directed --jobs $(THREADS)
+
+# Lane restart checks on the locked testbench, about five minutes
+.PHONY: check-restart
+check-restart:
+	tests/restart/run_restart --work $(CHECKS)/restart --jobs $(THREADS)
 
 check-flat-timing:
 	scripts/flat_timing --netlist $(TOP_FINAL).v --netlist $(LANE_FINAL).v --spef $(TOP_FINAL).spef \

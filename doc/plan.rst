@@ -1322,8 +1322,8 @@ its core on the first placement (85,161 um\ :sup:`2`), against 71.4% at release
 13 Known limits
 ===============
 
-Limit (a) is open. Limit (b) was removed in release 1.1, and its record is
-kept here.
+Limits (a), (c) and (d) are open. Limit (b) was removed in release 1.1, and
+its record is kept here.
 
 (a) A token shorter than 8 bytes can put a third match into a window, which is
 then cut before it, so streams of such tokens decode below the rate. The
@@ -1407,9 +1407,18 @@ course, with intervals of 236, 201, 205, 211 and 99 cycles.
 (c) Input left over after a match that fills the sub-block gives the error
 position 1024, so no line of the page carries ``host_rsp_error``. The
 register block counts errors from the lines returned, so such a page is
-neither counted in ``ERRORS`` nor recorded in ``ERROR_INFO``, and the lane's
-``stat_error`` pulse is read by nothing (interface specification, section
-5.3).
+neither counted in ``ERRORS`` nor recorded in ``ERROR_INFO``. In release 1.1
+the lane's parser ends such a sub-block as a clean one and drops the input
+left over, so the lane gives no ``stat_error`` pulse for it either.
+
+Up to commit b92753c the parser flagged a decode error at byte 1024 there,
+which the 10-bit write position wraps to line 0. When lines of the sub-block
+were still held for want of a return buffer slot, the drain then marked
+every line of the sub-block held and in error, those that had left
+included. The held lines came back in error with no data and the lines that
+had left were sent again. The lane restart bench found this on a page that
+the testbench asks again behind a host stall (Kington-DCMP lane restart
+bench). Release 1.0.2 has the same parser and the same defect.
 
 (d) A sub-block that opens with a long literal run is decoded only as fast as
 its input arrives. While all four lanes fetch, each receives 128 bytes every
@@ -1519,6 +1528,9 @@ File                                   Change                                   
 ``dcmp_command_gate.sv``,              release 1.1: gate offers a page to the      directed gate test at 156.6 cycles a page
 ``dcmp_return_order.sv``, ``dcmp.sv``  lanes 7 cycles apart by their progress      once the lanes run at the rate (section
                                        (section 12.2)                              12.2)
+``dcmp_token_parser.sv``               release 1.1: input left over after a        held lines returned in error and lines sent
+                                       filling match ends the sub-block cleanly    twice in the lane restart bench (known
+                                                                                   limit (c))
 =====================================  ==========================================  =============================================
 
 The outlines follow from synthesis, as sections 7.1 and 7.2 derive them. The

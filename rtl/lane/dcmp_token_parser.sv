@@ -375,11 +375,12 @@ module dcmp_token_parser (
         end
       end
 
-      // A match that fills the sub-block ends it, and the input must end
-      // with its offset. A last token with no literals closes it.
-      // A sub-block that ends on a match takes a cycle of its own for its
-      // end. A next command that reads input and is not raw loads in the
-      // cycle that ends the sub-block, here or on its last literal run.
+      // A match that fills the sub-block ends it in a cycle of its own, and
+      // a last token with no literals closes it. Input left after the
+      // match is dropped and puts no line in error, because an error at
+      // byte 1024 would wrap to line 0 and mark lines that have left. A
+      // next command that reads input and is not raw loads in the cycle
+      // that ends the sub-block, here or on its last literal run.
       HEADER: begin
         if (before_start) begin
           drain     = first_present;
@@ -388,8 +389,8 @@ module dcmp_token_parser (
           if (token_room) begin
             finish          = 1'b1;
             candidate_valid = 1'b1;
-            candidate_last  = output_full && input_empty;
-            candidate_error = !(output_full && input_empty);
+            candidate_last  = output_full;
+            candidate_error = !output_full;
             command_load    = command_follows;
           end
         end else if (short_token) begin
