@@ -305,12 +305,13 @@ other, so a 32-byte beat is written as two 16-byte halves in two cycles and
 ``in_ready`` is high at most every other cycle. A credit pulse is sent when
 the parser has consumed a whole beat.
 
-The parser's window holds two chunks, and two more wait in a queue behind
-it. The parser pops one chunk a cycle while it decodes. Between sub-blocks
-it may drop both window chunks in one cycle, and the window then takes the
-next two chunks that the queue and its landing register hold. Two adjacent
-chunks always hold exactly one second half of a beat, so such a drop sends
-one credit.
+The parser's window holds two chunks, and up to four more wait in a queue
+behind it (release 1.0.2 held two), so that the window is full again at once
+after the parser drops up to three chunks between sub-blocks. The parser
+pops one chunk a cycle while it decodes. Between sub-blocks it may drop both
+window chunks in one cycle, and the window then takes the next two chunks
+that the queue and its landing register hold. Two adjacent chunks always
+hold exactly one second half of a beat, so such a drop sends one credit.
 
 4.2 Token parser
 ----------------
@@ -1525,6 +1526,9 @@ File                                   Change                                   
 ``dcmp_token_parser.sv``,              release 1.1: next command loaded in the     directed test FL2 at 129 and 130 cycles a
 ``dcmp_input_buffer.sv``,              sub-block's end cycle, chunks dropped two   page on long bank-pair runs against 128
 ``dcmp_lane_input.sv``                 a cycle between sub-blocks (section 4.2)    (known limit (b))
+``dcmp_input_buffer.sv``               release 1.1: four chunks queued behind      ``short_token_bytes_per_cycle`` at 7.94
+                                       the parser's window instead of two          against 8 after the restart change
+                                       (section 4.1)                               (129-cycle decodes)
 ``dcmp_command_gate.sv``,              release 1.1: gate offers a page to the      directed gate test at 156.6 cycles a page
 ``dcmp_return_order.sv``, ``dcmp.sv``  lanes 7 cycles apart by their progress      once the lanes run at the rate (section
                                        (section 12.2)                              12.2)

@@ -275,7 +275,8 @@ TOP_ECO_SETTINGS = ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=35 ECO_
 top-eco: $(TOP_DIR)/6_eco.gds
 
 # A pass that leaves router violations is run again from the final
-# database, with the nets of those violations routed again as well.
+# database, with the nets of those violations routed again as well, and
+# violations left after the last pass fail the stage.
 TOP_ECO_PASSES = 1 2 3
 
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_final.odb $(TOP_STAMPS)/eco.sum
@@ -293,7 +294,8 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_final.odb $(TOP_STAMPS)/eco.sum
 	  grep -o 'net:[^ ]*' $(TOP_DIR)/reports/6_eco_drc.rpt | sed 's/^net://' >> $(TOP_DIR)/6_eco_nets.txt; \
 	  sort -u -o $(TOP_DIR)/6_eco_nets.txt $(TOP_DIR)/6_eco_nets.txt; \
 	  rm -f $(TOP_DIR)/reports/6_eco_drc.rpt; \
-	done
+	done; \
+	test "$${violations:-0}" -eq 0 || { echo "eco: $$violations router violations after the last pass"; exit 1; }
 	$(TOP_CHECK_SHAPES) $(basename $@).v $(basename $@).def
 
 $(TOP_DIR)/6_eco.gds: $(TOP_DIR)/6_eco.odb $(TOP_STAMPS)/ecogds.sum

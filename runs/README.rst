@@ -151,6 +151,23 @@ E16    dcmp         ECO on T28           +26.6       0           +6.4       --  
                                                                                                resized, 284
                                                                                                swapped; skew
                                                                                                73.2 ps
+L19    dcmp_lane    GDS, threshold ECO   +7.7        0           +7.9       0           0      RTL of b92753c,
+                    (working build)                                                            frozen outline at
+                                                                                               53.5%; CTS +14.1,
+                                                                                               global route +11.6
+T29    dcmp         placement            +2.3        0           --          --          --     on L19's views,
+                    (working build)                                                            RTL of b92753c
+T29    dcmp         clock tree           -1.3        -6.0        +9.9        --          --
+T29    dcmp         global route         +0.3        0           +10.1       0           --
+T29    dcmp         final (routed)       +4.3        0           +2.4       0           0
+E17    dcmp         ECO on T29           +26.6       0           +3.6       --          0      73 placed or
+                                                                                               resized, 319
+                                                                                               swapped; skew
+                                                                                               67.8 ps, insertion
+                                                                                               434.7 ps; first
+                                                                                               try stopped at the
+                                                                                               ECO's global route
+                                                                                               (GRT-0116)
 =====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
 
 2 Sign-off command runs
@@ -276,6 +293,24 @@ S57    dcmp, whole run at d0165a1 in            PASS, 30 passed (lock included):
 S58    dcmp, ``--release`` after S57            FAIL (not signed off), 29 passed; mutants failed: 25 of 30
                                                 with the locked testbench alone (83.3% against 85%),
                                                 17 of 20 in control logic
+S59    dcmp, ``--only mutants`` at d0165a1      PARTIAL, mutants passed: 83.3% by the locked testbench
+       with ``patience`` 32 (trial, not         alone as in S57; the proof limits stay at 20 s and 86 s
+       committed)                               of CPU, so survivor 33's search again stops undecided
+S60    dcmp, ``--only design,bench,coverage,    PARTIAL, 4 passed: every page figure 128.0,
+       mutants`` at b92753c (working build)     ``short_token_bytes_per_cycle`` 7.94; mutants 83.3% by
+                                                the locked testbench alone, 85% in control logic
+S61    dcmp_lane, the same at b92753c           PARTIAL, 4 passed: mutants 26 of 30 (survivors 9, 12,
+                                                16, 25) and 16 of 20; coverage 99.1% and 97.9%
+S62    dcmp, the same at da6ff34                PARTIAL, 4 passed: mutants 86.7% by the locked testbench
+                                                alone (survivor 33 set aside after a 0.36 s proof), 85%
+                                                in control logic; coverage 99.2% and 98.4%
+S63    dcmp_lane, the same at da6ff34           PARTIAL, 4 passed: mutants 26 of 30 and 15 of 20
+                                                (control survivor 95 in the parser's extension step)
+S64    dcmp, the same at c5a07d7                PARTIAL, 4 passed: every figure 128.0 and 8.00;
+                                                mutants 86.7% by the locked testbench alone (33 set
+                                                aside), 85% in control logic; coverage 99.2% and 98.3%
+S65    dcmp_lane, the same at c5a07d7           PARTIAL, 4 passed: every figure 128.0 and 8.00;
+                                                mutants 26 of 30 and 16 of 20; coverage 99.1% and 97.7%
 =====  =======================================  ==========================================================
 
 3 Run records

@@ -24,7 +24,10 @@ and 9), and the sign-off command's whole runs on that working build are in
 section 10. A fresh clone of commit d0165a1 then ran ``make signoff`` and
 the release runs (section 11), and a later tree stage brought the top's
 clock skew from 82.3 ps to 73.2 ps on a working build (section 12).
-Release 1.1 is not signed off (section 11).
+Release 1.1 is not signed off (section 11). The lane's restart between
+sub-blocks, the gate's stagger, the fix of a defect with left-over input
+that release 1.0.2 shares, and a deeper input queue then brought long
+bank-pair runs to 128 cycles a page on the RTL (section 13).
 
 2 Before: held lines
 ====================
@@ -499,3 +502,112 @@ The tree stage's hold at the host inputs (T28) shows that the port
 budgets' reference, the one register whose arrival is closest to the mean
 at both corners, can move by several ps when the tree changes anywhere.
 Global route repaired it here; it is listed as a weakness.
+
+13 Lane restart, gate stagger and left-over input (L19, T29, E17)
+=================================================================
+
+The fresh-clone run of section 11 left the directed tests FL2 and GATE
+failing at 129 and 130 cycles a page on long bank-pair runs. Traced with
+the return path monitors on the directed bench, every lane loaded its next
+command in IDLE, the cycle after the sub-block's end (a literal run on these
+streams), and then dropped the chunks left in the last beat and the one
+below the new start one a cycle before its first header. The return path
+model, whose restart follows that rule, put the lanes' own bound at 129 and
+130. The lane was therefore changed (design specification, sections 4.1,
+4.2 and 13 b), in four steps, each run on the directed bench's FL2 and GATE
+tests and the testbench.
+
+==========================================  ==============================  ==============================
+Step                                        FL2, 8 batches                  GATE, 5 cases
+==========================================  ==============================  ==============================
+release 1.1 candidate d0165a1               128.0 to 130.0, 5 fail          128.0 to 129.0, 3 fail
+load at a HEADER end, two-chunk drops from  128.0 to 129.0, 5 fail          128.0 to 129.0, 3 fail
+a deep window only
+load at a LITERALS end too, drops from the  128.0 in all                    128.0 to 156.6, 1 fail
+end cycle, two-chunk drops from any full
+window
+gate stagger by fetch order                 128.0 in all                    128.0 in all; testbench
+                                                                            ``bank_pair_4_5`` 129.8
+gate stagger by lines started (b92753c)     128.0 in all                    128.0 in all
+==========================================  ==============================  ==============================
+
+With the lanes at 128 cycles a sub-block, a lane held back for 74 cycles by
+the directed bench's memory channel made the gate hold the three others,
+which then began every later page in the same cycle. With requested line
+63 their lines waited for slots behind the lead lane's in host order and
+were read back, and the block settled at 156.6 cycles a page. The released
+lanes at 129 drifted apart again. The gate now offers a page to the lanes
+7 cycles apart, first to those that have started more lines of the page
+before (design specification, section 12.2).
+
+An independent review of the change found no fault and six hazards
+(design review, section 5). Its finding R13-2, that the testbench barely
+reaches the new load cycles, led to the lane restart bench
+(``tests/restart``). Its first pages made the design fail: lane 3 returned
+lines 53 to 63 of a page in error with no data, and the drain's assertions
+fired. The cause is older than the change. Input left over after a match
+that fills a sub-block gave a decode error at byte 1024, which the 10-bit
+write position wraps to line 0, so while lines of the sub-block were still
+held the drain marked every line held and in error. The RTL of release
+1.0.2 fails the same way on the bench's ``held_end`` pages::
+
+    BENCH ERROR 1281.500 ns: case limits request 2 return 56: expected line 56 error 0 tag f002 last 0, seen line 56 error 1 tag f002 last 0, data differs
+
+The parser now ends such a sub-block cleanly (commit da6ff34). On that RTL
+the testbench's ``short_tokens`` case read 7.94 bytes a cycle against the
+lane's goal of 8: its sub-blocks open with a literal run that spans two
+chunks, the window held one chunk for two cycles after the drops, and the
+copy, which now starts a cycle earlier, lost a cycle inside the sub-block
+(129-cycle decodes in 1 to 5 sub-blocks a lane). A planner rule that held a
+window short of 8 bytes for want of segments did not help, because the
+first window had already gone. The input buffer now queues four chunks
+behind the window instead of two (commit c5a07d7), and every figure reads
+as before. The figures of the testbench on each RTL are listed below.
+
+============================================  =========  =========  =========  =========
+Figure                                        S57        b92753c    da6ff34    c5a07d7
+                                              (d0165a1)
+============================================  =========  =========  =========  =========
+``page_cycles`` (sustained)                   128.0      128.0      128.0      128.0
+``sparse_page_cycles``                        128.0      128.0      128.0      128.0
+``far_aligned_page_cycles``                   128.1      128.0      128.0      128.0
+``bank_pair_far8_page_cycles``                128.0      128.0      128.0      128.0
+``bank_pair_4_5_page_cycles``                 128.0      128.0      128.0      128.0
+``short_token_bytes_per_cycle``               8.00       7.94       7.94       8.00
+every other rate                              8.00       8.00       8.00       8.00
+FL2 and GATE, directed bench                  2 fail     pass       pass       pass
+============================================  =========  =========  =========  =========
+
+The ``far_aligned_page_cycles`` figure's lost cycle before the fifth page's
+sub-block (design specification, section 12) is gone with the restart.
+
+The top's mutants on the RTL of da6ff34 reached 26 of 30 with the locked
+testbench alone, against 25 at d0165a1 and b92753c: the command set
+survivor 33 (the tag RAM's enable held high) aside after a 0.36 s proof,
+whose search at b92753c and d0165a1 stopped undecided at its 86 s limit.
+Raising the configuration's ``patience`` from 4 to 32 on d0165a1 left
+those limits (20 s and 86 s of CPU) unchanged and the survivors the same,
+so it was not kept.
+
+The layout of the change was built on working builds only. The lane of
+b92753c (run L19, before the last two lane commits) kept its frozen
+outline at 53.5% starting utilization and routed with no violation at +7.7
+ps setup and +7.9 ps hold in the flow's final report (CTS +14.1 ps, global
+route +11.6 ps; L18 signed off at +5.7 ps). The top on L19's views (run T29) placed at
++2.3 ps, reached -1.3 ps after its clock tree, +0.3 ps after global route
+with no overflow, and routed with no violation at +4.3 ps and +2.4 ps
+before its ECO stage. The ECO stage (E17) first stopped at the global
+route of its changed nets::
+
+    eco: 192 nets lose their wires
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+although the first global route had left no overflow. The stage now lets
+that incremental route end with congestion, as the detailed router
+resolves it, and fails instead on router violations left after its last
+pass, which it did not check before (the recipe's lines, run by hand on a
+router report with one violation, end with ``eco: 1 router violations
+after the last pass`` and exit 1). E17 then routed with no violation in
+its first pass, at +26.6 ps setup and +3.6 ps hold, with the top's clock
+skew at 67.8 ps and its largest insertion delay at 434.7 ps at SS
+(``check-clocks-top``; 80 ps and 450 ps allowed).

@@ -238,7 +238,10 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $reroute] nets lose their wires"
 
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# The repair's cells can leave a few global cells over their capacity,
+# which the detailed router then resolves; its violations are counted after
+# the last pass, and any left fail the stage.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
 # The database still holds every net's guide from the first global route.
 # The detailed router lays a net along its guide even where the net keeps
