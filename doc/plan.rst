@@ -305,10 +305,8 @@ other, so a 32-byte beat is written as two 16-byte halves in two cycles and
 ``in_ready`` is high at most every other cycle. A credit pulse is sent when
 the parser has consumed a whole beat.
 
-The parser's window holds two chunks, and up to four more wait in a queue
-behind it (release 1.0.2 held two), so that the window is full again at once
-after the parser drops up to three chunks between sub-blocks. The parser
-pops one chunk a cycle while it decodes. Between sub-blocks it may drop both
+The parser's window holds two chunks, and two more wait in a queue behind
+it. The parser pops one chunk a cycle while it decodes. Between sub-blocks it may drop both
 window chunks in one cycle, and the window then takes the next two chunks
 that the queue and its landing register hold. Two adjacent chunks always
 hold exactly one second half of a beat, so such a drop sends one credit.
@@ -639,9 +637,10 @@ sub-block starts at its byte 0 in the other slot.
 The lane is a rectangle of 183.654 um by 95.04 um, an area of
 17,454.5 um\ :sup:`2` against the outline goal of at most 17,455
 um\ :sup:`2` (run L16). The outline is frozen at this size, since the top's
-floorplan is built around it. Release 1.1's lane holds 1% more cell area,
-and starts at 53.5% utilization instead of 53.3%. Its core lies 1.08 um inside every edge. Its pins sit
-on the south edge, which faces the spine. The six ``fakeregfile_64x64``
+floorplan is built around it. Release 1.1's lane holds 1% more cell and
+macro area, and starts at 53.5% utilization instead of 53.3%. Its core
+lies 1.08 um inside every edge. Its pins sit on the south edge, which faces
+the spine. The six ``fakeregfile_64x64``
 (8.36 um by 28 um, pins on one long edge on M4) stand in two columns of three
 against the west and east edges of the core, the west column in MY and the
 east column in R0, so that both face the logic between them. From the pin
@@ -1323,8 +1322,8 @@ its core on the first placement (85,161 um\ :sup:`2`), against 71.4% at release
 13 Known limits
 ===============
 
-Limits (a), (c) and (d) are open. Limit (b) was removed in release 1.1, and
-its record is kept here.
+Limits (a), (c), (d) and (e) are open. Limit (b) was removed in release
+1.1, and its record is kept here. Limit (e) came with that removal.
 
 (a) A token shorter than 8 bytes can put a third match into a window, which is
 then cut before it, so streams of such tokens decode below the rate. The
@@ -1428,6 +1427,18 @@ from the lead of the opening share (section 3.4). When the memory channel has
 been idle and all four sub-blocks open with literal runs longer than that lead
 covers, a lane can still lose one or two cycles.
 
+(e) With the restart of section 4.2 a lane begins a sub-block in the cycle
+after the last window of the one before, although the input buffer refills
+the parser's window only after the drops. When the new sub-block's first
+token spans the window's second chunk, the copy then waits a cycle inside
+the sub-block. In the testbench's ``+test=short_tokens`` 1 to 5 sub-blocks
+a lane take 129 cycles, and ``short_token_bytes_per_cycle`` reads 7.94
+against the lane's goal of 8 (it read 8.00 in release 1.0.2). A queue of four chunks behind the window
+reads 8.00 but raises the lane's utilization at the floorplan to 55.0%,
+outside the floorplan target of 53% +/- 2 points in the frozen outline, and
+a queue of three still reads 7.94. The queue stays at two, and the limit is
+open.
+
 14 Protocol models
 ==================
 
@@ -1526,9 +1537,6 @@ File                                   Change                                   
 ``dcmp_token_parser.sv``,              release 1.1: next command loaded in the     directed test FL2 at 129 and 130 cycles a
 ``dcmp_input_buffer.sv``,              sub-block's end cycle, chunks dropped two   page on long bank-pair runs against 128
 ``dcmp_lane_input.sv``                 a cycle between sub-blocks (section 4.2)    (known limit (b))
-``dcmp_input_buffer.sv``               release 1.1: four chunks queued behind      ``short_token_bytes_per_cycle`` at 7.94
-                                       the parser's window instead of two          against 8 after the restart change
-                                       (section 4.1)                               (129-cycle decodes)
 ``dcmp_command_gate.sv``,              release 1.1: gate offers a page to the      directed gate test at 156.6 cycles a page
 ``dcmp_return_order.sv``, ``dcmp.sv``  lanes 7 cycles apart by their progress      once the lanes run at the rate (section
                                        (section 12.2)                              12.2)

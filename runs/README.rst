@@ -306,9 +306,9 @@ S62    dcmp, the same at da6ff34                PARTIAL, 4 passed: mutants 86.7%
                                                 in control logic; coverage 99.2% and 98.4%
 S63    dcmp_lane, the same at da6ff34           PARTIAL, 4 passed: mutants 26 of 30 and 15 of 20
                                                 (control survivor 95 in the parser's extension step)
-S64    dcmp, the same at c5a07d7                PARTIAL, 4 passed: every figure 128.0 and 8.00;
-                                                mutants 86.7% by the locked testbench alone (33 set
-                                                aside), 85% in control logic; coverage 99.2% and 98.3%
+S64    dcmp, the same at c5a07d7, whose         PARTIAL, 4 passed: every figure 128.0 and 8.00;
+       input queue of four was later            mutants 86.7% by the locked testbench alone (33 set
+       taken back                               aside), 85% in control logic; coverage 99.2% and 98.3%
 S65    dcmp_lane, the same at c5a07d7           PARTIAL, 4 passed: every figure 128.0 and 8.00;
                                                 mutants 26 of 30 and 16 of 20; coverage 99.1% and 97.7%
 =====  =======================================  ==========================================================

@@ -560,9 +560,16 @@ chunks, the window held one chunk for two cycles after the drops, and the
 copy, which now starts a cycle earlier, lost a cycle inside the sub-block
 (129-cycle decodes in 1 to 5 sub-blocks a lane). A planner rule that held a
 window short of 8 bytes for want of segments did not help, because the
-first window had already gone. The input buffer now queues four chunks
-behind the window instead of two (commit c5a07d7), and every figure reads
-as before. The figures of the testbench on each RTL are listed below.
+first window had already gone. A queue of four chunks behind the window
+instead of two (commit c5a07d7) brought every figure back, but the lane's
+floorplan check then failed::
+
+    check_floorplan: FAIL utilization at the floorplan is 55.0%, target 53% +/- 2 points
+
+and a queue of three read 7.94 again. The queue went back to two, so the
+RTL of this landing is that of da6ff34, and the figure stays at 7.94 as
+known limit (e) of the design specification: the lane's sign-off goal of 8
+fails on it. The figures of the testbench on each RTL are listed below.
 
 ============================================  =========  =========  =========  =========
 Figure                                        S57        b92753c    da6ff34    c5a07d7

@@ -74,11 +74,8 @@ module dcmp_input_buffer (
   // ====================================================================
 
   // Every chunk read is counted until the parser moves past it, whether
-  // in flight, queued or in the window. Two chunks beyond the window and
-  // its two behind it keep the window full after the parser drops up to
-  // three chunks between sub-blocks.
-  localparam int CHUNKS_HELD = 6;
-  localparam int QUEUE       = CHUNKS_HELD - 2;
+  // in flight, queued or in the window.
+  localparam int CHUNKS_HELD = 4;
 
   logic [6:0]  fetched_chunks;
   logic [2:0]  chunks_held;
@@ -154,26 +151,24 @@ module dcmp_input_buffer (
 
   // Every landed chunk is written here. When the queue is empty the
   // window takes the landing register directly and the entry is skipped.
-  logic [QUEUE-1:0][127:0] queue_data;
-  logic [1:0]              queue_write;
-  logic [1:0]              queue_read;
-  logic [1:0]              queue_second;
-  logic [2:0]              queue_level;
-  logic                    queue_take;
-  logic                    queue_take_two;
-  logic                    source_valid;
-  logic [127:0]            source_data;
-  logic                    second_valid;
-  logic [127:0]            second_data;
-  logic [2:0]              level_after_landing;
+  logic [1:0][127:0] queue_data;
+  logic              queue_write;
+  logic              queue_read;
+  logic [1:0]        queue_level;
+  logic              queue_take;
+  logic              queue_take_two;
+  logic              source_valid;
+  logic [127:0]      source_data;
+  logic              second_valid;
+  logic [127:0]      second_data;
+  logic [1:0]        level_after_landing;
 
   // The entry behind the first, for a window refilled with two chunks
-  assign queue_second        = queue_read + 2'd1;
-  assign level_after_landing = queue_level + 3'(landing_valid);
-  assign source_valid        = (queue_level != 3'd0) || landing_valid;
-  assign source_data         = (queue_level != 3'd0) ? queue_data[queue_read] : landing_data;
-  assign second_valid        = (queue_level >= 3'd2) || ((queue_level == 3'd1) && landing_valid);
-  assign second_data         = (queue_level >= 3'd2) ? queue_data[queue_second] : landing_data;
+  assign level_after_landing = queue_level + 2'(landing_valid);
+  assign source_valid        = (queue_level != 2'd0) || landing_valid;
+  assign source_data         = (queue_level != 2'd0) ? queue_data[queue_read] : landing_data;
+  assign second_valid        = (queue_level == 2'd2) || ((queue_level == 2'd1) && landing_valid);
+  assign second_data         = (queue_level == 2'd2) ? queue_data[!queue_read] : landing_data;
 
   always_ff @(posedge clk) begin
     if (landing_valid) begin
@@ -183,19 +178,21 @@ module dcmp_input_buffer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_write <= 2'd0;
-      queue_read  <= 2'd0;
-      queue_level <= 3'd0;
+      queue_write <= 1'b0;
+      queue_read  <= 1'b0;
+      queue_level <= 2'd0;
     end else begin
       if (landing_valid) begin
-        queue_write <= queue_write + 2'd1;
+        queue_write <= !queue_write;
+      end
+      // Two entries taken at once leave the read pointer where it was
+      if (queue_take && !queue_take_two) begin
+        queue_read <= !queue_read;
       end
       if (queue_take_two) begin
-        queue_read  <= queue_read + 2'd2;
-        queue_level <= level_after_landing - 3'd2;
+        queue_level <= level_after_landing - 2'd2;
       end else if (queue_take) begin
-        queue_read  <= queue_read + 2'd1;
-        queue_level <= level_after_landing - 3'd1;
+        queue_level <= level_after_landing - 2'd1;
       end else begin
         queue_level <= level_after_landing;
       end

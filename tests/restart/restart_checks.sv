@@ -233,7 +233,7 @@ module restart_buffer_checks (
   input logic       rst_n,
   input logic       advance,
   input logic       advance_two,
-  input logic [2:0] queue_level,
+  input logic [1:0] queue_level,
   input logic       landing_valid,
   input logic       read_returned,
   input logic [1:0] window_chunks,
@@ -253,7 +253,7 @@ module restart_buffer_checks (
   end
 
   // Two-chunk drops by queue level and landing register
-  int two_drops [5][2];
+  int two_drops [3][2];
 
   logic [2:0] held_expected;
 
@@ -268,7 +268,7 @@ module restart_buffer_checks (
       end
     end else if (armed) begin
       cycles_checked++;
-      if (advance_two && queue_level < 3'd5) begin
+      if (advance_two && queue_level < 2'd3) begin
         two_drops[queue_level][landing_valid]++;
       end
       if (lane < LANES) begin
@@ -281,16 +281,15 @@ module restart_buffer_checks (
                                        $realtime, chunks_held, window_chunks, queue_level, landing_valid,
                                        read_returned));
       end
-      if (chunks_held > 3'd6) begin
-        violate(CHUNKS_HELD, $sformatf("%m at %0t: chunks_held %0d above 6", $realtime, chunks_held));
+      if (chunks_held > 3'd4) begin
+        violate(CHUNKS_HELD, $sformatf("%m at %0t: chunks_held %0d above 4", $realtime, chunks_held));
       end
     end
   end
 
   final begin
-    $display("RESTART BUFFER %m two q0l0=%0d q0l1=%0d q1l0=%0d q1l1=%0d q2l0=%0d q2l1=%0d q3l0=%0d q4l0=%0d beats=%0d credits=%0d",
+    $display("RESTART BUFFER %m two q0l0=%0d q0l1=%0d q1l0=%0d q1l1=%0d q2l0=%0d q2l1=%0d beats=%0d credits=%0d",
              two_drops[0][0], two_drops[0][1], two_drops[1][0], two_drops[1][1], two_drops[2][0], two_drops[2][1],
-             two_drops[3][0], two_drops[4][0],
              lane < LANES ? beats[lane] : -1, lane < LANES ? credits[lane] : -1);
   end
 

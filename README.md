@@ -56,12 +56,62 @@ Since release 1.0.1:
   outlines, and it gives the synthesized cells and flops of every unit of
   both levels (sections 3.9, 4.6, 7.1, 7.2).
 
-**Release 1.1 is not signed off.** Its candidate is commit d0165a1. A
-fresh clone of that commit with an empty build folder ran
-`make signoff THREADS=8` in one go (lane run L18, top run T25 with its ECO
-stage's run E15), followed by `signoff run --release` at both levels
-(Kington-DCMP runs; run record "Free-list return path and command gate",
-section 11):
+**Release 1.1 is not signed off, and its RTL is not ready for it.** The RTL
+of this landing (that of commit da6ff34) adds to the earlier candidate
+d0165a1 the changes below (run record "Free-list return path and command
+gate", section 13), and misses one goal of the lane's sign-off: its
+testbench's `short_token_bytes_per_cycle` reads 7.94 against 8 (design
+specification, known limit (e)). None of it has been built from a fresh
+clone or judged by a whole sign-off run.
+- The lane loads its next command in the cycle that ends a sub-block and
+  drops input chunks two a cycle between sub-blocks, so a lane begins every
+  sub-block of the bank-pair streams 128 cycles after the last (design
+  specification, sections 4.1, 4.2 and 13 b). The lane's outline stays
+  frozen at 183.654 by 95.04 um and starts at 53.5% instead of 53.3%.
+- The command gate offers a page to the lanes 7 cycles apart, first to the
+  lanes that have started more lines of the page before (section 12.2).
+  Without it, lanes that the gate had held level stayed level and the
+  block settled at 156.6 cycles a page on the directed gate test.
+- Input left over after a match that fills a sub-block now ends it
+  cleanly. Before, with lines of the sub-block still held, the lane
+  returned them in error with no data and sent lines that had left again
+  (section 13 c). Release 1.0.2 has this defect (below).
+- The top's tree stage of commit b311e56 (below), and an ECO stage that
+  lets the global route of its changed nets end congested for the detailed
+  router and fails on router violations left after its last pass.
+- On this RTL all eleven testbench runs pass with every page figure at
+  128.0 (`far_aligned_page_cycles` included, 128.1 before) and every rate at
+  8.00 but `short_token_bytes_per_cycle` (7.94), the directed bench passes
+  all nine tests, FL2 and the gate test included, the new lane restart
+  bench (`make check-restart`) passes, and the RTL checks of the sign-off
+  command pass at both levels: top mutants 26 of 30 by the locked
+  testbench alone (86.7%, the release count) and 17 of 20 in control logic,
+  coverage 99.2% and 98.4% (S62); lane mutants 26 of 30 and 15 of 20 (S63).
+- A queue of four chunks behind the parser's window (commit c5a07d7) read
+  8.00 on every rate, but the lane's floorplan check then failed at 55.0%
+  against 53% +/- 2 points, so the queue went back to two.
+- Layout on working builds only: the lane of b92753c (run L19) routed with
+  no violation at +7.7 ps setup and +7.9 ps hold in the flow, and the top on
+  its views (run T29) routed with no violation. Its ECO stage (E17) closed
+  it at +26.6 ps setup and +3.6 ps hold with no router violation, clock
+  skew 67.8 ps and insertion 434.7 ps at SS, 76.6% utilization, and flat
+  timing across L19 and E17 passes in `func` at +8 ps setup (SS) and +4 ps
+  hold (FF). E17 first stopped at the global route of its changed nets
+  (GRT-0116), which the ECO stage change above answers.
+
+**Release 1.0.2 defect.** When input is left over after a match that fills
+a sub-block while lines of that sub-block are held for want of a return
+buffer slot, release 1.0.2 returns those lines with `host_rsp_error` set
+and no data, and sends lines that had already left a second time, and the
+lane drain's assertions fire. The lane restart bench's `held_end` pages
+fail on its RTL (run record "Free-list return path and command gate",
+section 13). Valid pages have no input left over, so the defect shows only
+on pages that break the format.
+
+**The earlier candidate d0165a1.** A fresh clone of that commit with an
+empty build folder ran `make signoff THREADS=8` in one go (lane run L18,
+top run T25 with its ECO stage's run E15), followed by `signoff run
+--release` at both levels (run record, section 11):
 - **`dcmp_lane`: SIGNOFF PASS** (S55, 29 checks with the lock; release
   run S56 SIGNOFF PASS). L18 is identical to release 1.0.2's L17 in every
   netlist and DEF.
@@ -78,16 +128,14 @@ section 11):
   the directed bench fails on its listed misses FL2 and the gate test
   (section 13 b of the design specification).
 
-So release 1.1 fails its release bar on the top's mutants, which the
-locked testbench cannot raise (below), and its directed tests of long
-bank-pair runs. What release 1.1 adds (run record
-"Free-list return path and command gate"):
+So d0165a1 failed its release bar on the top's mutants and its directed
+tests of long bank-pair runs. What release 1.1 adds over release 1.0.2 (run
+record "Free-list return path and command gate"):
 - Return buffer slots from a free list of 74 (64 register-file words and
   ten line registers at the column pairs), grants of next-page lines within
   the free slots, and a command gate that offers a lane page N+1 once every
   lane has started 10 lines of page N (design specification, section 12.2).
-  The lane is unchanged.
-- All eleven testbench runs pass on that RTL with the two bank-pair figures
+- All eleven testbench runs pass on d0165a1's RTL with the two bank-pair figures
   at 128.0 and 128.0 (189.8 and 190.4 at release 1.0.2), the sustained run
   at 128.0 and every rate at 8.00 (S57).
 - The return path model, now with each lane's parser restart, reproduces
@@ -110,7 +158,7 @@ bank-pair runs. What release 1.1 adds (run record
   (design specification, section 8.1).
 - Release 1.0.2 stays buildable from commit daac3dc.
 
-**Since the candidate:** commit b311e56 changes the top's tree stage to
+**Tree stage:** commit b311e56 changes the top's tree stage to
 give the clock skew margin (the candidate's tree met the 80 ps target by
 1.4 ps, the working build's tree of the same placement missed it by 2.3
 ps): each lane's `clk` pin is taken
@@ -143,32 +191,39 @@ Closed:
   registers' clock tree path (run record "Lane views and top closure"), and flat timing
   across both levels passes.
 - Hand-off views of both levels (section 5 of the integration notes).
+- On the RTL: 128 cycles a page on long runs of both bank-pair streams
+  (known limit (b) of the design specification is removed; directed tests
+  FL2 and GATE pass), and the left-over input defect of release 1.0.2 is
+  fixed and covered by the lane restart bench.
 
 Open:
-- Release 1.1 is not signed off: the top's release run fails on its
-  mutant bar (below), and the directed bench's FL2 and gate tests fail in
-  the fresh-clone run of the candidate d0165a1 (below). Commit b311e56's
-  tree stage has been built only by hand on a working build (T28, E16); a
-  fresh-clone `make signoff` of it and its release runs are open.
-- The top's mutant bar at a release: the locked testbench alone catches 25
-  of 30 (survivor 5 is caught only by the extra bench, which the release
-  check does not count), so `signoff run --release` of the top cannot pass
-  on the current tests. Survivors 13, 16, 23 and 33 (control: 99, 100,
-  102, within their bar) are not answered by a test; mutant 33 was set
-  aside by the command at 3343af1 after a 0.3 s proof that no longer
-  finishes within its 86 s limit. By reading, 13, 16, 23 and 33 change
-  nothing that any test could see (run record "Free-list return path and
-  command gate", section 7); none is a completed proof.
+- Release 1.1 is not signed off. Its RTL misses the lane's goal
+  `short_token_bytes_per_cycle` (7.94 against 8, known limit (e) of the
+  design specification); a four-chunk input queue meets it but not the
+  lane's floorplan target. Once that is answered, a fresh-clone
+  `make signoff THREADS=8` (about 4.5 hours) and the release runs (about 45
+  minutes) are needed.
+- The top's mutant bar at a release: on d0165a1 the locked testbench alone
+  caught 25 of 30, so its release run failed (S58). On this landing's RTL
+  it catches 26 of 30 (S62), because the command now sets survivor 33
+  (the tag RAM's enable held high) aside after a 0.36 s proof whose search
+  stopped undecided at its 86 s limit on the earlier RTL. That margin rests
+  on the proof tool; survivors 13, 16 and 23 are not answered by a test,
+  and survivor 5 (lane 3's requested-line FIFO) is caught only by the extra
+  bench. By reading, 13, 16 and 23 change nothing that any test could see
+  (run record, section 7); none is a completed proof.
 - The top's clock skew meets its 80 ps target in the candidate's
   fresh-clone run with 1.4 ps to spare (78.6 ps, E15) and missed it on the
   working build's tree of the same placement (82.3 ps, E14). The later tree
-  stage of commit b311e56 reads 73.2 ps (E16) but takes the lanes about
-  25 ps later than would centre them; a smaller delay cell is untried.
-- On long runs of the bank-pair streams the block returns a page every 129
-  or 130 cycles, because those lanes' parsers begin each sub-block two or
-  three cycles after the last (design specification, section 13 b). The
-  directed tests FL2 and the gate test fail on it and are listed as misses;
-  the testbench's six-page batches read 128.0. The lane is unchanged.
+  stage of commit b311e56 reads 73.2 ps (E16) and 67.8 ps on the
+  trial of the lane change (E17), but takes the lanes about 25 ps later than would
+  centre them, and E17's largest insertion delay, a lane's, is 434.7 ps
+  against the 450 ps target; a smaller delay cell is untried.
+- The gate's stagger can offer the lane of the next page's requested line
+  its command up to 14 cycles after the gate opens when it is one line
+  behind lanes that have finished, and lanes level at the gate's opening
+  start up to 21 cycles apart (design review, R13-4). The page rate is not
+  changed; the requested line's return can be a few cycles later.
 - The locked testbench's `+test=resets` can sample the ports in the very
   time step in which `rst_n` falls. One RTL variant of release 1.1 failed on
   it (run S47); the RTL as committed passes, but any change of the block's
@@ -184,21 +239,24 @@ Open:
   in words (Kington-DCMP requested line bench, section 1).
 - The top's tree stage does not repeat across checkouts (above). The ECO
   stage has closed the three trees seen on release 1.1's placement (E14,
-  E15, E16); another checkout may give a fourth.
+  E15, E16) and the trial of the lane change (E17); another checkout may
+  give another tree.
 - Input left over after a match that fills a sub-block puts no line in error
-  and is not counted, and the top reads no lane's `stat_error` pulse
-  (section 13 c). Lane mutant 12 (that pulse without its reset) survives
-  for that reason.
+  and is not counted (section 13 c); this landing's lane ends such a
+  sub-block cleanly. The top reads no lane's `stat_error` pulse, and lane
+  mutant 12 (that pulse without its reset) survives for that reason.
 - Mutant survivors of release 1.0.2: lane 12, 25, 93, 96, 104 and 106,
   top 13, 15, 22 and 34. 104, 106 and the four of the top are shown
   equivalent, 25 differs only from a start state that no run has, and 93
   and 96 only change which history word is read early, which the read
   schedule model shows to make no difference on 20,228 streams but which is
   not proven (run record "Clean rebuild and release 1.0", section 4). Both
-  bars were met. On release 1.1's RTL the lane's bench (the top's testbench
-  around lane 0) also leaves lane mutants 10 and 16 in lane 0's
+  bars were met. On d0165a1's RTL the lane's bench (the top's testbench
+  around lane 0) also left lane mutants 10 and 16 in lane 0's
   requested-line FIFO (26 of 30, bar met, S52 and S55), presumably for the
-  cause of the top's mutant 5; this is not studied further.
+  cause of the top's mutant 5. On this landing's RTL the lane's survivors
+  are 9, 12, 16 and 25, and 93, 95, 96, 104 and 106 in control logic
+  (S63); this is not studied further.
 - The top's flow and its sign-off count the port budgets from the mean
   clock arrival of the top's own registers, with each lane as its view, and
   so read the top's port paths up to about 15 ps easier than flat timing,
@@ -308,6 +366,14 @@ directed bench's two listed misses.
 | Channel widths | pass: 10.458 um between the lanes |
 | Macro shapes in every netlist and DEF | pass: 38 netlists and DEFs |
 | Directed tests of the return path | FAIL (listed misses): 7 passed, 2 failed (FL2: 5 of 8 batches above 128.5 cycles a page; the gate test: 3 of 5), 2 stimuli unreached (D3, D4), 77 s |
+
+On the RTL of this landing (that of da6ff34, working build):
+`check-directed` 9 passed with D3 and D4 unreached (146 s), the new
+`check-restart` 3 runs passed (284 s), and the four-state simulation of the
+RTL passes. On the trial layout L19 and E17 (RTL of b92753c) the top's
+clocks pass (skew 67.8 ps, insertion 434.7 ps, utilization 76.6%) and flat
+timing passes in `func`. The other checks of netlists and layout have not
+been run.
 
 ## Using the repository
 
