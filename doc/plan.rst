@@ -305,11 +305,12 @@ other, so a 32-byte beat is written as two 16-byte halves in two cycles and
 ``in_ready`` is high at most every other cycle. A credit pulse is sent when
 the parser has consumed a whole beat.
 
-The parser's window holds two chunks, and two more wait in a queue behind
-it. The parser pops one chunk a cycle while it decodes. Between sub-blocks it may drop both
-window chunks in one cycle, and the window then takes the next two chunks
-that the queue and its landing register hold. Two adjacent chunks always
-hold exactly one second half of a beat, so such a drop sends one credit.
+The parser's window holds two chunks, and two more wait in a queue behind it.
+The parser pops one chunk a cycle while it decodes. Between sub-blocks it may
+drop both window chunks in one cycle, and the window then takes the next two
+chunks that the queue and its landing register hold. Two adjacent chunks
+always hold exactly one second half of a beat, so such a drop sends one
+credit.
 
 4.2 Token parser
 ----------------
