@@ -303,14 +303,26 @@ copy width of 8 only. At 16 bytes a stream of 10-byte far matches would need
 The buffer holds 32 beats. Even words go to one bank and odd words to the
 other, so a 32-byte beat is written as two 16-byte halves in two cycles and
 ``in_ready`` is high at most every other cycle. A credit pulse is sent when
-the parser has consumed a whole beat.
+the parser has consumed a whole beat, or the part of it that holds input.
 
-The parser's window holds two chunks, and two more wait in a queue behind it.
-The parser pops one chunk a cycle while it decodes. Between sub-blocks it may
-drop both window chunks in one cycle, and the window then takes the next two
-chunks that the queue and its landing register hold. Two adjacent chunks
-always hold exactly one second half of a beat, so such a drop sends one
-credit.
+The parser's window holds two chunks, and three more wait in a queue behind
+it; five chunks are held at most, counting those in flight from the banks.
+The parser pops one chunk a cycle while it decodes. Chunks that hold no input
+of any sub-block are never read: the second half of a sub-block's last beat
+when its input ends in the first half, and the first chunk of a beat whose
+sub-block starts at byte 16 or later (``cmd_skip``). The fetch passes the
+first kind as soon as it reaches it. At the beat end it waits until the
+parser holds the next command that reads input, and passes that command's
+first chunk when ``cmd_skip`` is 16 or more, once the chunk has been written.
+It waits again at the end of that command's input until the parser has
+loaded it. So at a sub-block's end the window and the queue hold the last
+chunks of its input and then the new sub-block's first chunks, with nothing
+between. Between sub-blocks the parser may drop both window chunks in one
+cycle, and the window then takes the next two chunks that the queue and its
+landing register hold. Each chunk carries whether its index is odd, and a
+credit is sent for each second half of a beat that leaves the window or is
+passed by the fetch; a credit that meets another in one cycle follows in the
+next.
 
 4.2 Token parser
 ----------------
@@ -321,15 +333,19 @@ byte. It pushes commands (literal run, match offset, match length) and the
 literal bytes into small FIFOs for the copy engine.
 
 A sub-block ends in the cycle that takes its last literal run, or in a cycle
-of its own after a last match. The next command loads in that cycle when it
-is already held and reads input without being raw. In the same cycle the
-parser starts to drop the chunks that hold nothing more of the sub-block, up
-to the end of its last beat, and the chunk below the new start when
-``cmd_skip`` is 16 or more. Chunks are dropped two a cycle while both are in
-the window. Commands of raw, empty or failed sub-blocks load in the cycle
-after the end, as before. On the bank-pair streams the copy engine thus
-issues a sub-block's first window in the cycle after the last window of the
-one before (section 13 b).
+of its own after a last match. In that cycle the parser starts to drop the
+chunks of the sub-block's input that are left in the window, two a cycle
+while both are there; input left over after a match that fills the
+sub-block is dropped in the same way. The next command loads in the end's
+cycle when it is already held, reads input without being raw, and every
+chunk left leaves in that cycle; the parser then moves to the command's
+first chunk, which section 4.1 puts next in the window. Otherwise the parser
+drops the rest in IDLE and loads the command there. Commands of raw, empty
+or failed sub-blocks load in the cycle after the end, as before. On the
+bank-pair streams the copy engine thus issues a sub-block's first window in
+the cycle after the last window of the one before (section 13 b), and a
+sub-block that opens with tokens spanning two chunks finds both in the
+window (section 13 e).
 
 4.3 Copy engine
 ---------------
@@ -1323,8 +1339,9 @@ its core on the first placement (85,161 um\ :sup:`2`), against 71.4% at release
 13 Known limits
 ===============
 
-Limits (a), (c), (d) and (e) are open. Limit (b) was removed in release
-1.1, and its record is kept here. Limit (e) came with that removal.
+Limits (a), (c) and (d) are open. Limits (b) and (e) were removed in release
+1.1, and their records are kept here. Limit (e) came with the removal of (b)
+and went before the release.
 
 (a) A token shorter than 8 bytes can put a third match into a window, which is
 then cut before it, so streams of such tokens decode below the rate. The
@@ -1428,17 +1445,26 @@ from the lead of the opening share (section 3.4). When the memory channel has
 been idle and all four sub-blocks open with literal runs longer than that lead
 covers, a lane can still lose one or two cycles.
 
-(e) With the restart of section 4.2 a lane begins a sub-block in the cycle
-after the last window of the one before, although the input buffer refills
-the parser's window only after the drops. When the new sub-block's first
-token spans the window's second chunk, the copy then waits a cycle inside
-the sub-block. In the testbench's ``+test=short_tokens`` 1 to 5 sub-blocks
-a lane take 129 cycles, and ``short_token_bytes_per_cycle`` reads 7.94
-against the lane's goal of 8 (it read 8.00 in release 1.0.2). A queue of four chunks behind the window
-reads 8.00 but raises the lane's utilization at the floorplan to 55.0%,
-outside the floorplan target of 53% +/- 2 points in the frozen outline, and
-a queue of three still reads 7.94. The queue stays at two, and the limit is
-open.
+(e) With the restart of section 4.2 as first built (commit da6ff34), a lane
+began a sub-block in the cycle after the last window of the one before,
+although the parser still dropped the rest of the last beat and a first
+chunk below a start of 16 or more, and the input buffer, two chunks deep
+behind the window, refilled the window only after those drops. When the new
+sub-block's first tokens spanned the window's second chunk, the parser took
+them in three cycles instead of one, the copy engine's planner ran out of
+segments and issued a window of fewer than 8 bytes, and 1 to 5 sub-blocks a
+lane of the testbench's ``+test=short_tokens`` took 129 cycles:
+``short_token_bytes_per_cycle`` read 7.94 against the lane's goal of 8 (8.00
+in release 1.0.2). A queue of four chunks read 8.00 but raised the lane's
+utilization at the floorplan to 55.0%, outside the floorplan target of
+53% +/- 2 points in the frozen outline; a queue of three read 7.94, and a
+planner of ten segments instead of eight did not help, since the parser is
+no faster than the copy on these tokens. Release 1.1 never reads the chunks
+between sub-blocks (section 4.1), which gives the queue up to two chunks of
+the next sub-block more, and queues three chunks behind the window: all
+eleven testbench runs read every rate at 8.00, and the lane's utilization at
+the floorplan is 54.6% (54.3% without the tap cells). Either change alone
+left a lane of ``+test=short_tokens`` at 129 cycles.
 
 14 Protocol models
 ==================
@@ -1544,6 +1570,11 @@ File                                   Change                                   
 ``dcmp_token_parser.sv``               release 1.1: input left over after a        held lines returned in error and lines sent
                                        filling match ends the sub-block cleanly    twice in the lane restart bench (known
                                                                                    limit (c))
+``dcmp_input_buffer.sv``,              release 1.1: chunks between sub-blocks      goal ``bench_short_token_bytes_per_cycle``
+``dcmp_token_parser.sv``,              never read (fetch bounds from the           at 7.94 against 8 after the restart change
+``dcmp_lane_input.sv``                 parser), three chunks queued behind the     (known limit (e))
+                                       window, credits by chunk index parity
+                                       (sections 4.1 and 4.2)
 =====================================  ==========================================  =============================================
 
 The outlines follow from synthesis, as sections 7.1 and 7.2 derive them. The

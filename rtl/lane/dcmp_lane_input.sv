@@ -37,6 +37,11 @@ module dcmp_lane_input (
 
   logic         advance;
   logic         advance_two;
+  logic [6:0]   bound_live;
+  logic [6:0]   bound_beat;
+  logic [6:0]   bound_to;
+  logic [6:0]   bound_stop;
+  logic         bound_valid;
   logic [127:0] window_low;
   logic [127:0] window_high;
   logic [1:0]   window_chunks;
@@ -50,6 +55,11 @@ module dcmp_lane_input (
     .in_credit     (in_credit),
     .advance       (advance),
     .advance_two   (advance_two),
+    .bound_live    (bound_live),
+    .bound_beat    (bound_beat),
+    .bound_to      (bound_to),
+    .bound_stop    (bound_stop),
+    .bound_valid   (bound_valid),
     .window_low    (window_low),
     .window_high   (window_high),
     .window_chunks (window_chunks)
@@ -87,6 +97,11 @@ module dcmp_lane_input (
     .cmd_error                (cmd_error),
     .advance                  (advance),
     .advance_two              (advance_two),
+    .bound_live               (bound_live),
+    .bound_beat               (bound_beat),
+    .bound_to                 (bound_to),
+    .bound_stop               (bound_stop),
+    .bound_valid              (bound_valid),
     .window_low               (window_low),
     .window_high              (window_high),
     .window_chunks            (window_chunks),

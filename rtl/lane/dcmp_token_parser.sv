@@ -15,6 +15,11 @@ module dcmp_token_parser (
 
   output logic         advance,
   output logic         advance_two,
+  output logic [6:0]   bound_live,
+  output logic [6:0]   bound_beat,
+  output logic [6:0]   bound_to,
+  output logic [6:0]   bound_stop,
+  output logic         bound_valid,
   input  logic [127:0] window_low,
   input  logic [127:0] window_high,
   input  logic [1:0]   window_chunks,
@@ -98,9 +103,7 @@ module dcmp_token_parser (
   logic [6:0]  chunk;
   logic [3:0]  byte_offset;
   logic [6:0]  beat_end;
-  logic [6:0]  start_chunk;
-  logic        seeking;
-  logic        before_start;
+  logic [6:0]  live_end;
   logic [10:0] input_left;
   logic [4:0]  input_taken;
   logic [10:0] output_left;
@@ -127,17 +130,22 @@ module dcmp_token_parser (
   logic [4:0]       consume_limit;
 
   assign window         = {window_high, window_low};
-  assign before_start   = seeking && (chunk != start_chunk);
 
-  // Chunks left to drop up to the last sub-block's beat end, and up to the
-  // first chunk of the new one. Two of them go in one cycle when both are
-  // in the window.
-  logic [6:0] to_beat_end;
-  logic [6:0] to_start;
-  logic [6:0] to_end;
+  // Chunks of the sub-block's input left in the window from the current
+  // one. The input buffer never reads a chunk past the last input byte of
+  // a sub-block up to the first chunk of the next command that reads
+  // input, so the parser moves from one to the other as it loads that
+  // command. Two chunks go in one cycle when both are in the window.
+  logic [6:0] to_live_end;
+  logic       live_drained;
+  logic       load_ready;
 
-  assign to_beat_end = beat_end - chunk;
-  assign to_start    = start_chunk - chunk;
+  assign to_live_end  = live_end - chunk;
+  assign live_drained = (to_live_end == 7'd0);
+  // The chunks left leave in this cycle's drop
+  assign load_ready   = live_drained
+                     || ((to_live_end == 7'd1) && first_present)
+                     || ((to_live_end == 7'd2) && second_present);
 
   assign header         = window[{1'b0, byte_offset}];
   assign next_byte      = window[{1'b0, byte_offset} + 5'd1];
@@ -280,7 +288,7 @@ module dcmp_token_parser (
   // it fits.
   assign run_ready = ((run_left == 11'd0) || (literal_free >= 5'd16) || (run_short && (run_left[4:0] <= literal_free)))
                   && (token_room || (!literals_first && (run_left > 11'd16)));
-  assign run_move  = (state == LITERALS) && !before_start && !(literals_first && literals_error) && run_ready;
+  assign run_move  = (state == LITERALS) && !(literals_first && literals_error) && run_ready;
   assign run_start = run_move && literals_first;
 
   // ====================================================================
@@ -326,7 +334,6 @@ module dcmp_token_parser (
     offset_next              = {1'b0, byte_offset};
     drain                    = 1'b0;
     drain_two                = 1'b0;
-    to_end                   = 7'd0;
     finish                   = 1'b0;
     command_load             = 1'b0;
     header_taken             = 1'b0;
@@ -342,13 +349,13 @@ module dcmp_token_parser (
 
     case (state)
 
-      // Drop the rest of the last sub-block up to its beat end. The next
-      // command loads meanwhile, and its own first chunk is found by the
-      // same drain in the state it starts in.
+      // Drop the rest of the last sub-block's input. A command that reads
+      // input loads in the cycle whose drop takes its last chunk, or after
+      // it; a command that reads none loads meanwhile.
       IDLE: begin
-        if (chunk != beat_end) begin
+        if (!live_drained) begin
           drain       = first_present;
-          drain_two   = second_present && (to_beat_end[6:1] != 6'd0);
+          drain_two   = second_present && (to_live_end[6:1] != 6'd0);
           offset_next = 5'd0;
         end
         if (pending_valid) begin
@@ -358,7 +365,7 @@ module dcmp_token_parser (
               candidate_valid = 1'b1;
               candidate_error = 1'b1;
             end
-          end else begin
+          end else if (load_ready) begin
             if (pending_raw) begin
               if (token_room) begin
                 command_load             = 1'b1;
@@ -380,12 +387,10 @@ module dcmp_token_parser (
       // match is dropped and puts no line in error, because an error at
       // byte 1024 would wrap to line 0 and mark lines that have left. A
       // next command that reads input and is not raw loads in the cycle
-      // that ends the sub-block, here or on its last literal run.
+      // that ends the sub-block, here or on its last literal run, when the
+      // chunks left of the input all leave in that cycle.
       HEADER: begin
-        if (before_start) begin
-          drain     = first_present;
-          drain_two = second_present && (to_start[6:1] != 6'd0);
-        end else if (output_full || input_empty) begin
+        if (output_full || input_empty) begin
           if (token_room) begin
             finish          = 1'b1;
             candidate_valid = 1'b1;
@@ -468,10 +473,7 @@ module dcmp_token_parser (
       end
 
       LITERALS: begin
-        if (before_start) begin
-          drain     = first_present;
-          drain_two = second_present && (to_start[6:1] != 6'd0);
-        end else if (literals_first && literals_error) begin
+        if (literals_first && literals_error) begin
           if (token_room) begin
             finish          = 1'b1;
             candidate_valid = 1'b1;
@@ -515,19 +517,19 @@ module dcmp_token_parser (
 
     endcase
 
-    // Every chunk from the current one up to the end of the sub-block's
-    // last beat, and the chunk below the start of a command loaded here,
-    // holds nothing more to take, so it starts to drop in the end's cycle
+    // Every chunk of the sub-block's input from the current one holds
+    // nothing more to take, so it starts to drop in the end's cycle. The
+    // next command loads here only when they all leave in this cycle.
     if (finish) begin
+      command_load = command_load && load_ready;
       if (command_load) begin
         state_next = HEADER;
       end else begin
         state_next = IDLE;
       end
-      to_end = to_beat_end + {6'd0, command_load && pending_skip[4]};
-      if (to_end != 7'd0) begin
+      if (!live_drained) begin
         drain       = first_present;
-        drain_two   = second_present && (to_end[6:1] != 6'd0);
+        drain_two   = second_present && (to_live_end[6:1] != 6'd0);
         offset_next = 5'd0;
       end
     end
@@ -558,6 +560,17 @@ module dcmp_token_parser (
   assign command_span    = {6'd0, pending_skip} + pending_length;
   assign command_beats = command_span[10:5] + 6'(command_span[4:0] != 5'd0);
   assign command_reads = !pending_error && (pending_length != 11'd0);
+
+  logic [6:0] command_chunks;
+
+  // Chunks up to the last input byte of the pending command
+  assign command_chunks = command_span[10:4] + 7'(command_span[3:0] != 4'd0);
+
+  assign bound_live  = live_end;
+  assign bound_beat  = beat_end;
+  assign bound_to    = beat_end + {6'd0, pending_skip[4]};
+  assign bound_stop  = beat_end + command_chunks;
+  assign bound_valid = pending_valid && command_reads;
 
   assign advance     = offset_next[4] || drain;
   assign advance_two = drain && drain_two;
@@ -599,23 +612,19 @@ module dcmp_token_parser (
       chunk       <= 7'd0;
       byte_offset <= 4'd0;
       beat_end    <= 7'd0;
-      start_chunk <= 7'd0;
-      seeking     <= 1'b0;
+      live_end    <= 7'd0;
     end else begin
       state <= state_next;
-      if (advance) begin
-        chunk <= chunk_next;
-      end
       if (command_load && command_reads) begin
+        chunk       <= bound_to;
         byte_offset <= pending_skip[3:0];
         beat_end    <= beat_end + {command_beats, 1'b0};
-        start_chunk <= beat_end + {6'd0, pending_skip[4]};
-        seeking     <= 1'b1;
+        live_end    <= bound_stop;
       end else begin
-        byte_offset <= offset_next[3:0];
-        if (!before_start) begin
-          seeking <= 1'b0;
+        if (advance) begin
+          chunk <= chunk_next;
         end
+        byte_offset <= offset_next[3:0];
       end
     end
   end

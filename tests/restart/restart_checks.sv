@@ -9,9 +9,11 @@ package restart_pkg;
   // Checks of every cycle
   typedef enum int {
     TWO_WINDOW_CHUNKS,
-    PAST_BEAT_END,
-    PAST_START,
+    PAST_LIVE_END,
+    LOAD_AT_LIVE_END,
+    WINDOW_INDEX,
     CHUNKS_HELD,
+    NO_DEAD_READ,
     CHECK_COUNT
   } check_t;
 
@@ -21,9 +23,12 @@ package restart_pkg;
     LOAD_LITERALS_END,
     LOAD_ABORT,
     LOAD_ERROR_END,
+    LOAD_DEFERRED,
     TWO_END,
     TWO_IDLE,
-    TWO_SEEKING,
+    SKIP_SECOND_HALF,
+    SKIP_FIRST_CHUNK,
+    SKIP_HELD,
     EVENT_COUNT
   } event_t;
 
@@ -32,9 +37,11 @@ package restart_pkg;
   function automatic string check_name(input int check);
     case (check)
       TWO_WINDOW_CHUNKS: return "two window chunks";
-      PAST_BEAT_END:     return "no drop past beat end";
-      PAST_START:        return "no drop past start";
+      PAST_LIVE_END:     return "no drop past live end";
+      LOAD_AT_LIVE_END:  return "load at live end";
+      WINDOW_INDEX:      return "window index";
       CHUNKS_HELD:       return "chunks held";
+      NO_DEAD_READ:      return "no dead chunk read";
       default:           return "unknown";
     endcase
   endfunction
@@ -45,9 +52,12 @@ package restart_pkg;
       LOAD_LITERALS_END: return "load at LITERALS end";
       LOAD_ABORT:        return "load with abort";
       LOAD_ERROR_END:    return "load at error end";
+      LOAD_DEFERRED:     return "load deferred at end";
       TWO_END:           return "two-chunk drop at end";
       TWO_IDLE:          return "two-chunk drop in IDLE";
-      TWO_SEEKING:       return "two-chunk drop seeking";
+      SKIP_SECOND_HALF:  return "skip of a beat's second half";
+      SKIP_FIRST_CHUNK:  return "skip of a first chunk";
+      SKIP_HELD:         return "skip held for its write";
       default:           return "unknown";
     endcase
   endfunction
@@ -86,18 +96,19 @@ module restart_parser_checks (
   input logic [2:0] state,
   input logic       finish,
   input logic       command_load,
+  input logic       command_reads,
+  input logic       command_follows,
   input logic       abort,
   input logic       candidate_error,
-  input logic [4:0] pending_skip,
   input logic       pending_valid,
   input logic       advance,
   input logic       advance_two,
   input logic [1:0] window_chunks,
+  input logic       window_low_odd,
+  input logic       window_high_odd,
   input logic [6:0] chunk,
-  input logic [6:0] beat_end,
-  input logic [6:0] start_chunk,
-  input logic       seeking,
-  input logic       before_start
+  input logic [6:0] live_end,
+  input logic [6:0] bound_to
 );
 
   import restart_pkg::*;
@@ -120,26 +131,26 @@ module restart_parser_checks (
     parsers++;
   end
 
-  // Chunks left to the beat end, to the new start, and to drop in an end
-  // cycle, from the positions before the step
-  logic [6:0] beat_left;
-  logic [6:0] start_left;
-  logic [6:0] end_left;
+  // Chunks of the sub-block's input left from the current one, and the
+  // chunks that leave in this cycle
+  logic [6:0] live_left;
+  logic [6:0] pops;
 
-  assign beat_left  = beat_end - chunk;
-  assign start_left = start_chunk - chunk;
-  assign end_left   = beat_left + 7'(command_load && pending_skip[4]);
+  assign live_left = live_end - chunk;
+  assign pops      = advance_two ? 7'd2 : 7'(advance);
 
   int load_header;
   int load_literals;
   int load_abort;
   int load_error;
-  int load_skip;
+  int load_deferred;
   int two_end;
   int two_idle;
-  int two_seeking;
   int idle_loads;
-  int end_without_load;
+
+  // The first chunk of a command loaded in the cycle before
+  bit         loaded;
+  logic [6:0] first_chunk;
 
   // Event counts
   always @(posedge clk) begin
@@ -161,12 +172,10 @@ module restart_parser_checks (
           load_error++;
           reached[LOAD_ERROR_END]++;
         end
-        if (pending_skip[4]) begin
-          load_skip++;
-        end
       end
-      if (finish && !command_load && pending_valid) begin
-        end_without_load++;
+      if (finish && !command_load && command_follows) begin
+        load_deferred++;
+        reached[LOAD_DEFERRED]++;
       end
       if (state == IDLE && command_load) begin
         idle_loads++;
@@ -179,10 +188,6 @@ module restart_parser_checks (
         two_idle++;
         reached[TWO_IDLE]++;
       end
-      if (advance_two && before_start) begin
-        two_seeking++;
-        reached[TWO_SEEKING]++;
-      end
     end
   end
 
@@ -193,32 +198,42 @@ module restart_parser_checks (
         violate(TWO_WINDOW_CHUNKS, $sformatf("%m at %0t: advance_two with %0d window chunks", $realtime, window_chunks));
       end
 
-      if (state == IDLE && advance_two && beat_left < 7'd2) begin
-        violate(PAST_BEAT_END, $sformatf("%m at %0t: two chunks dropped in IDLE with %0d left to the beat end",
-                                         $realtime, beat_left));
+      if (advance_two && live_left < 7'd2) begin
+        violate(PAST_LIVE_END, $sformatf("%m at %0t: two chunks dropped with %0d left to live end %0d",
+                                         $realtime, live_left, live_end));
       end
-      if (state == IDLE && beat_left > 7'd64) begin
-        violate(PAST_BEAT_END, $sformatf("%m at %0t: chunk %0d past beat end %0d in IDLE", $realtime, chunk, beat_end));
+      if (advance && live_left == 7'd0 && window_chunks != 2'd0) begin
+        violate(PAST_LIVE_END, $sformatf("%m at %0t: chunk popped at live end %0d", $realtime, live_end));
       end
-      if (finish && advance_two && end_left < 7'd2) begin
-        violate(PAST_BEAT_END, $sformatf("%m at %0t: two chunks dropped at the end with %0d left to drop",
-                                         $realtime, end_left));
+      if (live_left > 7'd64) begin
+        violate(PAST_LIVE_END, $sformatf("%m at %0t: chunk %0d past live end %0d", $realtime, chunk, live_end));
       end
 
-      if (before_start && advance_two && start_left < 7'd2) begin
-        violate(PAST_START, $sformatf("%m at %0t: two chunks dropped with %0d left to start chunk %0d",
-                                      $realtime, start_left, start_chunk));
+      if (command_load && command_reads && live_left != pops) begin
+        violate(LOAD_AT_LIVE_END, $sformatf("%m at %0t: command loaded with %0d chunks left to live end, %0d leaving",
+                                            $realtime, live_left, pops));
       end
-      if (seeking && start_left > 7'd64) begin
-        violate(PAST_START, $sformatf("%m at %0t: chunk %0d past start chunk %0d", $realtime, chunk, start_chunk));
+      if (loaded && chunk != first_chunk) begin
+        violate(LOAD_AT_LIVE_END, $sformatf("%m at %0t: chunk %0d after the load, command's first chunk %0d",
+                                            $realtime, chunk, first_chunk));
+      end
+
+      if (advance && window_chunks != 2'd0 && window_low_odd != chunk[0]) begin
+        violate(WINDOW_INDEX, $sformatf("%m at %0t: window's first chunk odd %0d, parser at chunk %0d",
+                                        $realtime, window_low_odd, chunk));
+      end
+      if (advance_two && window_high_odd == chunk[0]) begin
+        violate(WINDOW_INDEX, $sformatf("%m at %0t: window's second chunk odd %0d, parser at chunk %0d",
+                                        $realtime, window_high_odd, chunk));
       end
     end
+    loaded      <= command_load && command_reads;
+    first_chunk <= bound_to;
   end
 
   final begin
-    $display("RESTART PARSER %m load_header=%0d load_literals=%0d load_abort=%0d load_error=%0d load_skip16=%0d idle_loads=%0d end_without_load=%0d two_end=%0d two_idle=%0d two_seeking=%0d",
-             load_header, load_literals, load_abort, load_error, load_skip, idle_loads, end_without_load,
-             two_end, two_idle, two_seeking);
+    $display("RESTART PARSER %m load_header=%0d load_literals=%0d load_abort=%0d load_error=%0d load_deferred=%0d idle_loads=%0d two_end=%0d two_idle=%0d",
+             load_header, load_literals, load_abort, load_error, load_deferred, idle_loads, two_end, two_idle);
   end
 
 endmodule
@@ -233,16 +248,28 @@ module restart_buffer_checks (
   input logic       rst_n,
   input logic       advance,
   input logic       advance_two,
-  input logic [1:0] queue_level,
+  input logic [2:0] queue_level,
   input logic       landing_valid,
   input logic       read_returned,
   input logic [1:0] window_chunks,
   input logic [2:0] chunks_held,
   input logic       in_credit,
-  input logic       beat_accept
+  input logic       beat_accept,
+  input logic       fetch,
+  input logic       jump,
+  input logic       skip_held,
+  input logic [6:0] fetched_chunks,
+  input logic [6:0] written_chunks,
+  input logic [6:0] jump_to,
+  input logic [6:0] bound_live,
+  input logic [6:0] bound_beat,
+  input logic [6:0] bound_to,
+  input logic       bound_valid
 );
 
   import restart_pkg::*;
+
+  localparam int HELD_MAX = 5;
 
   bit armed = 1'b0;
   int lane;
@@ -252,12 +279,16 @@ module restart_buffer_checks (
     buffers++;
   end
 
-  // Two-chunk drops by queue level and landing register
-  int two_drops [3][2];
+  int skips_second;
+  int skips_first;
+  int skips_held;
+  bit skip_held_before;
 
   logic [2:0] held_expected;
+  logic [6:0] jump_length;
 
-  assign held_expected = 3'(window_chunks) + 3'(queue_level) + 3'(landing_valid) + 3'(read_returned);
+  assign held_expected = 3'(window_chunks) + queue_level + 3'(landing_valid) + 3'(read_returned);
+  assign jump_length   = jump_to - fetched_chunks;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -268,9 +299,6 @@ module restart_buffer_checks (
       end
     end else if (armed) begin
       cycles_checked++;
-      if (advance_two && queue_level < 2'd3) begin
-        two_drops[queue_level][landing_valid]++;
-      end
       if (lane < LANES) begin
         beats[lane]   += int'(beat_accept);
         credits[lane] += int'(in_credit);
@@ -281,15 +309,51 @@ module restart_buffer_checks (
                                        $realtime, chunks_held, window_chunks, queue_level, landing_valid,
                                        read_returned));
       end
-      if (chunks_held > 3'd4) begin
-        violate(CHUNKS_HELD, $sformatf("%m at %0t: chunks_held %0d above 4", $realtime, chunks_held));
+      if (chunks_held > 3'(HELD_MAX)) begin
+        violate(CHUNKS_HELD, $sformatf("%m at %0t: chunks_held %0d above %0d", $realtime, chunks_held, HELD_MAX));
+      end
+
+      // The second half of a last beat after the end of the input is never
+      // read, a beat end is read only when the next command's first chunk
+      // is there, and a skip passes one written chunk
+      if (fetch && (fetched_chunks == bound_live) && (bound_live != bound_beat)) begin
+        violate(NO_DEAD_READ, $sformatf("%m at %0t: chunk %0d read after the end of input, beat end %0d",
+                                        $realtime, fetched_chunks, bound_beat));
+      end
+      if (fetch && (fetched_chunks == bound_beat) && !(bound_valid && bound_to == bound_beat)) begin
+        violate(NO_DEAD_READ, $sformatf("%m at %0t: chunk %0d read at the beat end, next first chunk %0d valid %0d",
+                                        $realtime, fetched_chunks, bound_to, bound_valid));
+      end
+      if (fetch && jump) begin
+        violate(NO_DEAD_READ, $sformatf("%m at %0t: read and skip in one cycle", $realtime));
+      end
+      if (jump && jump_length != 7'd1) begin
+        violate(NO_DEAD_READ, $sformatf("%m at %0t: skip of %0d chunks from %0d", $realtime, jump_length, fetched_chunks));
+      end
+      if (jump && (7'(written_chunks - fetched_chunks) < jump_length)) begin
+        violate(NO_DEAD_READ, $sformatf("%m at %0t: skip to chunk %0d before it was written (%0d written)",
+                                        $realtime, jump_to, written_chunks));
+      end
+
+      if (jump && fetched_chunks[0]) begin
+        skips_second++;
+        reached[SKIP_SECOND_HALF]++;
+      end
+      if (jump && !fetched_chunks[0]) begin
+        skips_first++;
+        reached[SKIP_FIRST_CHUNK]++;
+      end
+      if (skip_held && !skip_held_before) begin
+        skips_held++;
+        reached[SKIP_HELD]++;
       end
     end
+    skip_held_before <= skip_held;
   end
 
   final begin
-    $display("RESTART BUFFER %m two q0l0=%0d q0l1=%0d q1l0=%0d q1l1=%0d q2l0=%0d q2l1=%0d beats=%0d credits=%0d",
-             two_drops[0][0], two_drops[0][1], two_drops[1][0], two_drops[1][1], two_drops[2][0], two_drops[2][1],
+    $display("RESTART BUFFER %m skips second_half=%0d first_chunk=%0d held=%0d beats=%0d credits=%0d",
+             skips_second, skips_first, skips_held,
              lane < LANES ? beats[lane] : -1, lane < LANES ? credits[lane] : -1);
   end
 
@@ -383,49 +447,68 @@ endmodule
 `endif
 
 `ifdef RESTART_FAULT_2
-`define RESTART_LOAD (command_load && !finish)
+`define RESTART_LOAD (u_token_parser.command_load && !u_token_parser.finish)
 `else
-`define RESTART_LOAD command_load
+`define RESTART_LOAD u_token_parser.command_load
 `endif
 
 `ifdef RESTART_FAULT_3
-`define RESTART_BEAT_END (beat_end - 7'd1)
+`define RESTART_LIVE_END (u_token_parser.live_end - 7'd1)
 `else
-`define RESTART_BEAT_END beat_end
+`define RESTART_LIVE_END u_token_parser.live_end
 `endif
 
-bind dcmp_token_parser restart_parser_checks u_restart_parser_checks (
+`ifdef RESTART_FAULT_4
+`define RESTART_JUMP_TO (jump_to + 7'd2)
+`else
+`define RESTART_JUMP_TO jump_to
+`endif
+
+// Bound into the lane's input stage, which holds both the parser and the
+// buffer whose window it reads
+bind dcmp_lane_input restart_parser_checks u_restart_parser_checks (
   .clk             (clk),
   .rst_n           (rst_n),
-  .state           (state),
-  .finish          (finish),
+  .state           (u_token_parser.state),
+  .finish          (u_token_parser.finish),
   .command_load    (`RESTART_LOAD),
-  .abort           (abort),
-  .candidate_error (candidate_error),
-  .pending_skip    (pending_skip),
-  .pending_valid   (pending_valid),
-  .advance         (advance),
-  .advance_two     (advance_two),
-  .window_chunks   (window_chunks),
-  .chunk           (chunk),
-  .beat_end        (`RESTART_BEAT_END),
-  .start_chunk     (start_chunk),
-  .seeking         (seeking),
-  .before_start    (before_start)
+  .command_reads   (u_token_parser.command_reads),
+  .command_follows (u_token_parser.command_follows),
+  .abort           (u_token_parser.abort),
+  .candidate_error (u_token_parser.candidate_error),
+  .pending_valid   (u_token_parser.pending_valid),
+  .advance         (u_token_parser.advance),
+  .advance_two     (u_token_parser.advance_two),
+  .window_chunks   (u_token_parser.window_chunks),
+  .window_low_odd  (u_input_buffer.window_low_odd),
+  .window_high_odd (u_input_buffer.window_high_odd),
+  .chunk           (u_token_parser.chunk),
+  .live_end        (`RESTART_LIVE_END),
+  .bound_to        (u_token_parser.bound_to)
 );
 
 bind dcmp_input_buffer restart_buffer_checks u_restart_buffer_checks (
-  .clk           (clk),
-  .rst_n         (rst_n),
-  .advance       (advance),
-  .advance_two   (advance_two),
-  .queue_level   (queue_level),
-  .landing_valid (`RESTART_LANDING),
-  .read_returned (read_returned),
-  .window_chunks (window_chunks),
-  .chunks_held   (chunks_held),
-  .in_credit     (in_credit),
-  .beat_accept   (beat_accept)
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .advance        (advance),
+  .advance_two    (advance_two),
+  .queue_level    (queue_level),
+  .landing_valid  (`RESTART_LANDING),
+  .read_returned  (read_returned),
+  .window_chunks  (window_chunks),
+  .chunks_held    (chunks_held),
+  .in_credit      (in_credit),
+  .beat_accept    (beat_accept),
+  .fetch          (fetch),
+  .jump           (jump),
+  .skip_held      (skip_held),
+  .fetched_chunks (fetched_chunks),
+  .written_chunks (written_chunks),
+  .jump_to        (`RESTART_JUMP_TO),
+  .bound_live     (bound_live),
+  .bound_beat     (bound_beat),
+  .bound_to       (bound_to),
+  .bound_valid    (bound_valid)
 );
 
 bind dcmp restart_summary u_restart_summary ();
