@@ -168,6 +168,10 @@ E17    dcmp         ECO on T29           +26.6       0           +3.6       --  
                                                                                                try stopped at the
                                                                                                ECO's global route
                                                                                                (GRT-0116)
+L20    dcmp_lane    placement            -9.8        -124.0      --          --          --     RTL of 31f38e1,
+                    (working build)                                                            frozen outline at
+                                                                                               54.3% (54.6% with
+                                                                                               taps)
 =====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
 
 2 Sign-off command runs
@@ -311,6 +315,8 @@ S64    dcmp, the same at c5a07d7, whose         PARTIAL, 4 passed: every figure 
        taken back                               aside), 85% in control logic; coverage 99.2% and 98.3%
 S65    dcmp_lane, the same at c5a07d7           PARTIAL, 4 passed: every figure 128.0 and 8.00;
                                                 mutants 26 of 30 and 16 of 20; coverage 99.1% and 97.7%
+S66    dcmp, ``--only lock,design,bench`` at    PARTIAL, 2 passed (lock N/A in the worktree): every page
+       31f38e1, working build                   figure 128.0 and every rate 8.00, ``short_token`` included
 =====  =======================================  ==========================================================
 
 3 Run records

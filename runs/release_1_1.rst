@@ -618,3 +618,66 @@ after the last pass`` and exit 1). E17 then routed with no violation in
 its first pass, at +26.6 ps setup and +3.6 ps hold, with the top's clock
 skew at 67.8 ps and its largest insertion delay at 434.7 ps at SS
 (``check-clocks-top``; 80 ps and 450 ps allowed).
+
+14 Chunks between sub-blocks (L20, S66)
+=======================================
+
+The lane's ``short_token_bytes_per_cycle`` read 7.94 on da6ff34 (section 13).
+A trace of lane 3 on ``+test=short_tokens`` showed where the cycle went. At
+the end of a sub-block the parser dropped the rest of the last beat and the
+chunk below a new start of 16 or more (three chunks), and the window then
+held one chunk for two cycles. The first token (12 literals and a 4-byte
+match, 15 bytes of input from offset 5) spanned two chunks, so the parser
+took its header, then the literals in two pieces, over three cycles. The
+parser is no faster than the copy on these 8-byte tokens, so its lead of
+five to six segments ran out, and the planner issued windows of 1 and 7
+bytes::
+
+    cycle  parser            window  planner
+    1539   end, load         2       8 bytes, 6 segments
+    1540   drop chunk 0      1       8 bytes
+    1541   header only       1       8 bytes
+    1542   literals, part 1  1       8 bytes
+    1543   literals, part 2  2       8 bytes, last window of the sub-block
+    1544   short tokens      2       8 bytes, 1 segment
+    1545                     2       1 byte
+    1546                     2       7 bytes
+
+The trials below were each run on ``+test=short_tokens``, with a lane's
+worst decode time in cycles.
+
+==============================================================  ===================  ===================
+Trial                                                           Lanes 0 to 3         Figure
+==============================================================  ===================  ===================
+da6ff34 (two chunks queued)                                     129 129 129 129      7.94
+planner of ten segments instead of eight                        128 129 129 129      7.94
+three chunks dropped in the end cycle, two queued               129 129 129 129      7.94
+three chunks dropped in the end cycle, three queued             128 128 129 129      7.94
+chunks between sub-blocks never read, two queued                128 128 129 128      7.94
+chunks between sub-blocks never read, three queued (31f38e1)    128 128 128 128      8.00
+==============================================================  ===================  ===================
+
+The last lane at 129 with two chunks queued began a sub-block with both
+chunks of the old input still in the window and a new sub-block whose first
+tokens took 15 bytes a cycle, so the third chunk of the new input arrived a
+cycle late. With three queued it is there. The input buffer of commit
+31f38e1 never reads the chunks between sub-blocks and queues three chunks
+behind the window (design specification, sections 4.1 and 4.2). The first
+build passed a beat's unused second half only together with the next
+command's first chunk, so at the end of a run each lane kept one credit
+back (restart bench, ``2714 beats, 2713 credits``); the fetch now passes it
+as soon as it reaches it. The two trials of the table that never read those chunks
+ran on that first build.
+
+On 31f38e1 all eleven testbench runs pass with every rate at 8.00 and every
+page figure at 128.0 (run S66, ``--only lock,design,bench`` on a working
+build: ``PASS bench 15 of 15 items passed``), the directed bench passes its
+nine tests with the two stimuli of its section 6 unreached, as before, the
+lane restart bench passes its three runs with the new checks, and the
+four-state RTL simulation passes. The lane of that commit on a working
+build (run L20) starts at 54.3% utilization in its frozen outline (54.6%
+with the tap cells, 53.5% on da6ff34), and placed at -9.8 ps setup at SS::
+
+    floorplan: width at 53% would be 185.970 um, frozen at 181.494 um, starting utilization 54.3%
+    floorplan: utilization 54.6% with taps
+    report: setup WNS -9.8 ps, TNS -124.0 ps at SS
