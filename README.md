@@ -56,18 +56,23 @@ Since release 1.0.1:
   outlines, and it gives the synthesized cells and flops of every unit of
   both levels (sections 3.9, 4.6, 7.1, 7.2).
 
-**Release 1.1 is not signed off, and its RTL is not ready for it.** The RTL
-of this landing (that of commit da6ff34) adds to the earlier candidate
-d0165a1 the changes below (run record "Free-list return path and command
-gate", section 13), and misses one goal of the lane's sign-off: its
-testbench's `short_token_bytes_per_cycle` reads 7.94 against 8 (design
-specification, known limit (e)). None of it has been built from a fresh
-clone or judged by a whole sign-off run.
+**Release 1.1 is not signed off.** Its candidate is commit 31f38e1, whose
+RTL adds to the earlier candidate d0165a1 the changes below (run record
+"Free-list return path and command gate", sections 13 and 14). On that RTL
+every goal of both levels' testbench is met; a fresh clone of 31f38e1 with
+an empty build folder is being built with `make signoff THREADS=8`, and no
+whole sign-off run has judged it yet.
+- The lane's input buffer never reads the chunks between sub-blocks and
+  queues three chunks behind the parser's window, so a sub-block that opens
+  with tokens spanning two chunks finds both there (design specification,
+  sections 4.1 and 13 e). `short_token_bytes_per_cycle` reads 8.00 again
+  (7.94 on da6ff34), and the lane's frozen outline starts at 54.3% (54.6%
+  with the tap cells) against 53% +/- 2 points.
 - The lane loads its next command in the cycle that ends a sub-block and
-  drops input chunks two a cycle between sub-blocks, so a lane begins every
-  sub-block of the bank-pair streams 128 cycles after the last (design
-  specification, sections 4.1, 4.2 and 13 b). The lane's outline stays
-  frozen at 183.654 by 95.04 um and starts at 53.5% instead of 53.3%.
+  drops the chunks of its input left in the window two a cycle, so a lane
+  begins every sub-block of the bank-pair streams 128 cycles after the last
+  (design specification, sections 4.1, 4.2 and 13 b). The lane's outline
+  stays frozen at 183.654 by 95.04 um.
 - The command gate offers a page to the lanes 7 cycles apart, first to the
   lanes that have started more lines of the page before (section 12.2).
   Without it, lanes that the gate had held level stayed level and the
@@ -79,17 +84,17 @@ clone or judged by a whole sign-off run.
 - The top's tree stage of commit b311e56 (below), and an ECO stage that
   lets the global route of its changed nets end congested for the detailed
   router and fails on router violations left after its last pass.
-- On this RTL all eleven testbench runs pass with every page figure at
-  128.0 (`far_aligned_page_cycles` included, 128.1 before) and every rate at
-  8.00 but `short_token_bytes_per_cycle` (7.94), the directed bench passes
-  all nine tests, FL2 and the gate test included, the new lane restart
-  bench (`make check-restart`) passes, and the RTL checks of the sign-off
-  command pass at both levels: top mutants 26 of 30 by the locked
-  testbench alone (86.7%, the release count) and 17 of 20 in control logic,
-  coverage 99.2% and 98.4% (S62); lane mutants 26 of 30 and 15 of 20 (S63).
-- A queue of four chunks behind the parser's window (commit c5a07d7) read
-  8.00 on every rate, but the lane's floorplan check then failed at 55.0%
-  against 53% +/- 2 points, so the queue went back to two.
+- On the RTL of 31f38e1 all eleven testbench runs pass with every page
+  figure at 128.0 (`far_aligned_page_cycles` included, 128.1 before) and
+  every rate at 8.00 (run S66), the directed bench passes all nine tests,
+  FL2 and the gate test included, and the lane restart bench
+  (`make check-restart`) passes with its checks of the skipped chunks. The
+  RTL checks of the sign-off command (mutants, coverage) were last run on
+  da6ff34: top mutants 26 of 30 by the locked testbench alone (86.7%, the
+  release count) and 17 of 20 in control logic, coverage 99.2% and 98.4%
+  (S62); lane mutants 26 of 30 and 15 of 20 (S63).
+- On the working build the lane of 31f38e1 placed at -9.8 ps setup at SS
+  (run L20).
 - Layout on working builds only: the lane of b92753c (run L19) routed with
   no violation at +7.7 ps setup and +7.9 ps hold in the flow, and the top on
   its views (run T29) routed with no violation. Its ECO stage (E17) closed
@@ -197,12 +202,9 @@ Closed:
   fixed and covered by the lane restart bench.
 
 Open:
-- Release 1.1 is not signed off. Its RTL misses the lane's goal
-  `short_token_bytes_per_cycle` (7.94 against 8, known limit (e) of the
-  design specification); a four-chunk input queue meets it but not the
-  lane's floorplan target. Once that is answered, a fresh-clone
-  `make signoff THREADS=8` (about 4.5 hours) and the release runs (about 45
-  minutes) are needed.
+- Release 1.1 is not signed off. The fresh-clone `make signoff
+  THREADS=8` of 31f38e1 (about 4.5 hours) and the release runs (about 45
+  minutes) decide it.
 - The top's mutant bar at a release: on d0165a1 the locked testbench alone
   caught 25 of 30, so its release run failed (S58). On this landing's RTL
   it catches 26 of 30 (S62), because the command now sets survivor 33
