@@ -666,7 +666,9 @@ or a length of 0 reads no input.
 
 A lane loads a command that it holds in the cycle that ends the sub-block
 before, unless the command is raw, has ``cmd_error`` or a length of 0, and
-such commands load in the cycle after.
+such commands load in the cycle after. Input of the sub-block before that
+is left over after its output is full is dropped first, two chunks a cycle,
+and a command that reads input loads once the last of it leaves.
 
 9.2 Input beats
 ---------------
