@@ -153,7 +153,7 @@ ALL_CHAINS  = $(foreach chain,0 1 2 3 4 5 6 7,clk scan_in[$(chain)] scan_out[$(c
               $(foreach chain,8 9 10 11 12 13 14,clk scan_in[$(chain)] scan_out[$(chain)]) \
               reg_clk scan_in[15] scan_out[15]
 
-CHECK_STEPS = check-shapes check-scan-lane check-scan-top check-four-state check-read-hold check-directed check-restart \
+CHECK_STEPS = check-shapes check-scan-lane check-scan-top check-four-state check-read-hold check-directed check-restart check-lane-input \
               check-flat-timing check-slvt check-clocks-lane check-clocks-top check-channels
 
 .PHONY: signoff-lane signoff-top $(CHECK_STEPS)
@@ -191,6 +191,11 @@ check-directed:
 .PHONY: check-restart
 check-restart:
 	tests/restart/run_restart --work $(CHECKS)/restart --jobs $(THREADS)
+
+# Lane input stage alone, with the skips between sub-blocks, a few minutes
+.PHONY: check-lane-input
+check-lane-input:
+	tests/lane_input/run_lane_input --work $(CHECKS)/lane_input --jobs $(THREADS)
 
 check-flat-timing:
 	scripts/flat_timing --netlist $(TOP_FINAL).v --netlist $(LANE_FINAL).v --spef $(TOP_FINAL).spef \

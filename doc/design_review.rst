@@ -592,3 +592,59 @@ fault was shown. The hazards found are listed below.
        section 7.1), and the top is built around it.
      - Lane build of the change, whose floorplan reports 53.5%
 
+
+6 Review of the skipped input chunks
+====================================
+
+Release 1.1's lane input buffer never reads the chunks between sub-blocks,
+and the parser moves to the next command's first chunk as it loads it
+(design specification, sections 4.1 and 4.2). The change of commit 31f38e1
+was reviewed by a reviewer who had no part in it and got the requirements,
+both specifications and the change. The reviewer wrote a bench of the
+lane's input stage that drives commands, beats and credits and checks every
+literal byte, every token and the credits, and ran it on two directed cases
+and on random seeds, the lane restart bench on new seeds, and a timing
+query of the placed lane (run L20). Its random mode drew the same command
+every time, which was found and corrected when the bench became the project's
+lane input bench. One fault was shown, and it is fixed in the RTL. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R14-1
+     - The fetch stopped wherever its chunk index equalled the end of the
+       held command's input. Two sub-blocks of 62 chunks or more span more
+       than the 128 indices, so with a command of 1,040 bytes whose output
+       fills early and the next command of 1,024 bytes held two cycles
+       after the load, the compare met the fetch at chunk 2 of the current
+       sub-block. The parser waited for that chunk and the lane hung, with
+       one credit back for 33 beats.
+     - high
+     - The end of the held command's input is compared only once the fetch
+       has passed the current beat end (flop ``next_entered``; design
+       specification, section 4.1).
+     - Lane input bench (``tests/lane_input``, ``make check-lane-input``):
+       its two wrap cases and all 200 random seeds hang on 31f38e1 and
+       pass now
+   * - R14-2
+     - The stop index chains an 11-bit and two 7-bit adds from the held
+       command's length before the compare that drives the input banks'
+       read enable: 19 cells, +132.5 ps at SS on the placed lane with ideal
+       clocks.
+     - low
+     - None before the routed lane shows the path. The chunk count can be
+       registered when the command is accepted.
+     - Lane sign-off timing
+   * - R14-3
+     - No check bounds the owed credits. The 2-bit sum would wrap with three
+       owed and two more falling together. No sequence owing two was found.
+     - low
+     - The restart bench asserts that at most one credit is owed.
+     - ``tests/restart`` check ``credits owed``, seen to fail with fault 5

@@ -314,8 +314,9 @@ sub-block starts at byte 16 or later (``cmd_skip``). The fetch passes the
 first kind as soon as it reaches it. At the beat end it waits until the
 parser holds the next command that reads input, and passes that command's
 first chunk when ``cmd_skip`` is 16 or more, once the chunk has been written.
-It waits again at the end of that command's input until the parser has
-loaded it. So at a sub-block's end the window and the queue hold the last
+Past the beat end it waits again at the end of that command's input until
+the parser has loaded it. That end is compared only then, because two
+sub-blocks can span more than the 128 chunk indices. So at a sub-block's end the window and the queue hold the last
 chunks of its input and then the new sub-block's first chunks, with nothing
 between. Between sub-blocks the parser may drop both window chunks in one
 cycle, and the window then takes the next two chunks that the queue and its
@@ -1575,6 +1576,9 @@ File                                   Change                                   
 ``dcmp_lane_input.sv``                 parser), three chunks queued behind the     (known limit (e))
                                        window, credits by chunk index parity
                                        (sections 4.1 and 4.2)
+``dcmp_input_buffer.sv``               release 1.1: the end of the held            lane hung on two long sub-blocks whose
+                                       command's input compared only once the      indices wrapped (design review, R14-1)
+                                       fetch has passed the beat end
 =====================================  ==========================================  =============================================
 
 The outlines follow from synthesis, as sections 7.1 and 7.2 derive them. The

@@ -99,7 +99,10 @@ module dcmp_input_buffer (
   // chunk (bound_to). A move that waits for that chunk's write is kept
   // here, since the parser may load the command and move its bounds on
   // meanwhile. The fetch also waits at the end of that command's input
-  // (bound_stop) until the parser loads it.
+  // (bound_stop) until the parser loads it. That end is compared only once
+  // the fetch has passed the beat end, because two sub-blocks can span more
+  // than the 128 chunk indices and the compare would then meet the fetch
+  // inside the current one.
   logic [6:0]  unread_chunks;
   logic        at_tail;
   logic        at_beat;
@@ -107,6 +110,7 @@ module dcmp_input_buffer (
   logic        skip_held;
   logic [6:0]  skip_to;
   logic [6:0]  jump_to;
+  logic        next_entered;
   logic        fetch_stall;
   logic        jump;
   logic        jump_credit;
@@ -119,12 +123,20 @@ module dcmp_input_buffer (
   // Each move passes one chunk, written before it is passed
   assign jump          = (skip_held || at_tail || head_skips) && (unread_chunks != 7'd0);
   assign fetch_stall   = skip_held || at_tail || (at_beat && !(bound_valid && (bound_to == bound_beat)))
-                      || (bound_valid && (fetched_chunks == bound_stop));
+                      || (bound_valid && next_entered && (fetched_chunks == bound_stop));
   // A skipped chunk at an odd index is the second half of a beat
   assign jump_credit   = jump && fetched_chunks[0];
 
   assign fetch            = (unread_chunks != 7'd0) && (chunks_held < 3'(CHUNKS_HELD)) && !fetch_stall;
   assign held_after_fetch = chunks_held + 3'(fetch);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_entered <= 1'b0;
+    end else begin
+      next_entered <= bound_valid && (next_entered || at_beat);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

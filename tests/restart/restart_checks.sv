@@ -14,6 +14,7 @@ package restart_pkg;
     WINDOW_INDEX,
     CHUNKS_HELD,
     NO_DEAD_READ,
+    CREDITS_OWED,
     CHECK_COUNT
   } check_t;
 
@@ -42,6 +43,7 @@ package restart_pkg;
       WINDOW_INDEX:      return "window index";
       CHUNKS_HELD:       return "chunks held";
       NO_DEAD_READ:      return "no dead chunk read";
+      CREDITS_OWED:      return "credits owed";
       default:           return "unknown";
     endcase
   endfunction
@@ -254,6 +256,7 @@ module restart_buffer_checks (
   input logic [1:0] window_chunks,
   input logic [2:0] chunks_held,
   input logic       in_credit,
+  input logic [1:0] credits_owed,
   input logic       beat_accept,
   input logic       fetch,
   input logic       jump,
@@ -333,6 +336,12 @@ module restart_buffer_checks (
       if (jump && (7'(written_chunks - fetched_chunks) < jump_length)) begin
         violate(NO_DEAD_READ, $sformatf("%m at %0t: skip to chunk %0d before it was written (%0d written)",
                                         $realtime, jump_to, written_chunks));
+      end
+
+      // A credit waits a cycle only when two fall together, so at most one
+      // is ever owed, and the 2-bit sum cannot wrap
+      if (credits_owed > 2'd1) begin
+        violate(CREDITS_OWED, $sformatf("%m at %0t: %0d credits owed", $realtime, credits_owed));
       end
 
       if (jump && fetched_chunks[0]) begin
@@ -458,6 +467,12 @@ endmodule
 `define RESTART_LIVE_END u_token_parser.live_end
 `endif
 
+`ifdef RESTART_FAULT_5
+`define RESTART_OWED (credits_owed + 2'd2)
+`else
+`define RESTART_OWED credits_owed
+`endif
+
 `ifdef RESTART_FAULT_4
 `define RESTART_JUMP_TO (jump_to + 7'd2)
 `else
@@ -498,6 +513,7 @@ bind dcmp_input_buffer restart_buffer_checks u_restart_buffer_checks (
   .window_chunks  (window_chunks),
   .chunks_held    (chunks_held),
   .in_credit      (in_credit),
+  .credits_owed   (`RESTART_OWED),
   .beat_accept    (beat_accept),
   .fetch          (fetch),
   .jump           (jump),

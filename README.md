@@ -410,3 +410,5 @@ A stage is redone when the content of its inputs changes, not their dates.
 | Runs table and run records | `runs/` |
 | Kington-DCMP directed return tests | `tests/directed/README.rst` |
 | Kington-DCMP requested line bench (extra bench of the top's sign-off) | `tests/critical_line/README.rst` |
+| Kington-DCMP lane restart tests | `tests/restart/README.rst` |
+| Kington-DCMP lane input bench | `tests/lane_input/README.rst` |
