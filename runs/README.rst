@@ -317,6 +317,8 @@ S65    dcmp_lane, the same at c5a07d7           PARTIAL, 4 passed: every figure 
                                                 mutants 26 of 30 and 16 of 20; coverage 99.1% and 97.7%
 S66    dcmp, ``--only lock,design,bench`` at    PARTIAL, 2 passed (lock N/A in the worktree): every page
        31f38e1, working build                   figure 128.0 and every rate 8.00, ``short_token`` included
+S67    dcmp, ``--only lock,design,bench`` at    PARTIAL, 3 passed: every page figure 128.0 and every rate
+       313d77d                                  8.00
 =====  =======================================  ==========================================================
 
 3 Run records

@@ -56,18 +56,24 @@ Since release 1.0.1:
   outlines, and it gives the synthesized cells and flops of every unit of
   both levels (sections 3.9, 4.6, 7.1, 7.2).
 
-**Release 1.1 is not signed off.** Its candidate is commit 31f38e1, whose
+**Release 1.1 is not signed off.** Its candidate is commit 313d77d, whose
 RTL adds to the earlier candidate d0165a1 the changes below (run record
 "Free-list return path and command gate", sections 13 and 14). On that RTL
-every goal of both levels' testbench is met; a fresh clone of 31f38e1 with
-an empty build folder is being built with `make signoff THREADS=8`, and no
-whole sign-off run has judged it yet.
+every goal of both levels' testbench is met (run S67). No fresh clone of
+313d77d has been built. A fresh clone of 31f38e1, which lacks only the fix
+of design review R14-1 (below), is being built with `make signoff
+THREADS=8` as a trial of the layout.
 - The lane's input buffer never reads the chunks between sub-blocks and
   queues three chunks behind the parser's window, so a sub-block that opens
   with tokens spanning two chunks finds both there (design specification,
   sections 4.1 and 13 e). `short_token_bytes_per_cycle` reads 8.00 again
   (7.94 on da6ff34), and the lane's frozen outline starts at 54.3% (54.6%
   with the tap cells) against 53% +/- 2 points.
+- An independent review of that change found that the fetch's stop at the
+  end of the held command's input could wrap the 7-bit chunk index and
+  hang the lane on two long sub-blocks (design review, R14-1). The compare
+  now waits until the fetch has passed the beat end, and the new lane input
+  bench (`make check-lane-input`) hangs on 31f38e1 and passes on 313d77d.
 - The lane loads its next command in the cycle that ends a sub-block and
   drops the chunks of its input left in the window two a cycle, so a lane
   begins every sub-block of the bank-pair streams 128 cycles after the last
@@ -84,11 +90,11 @@ whole sign-off run has judged it yet.
 - The top's tree stage of commit b311e56 (below), and an ECO stage that
   lets the global route of its changed nets end congested for the detailed
   router and fails on router violations left after its last pass.
-- On the RTL of 31f38e1 all eleven testbench runs pass with every page
+- On the RTL of 313d77d all eleven testbench runs pass with every page
   figure at 128.0 (`far_aligned_page_cycles` included, 128.1 before) and
-  every rate at 8.00 (run S66), the directed bench passes all nine tests,
-  FL2 and the gate test included, and the lane restart bench
-  (`make check-restart`) passes with its checks of the skipped chunks. The
+  every rate at 8.00 (run S67), and the lane restart bench
+  (`make check-restart`) and the lane input bench pass. On 31f38e1 the
+  directed bench passes all nine tests, FL2 and the gate test included. The
   RTL checks of the sign-off command (mutants, coverage) were last run on
   da6ff34: top mutants 26 of 30 by the locked testbench alone (86.7%, the
   release count) and 17 of 20 in control logic, coverage 99.2% and 98.4%
@@ -202,9 +208,9 @@ Closed:
   fixed and covered by the lane restart bench.
 
 Open:
-- Release 1.1 is not signed off. The fresh-clone `make signoff
-  THREADS=8` of 31f38e1 (about 4.5 hours) and the release runs (about 45
-  minutes) decide it.
+- Release 1.1 is not signed off. A fresh-clone `make signoff THREADS=8` of
+  313d77d (about 4.5 hours) and the release runs (about 45 minutes) decide
+  it.
 - The top's mutant bar at a release: on d0165a1 the locked testbench alone
   caught 25 of 30, so its release run failed (S58). On this landing's RTL
   it catches 26 of 30 (S62), because the command now sets survivor 33
