@@ -319,6 +319,13 @@ S66    dcmp, ``--only lock,design,bench`` at    PARTIAL, 2 passed (lock N/A in t
        31f38e1, working build                   figure 128.0 and every rate 8.00, ``short_token`` included
 S67    dcmp, ``--only lock,design,bench`` at    PARTIAL, 3 passed: every page figure 128.0 and every rate
        313d77d                                  8.00
+S68    dcmp_lane, ``--only lock,design,bench,   PARTIAL, 5 passed: mutants 26 of 30 (survivors 9, 12, 16,
+       coverage,mutants`` at 313d77d            25) and 16 of 20 (93, 96, 104, 106); coverage 99.1% and
+                                                97.5%; the same survivors on 31f38e1
+S69    dcmp, the same at 313d77d                PARTIAL, 5 passed: mutants 86.7% by the locked testbench
+                                                alone (survivors 13, 16, 23; 33 set aside by rule), 90.0%
+                                                with the extra bench, control 17 of 20; coverage 99.2% and
+                                                98.2%
 =====  =======================================  ==========================================================
 
 3 Run records

@@ -95,10 +95,10 @@ THREADS=8` as a trial of the layout.
   every rate at 8.00 (run S67), and the lane restart bench
   (`make check-restart`) and the lane input bench pass. On 31f38e1 the
   directed bench passes all nine tests, FL2 and the gate test included. The
-  RTL checks of the sign-off command (mutants, coverage) were last run on
-  da6ff34: top mutants 26 of 30 by the locked testbench alone (86.7%, the
-  release count) and 17 of 20 in control logic, coverage 99.2% and 98.4%
-  (S62); lane mutants 26 of 30 and 15 of 20 (S63).
+  RTL checks of the sign-off command pass on 313d77d: top mutants 26 of 30
+  by the locked testbench alone (86.7%, the release count) and 17 of 20 in
+  control logic, coverage 99.2% and 98.2% (S69); lane mutants 26 of 30 and
+  16 of 20, coverage 99.1% and 97.5% (S68).
 - On the working build the lane of 31f38e1 placed at -9.8 ps setup at SS
   (run L20).
 - Layout on working builds only: the lane of b92753c (run L19) routed with
