@@ -1579,6 +1579,10 @@ File                                   Change                                   
 ``dcmp_input_buffer.sv``               release 1.1: the end of the held            lane hung on two long sub-blocks whose
                                        command's input compared only once the      indices wrapped (design review, R14-1)
                                        fetch has passed the beat end
+``dcmp_literal_fifo.sv``               release 1.1: each byte's write compares     lane setup -10.5 ps at SS after routing,
+                                       its distance from the write pointer with    on the parser's literal push into the
+                                       the short-token and the run counts apart,   FIFO (run L21)
+                                       and the push selects after the compares
 =====================================  ==========================================  =============================================
 
 The outlines follow from synthesis, as sections 7.1 and 7.2 derive them. The

@@ -50,9 +50,23 @@ module dcmp_literal_fifo (
   assign window_twice = {window, window};
   assign rotated      = 256'(window_twice >> {rotation, 3'b000});
 
+  // Each byte's write compares its distance from the write pointer with
+  // both counts, and the late push selects only after the compares.
+  logic [63:0] below_short;
+  logic [63:0] below_run;
+  logic [63:0] write_byte;
+
+  always_comb begin
+    for (int index = 0; index < 64; index++) begin
+      below_short[index] = 6'(6'(index) - write_pointer) < {2'd0, short_count};
+      below_run[index]   = 6'(6'(index) - write_pointer) < {1'b0, run_count};
+      write_byte[index]  = push_short ? below_short[index] : (push_run && below_run[index]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < 64; index++) begin
-      if (6'(6'(index) - write_pointer) < {1'b0, push_count}) begin
+      if (write_byte[index]) begin
         stored[index] <= rotated[index % 32];
       end
     end
