@@ -1463,9 +1463,10 @@ planner of ten segments instead of eight did not help, since the parser is
 no faster than the copy on these tokens. Release 1.1 never reads the chunks
 between sub-blocks (section 4.1), which gives the queue up to two chunks of
 the next sub-block more, and queues three chunks behind the window: all
-eleven testbench runs read every rate at 8.00, and the lane's utilization at
-the floorplan is 54.6% (54.3% without the tap cells). Either change alone
-left a lane of ``+test=short_tokens`` at 129 cycles.
+eleven testbench runs read every rate at 8.00. The lane's utilization at the
+floorplan is 54.6% (54.3% without the tap cells), and 54.8% once the literal
+FIFO's write changed for timing (section 15). Either change alone left a lane
+of ``+test=short_tokens`` at 129 cycles.
 
 14 Protocol models
 ==================

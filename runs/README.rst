@@ -172,6 +172,23 @@ L20    dcmp_lane    placement            -9.8        -124.0      --          -- 
                     (working build)                                                            frozen outline at
                                                                                                54.3% (54.6% with
                                                                                                taps)
+L21    dcmp_lane    placement            -9.8        -124.0      --          --          --     fresh clone of
+                    (fresh clone)                                                              31f38e1, trial
+L21    dcmp_lane    clock tree           -2.7        -7.5        --          --          --
+L21    dcmp_lane    global route         -12.7       --          +11.9       0           --
+L21    dcmp_lane    GDS, threshold ECO   -10.5       --          +6.7        0           0      literal FIFO push
+                                                                                               from the parser;
+                                                                                               37 swaps changed
+                                                                                               nothing
+T30    dcmp         placement            +0.5        0.0         --          --          --     on L21's views
+                    (fresh clone)
+L22    dcmp_lane    placement            -3.0        -33.4       --          --          --     RTL of 4370eae,
+                    (working build)                                                            54.5% (54.8% with
+                                                                                               taps)
+L22    dcmp_lane    clock tree           +10.1       0.0         --          --          --
+L22    dcmp_lane    global route         +23.4       0           +11.6       0           --
+L22    dcmp_lane    GDS, threshold ECO   +4.9        0           +3.8        0           0      -13.3 ps before 8
+                                                                                               swaps
 =====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
 
 2 Sign-off command runs
@@ -326,6 +343,8 @@ S69    dcmp, the same at 313d77d                PARTIAL, 5 passed: mutants 86.7%
                                                 alone (survivors 13, 16, 23; 33 set aside by rule), 90.0%
                                                 with the extra bench, control 17 of 20; coverage 99.2% and
                                                 98.2%
+S70    dcmp, ``--only lock,design,bench`` at    PARTIAL, 3 passed: every page figure 128.0 and every rate
+       4370eae                                  8.00
 =====  =======================================  ==========================================================
 
 3 Run records

@@ -681,3 +681,59 @@ with the tap cells, 53.5% on da6ff34), and placed at -9.8 ps setup at SS::
     floorplan: width at 53% would be 185.970 um, frozen at 181.494 um, starting utilization 54.3%
     floorplan: utilization 54.6% with taps
     report: setup WNS -9.8 ps, TNS -124.0 ps at SS
+
+15 Lane timing after the input change (L21, L22, S70)
+======================================================
+
+A fresh clone of 31f38e1 was built with ``make signoff THREADS=8`` as a
+trial of the layout (runs L21, T30). Its lane placed as the working build's
+L20 did, to the picosecond, then reached -2.7 ps after its clock tree,
+-12.7 ps after global route and, routed with no violation, -10.5 ps setup
+and +6.7 ps hold at SS in the final stage, whose threshold swaps changed
+nothing::
+
+    vt_eco: before, setup -10.51 ps, hold 6.66 ps
+    vt_eco: round 0, 37 swaps, setup -10.51 ps, hold 6.66 ps
+
+Every failing path runs from the parser's ``byte_offset`` into the literal
+FIFO's bytes (``u_input.u_literal_fifo.stored[213]`` and its neighbours),
+through 28 cells that are all SLVT already. On L19 the same endpoints had
++11.0 ps. The push count there selects between the short-token count and
+the run count, late, and then meets 64 compares of each byte's distance from
+the write pointer. The top's ECO script, run by hand on L21's final
+database with a setup margin of 10 ps, resized 42 cells, swapped 81 and
+split 3 loads, and its own timing still read -9.1 ps before the incremental
+route, which was not run.
+
+Commit 4370eae compares each byte's distance with both counts apart, so
+that the late push selects after the compares (design specification,
+section 15). The lane of that RTL on a working build (run L22) compares with
+L21 as below.
+
+===============================  ==============  ==============
+Stage, setup at SS               L21 (31f38e1)   L22 (4370eae)
+===============================  ==============  ==============
+utilization at the floorplan     54.6%           54.8%
+placement                        -9.8 ps         -3.0 ps
+clock tree                       -2.7 ps         +10.1 ps
+global route                     -12.7 ps        +23.4 ps
+final (routed, after swaps)      -10.5 ps        +4.9 ps
+hold, final                      +6.7 ps         +3.8 ps
+===============================  ==============  ==============
+
+L22 routed with no violation and read -13.3 ps before its final stage's
+threshold swaps, which took 8 cells of the literal FIFO's paths to SLVT::
+
+    vt_eco: before, setup -13.34 ps, hold 3.77 ps
+    vt_eco: round 0, 8 swaps, setup 4.93 ps, hold 3.77 ps
+
+The literal FIFO still holds the worst endpoint (``stored[35]``, +4.9 ps),
+so that path keeps little margin. The lane's stages repeat exactly across
+checkouts at one thread count (run record "Divergence at the tree stage and
+release 1.0.2"), so a fresh clone of 4370eae at 8 threads is expected to
+give L22's lane.
+
+On that RTL the testbench passes all eleven runs with every figure at
+128.0 and 8.00 (run S70), the lane input bench passes its 203 runs and the
+lane restart bench its three. The utilization at the floorplan is 0.2
+points inside the target of 53% +/- 2.

@@ -56,13 +56,15 @@ Since release 1.0.1:
   outlines, and it gives the synthesized cells and flops of every unit of
   both levels (sections 3.9, 4.6, 7.1, 7.2).
 
-**Release 1.1 is not signed off.** Its candidate is commit 313d77d, whose
+**Release 1.1 is not signed off.** Its candidate is commit 4370eae, whose
 RTL adds to the earlier candidate d0165a1 the changes below (run record
-"Free-list return path and command gate", sections 13 and 14). On that RTL
-every goal of both levels' testbench is met (run S67). No fresh clone of
-313d77d has been built. A fresh clone of 31f38e1, which lacks only the fix
-of design review R14-1 (below), is being built with `make signoff
-THREADS=8` as a trial of the layout.
+"Free-list return path and command gate", sections 13 to 15). On that RTL
+every goal of both levels' testbench is met (run S70), and its lane, built
+on a working build at 8 threads, routes with no violation at +4.9 ps setup
+and +3.8 ps hold in the flow (run L22). No fresh clone of 4370eae has been
+built and no whole sign-off run has judged it. A fresh clone of 31f38e1
+(runs L21 and T30), whose lane missed setup by 10.5 ps, was built as a
+trial of the layout (below).
 - The lane's input buffer never reads the chunks between sub-blocks and
   queues three chunks behind the parser's window, so a sub-block that opens
   with tokens spanning two chunks finds both there (design specification,
@@ -74,6 +76,12 @@ THREADS=8` as a trial of the layout.
   hang the lane on two long sub-blocks (design review, R14-1). The compare
   now waits until the fetch has passed the beat end, and the new lane input
   bench (`make check-lane-input`) hangs on 31f38e1 and passes on 313d77d.
+- With the input change the lane's literal push from the parser into the
+  literal FIFO missed setup by 10.5 ps after routing (run L21), on cells
+  that were all SLVT. The FIFO now compares each byte's distance with the
+  short-token and run counts apart, and the late push selects after the
+  compares; the lane closes at +4.9 ps (L22), with that path still its
+  worst, and starts at 54.8% of its frozen outline (53% +/- 2 allowed).
 - The lane loads its next command in the cycle that ends a sub-block and
   drops the chunks of its input left in the window two a cycle, so a lane
   begins every sub-block of the bank-pair streams 128 cycles after the last
@@ -90,17 +98,15 @@ THREADS=8` as a trial of the layout.
 - The top's tree stage of commit b311e56 (below), and an ECO stage that
   lets the global route of its changed nets end congested for the detailed
   router and fails on router violations left after its last pass.
-- On the RTL of 313d77d all eleven testbench runs pass with every page
+- On the RTL of 4370eae all eleven testbench runs pass with every page
   figure at 128.0 (`far_aligned_page_cycles` included, 128.1 before) and
-  every rate at 8.00 (run S67), and the lane restart bench
-  (`make check-restart`) and the lane input bench pass. On 31f38e1 the
-  directed bench passes all nine tests, FL2 and the gate test included. The
-  RTL checks of the sign-off command pass on 313d77d: top mutants 26 of 30
+  every rate at 8.00 (run S70), and the lane restart bench
+  (`make check-restart`) and the lane input bench pass. On 313d77d the
+  directed bench passes all nine tests, FL2 and the gate test included, and
+  the RTL checks of the sign-off command pass: top mutants 26 of 30
   by the locked testbench alone (86.7%, the release count) and 17 of 20 in
   control logic, coverage 99.2% and 98.2% (S69); lane mutants 26 of 30 and
   16 of 20, coverage 99.1% and 97.5% (S68).
-- On the working build the lane of 31f38e1 placed at -9.8 ps setup at SS
-  (run L20).
 - Layout on working builds only: the lane of b92753c (run L19) routed with
   no violation at +7.7 ps setup and +7.9 ps hold in the flow, and the top on
   its views (run T29) routed with no violation. Its ECO stage (E17) closed
@@ -209,8 +215,12 @@ Closed:
 
 Open:
 - Release 1.1 is not signed off. A fresh-clone `make signoff THREADS=8` of
-  313d77d (about 4.5 hours) and the release runs (about 45 minutes) decide
-  it.
+  4370eae or later (about 4.5 hours) and the release runs (about 45
+  minutes) decide it. The mutant and coverage checks were last run on
+  313d77d, whose RTL differs from 4370eae only in the literal FIFO's write.
+- The lane's worst path, the literal push into the FIFO, closes with 4.9 ps
+  in the flow (L22), and its utilization at the floorplan is 0.2 points
+  inside the target.
 - The top's mutant bar at a release: on d0165a1 the locked testbench alone
   caught 25 of 30, so its release run failed (S58). On this landing's RTL
   it catches 26 of 30 (S62), because the command now sets survivor 33
