@@ -345,6 +345,13 @@ S69    dcmp, the same at 313d77d                PARTIAL, 5 passed: mutants 86.7%
                                                 98.2%
 S70    dcmp, ``--only lock,design,bench`` at    PARTIAL, 3 passed: every page figure 128.0 and every rate
        4370eae                                  8.00
+S71    dcmp_lane, whole, on L22 (RTL of         FAIL, 28 passed and ``record``: cell area 8,458.8 um²
+       4370eae, working build)                  against 8,269.5 recorded, synthesized cells 58,186
+                                                against 56,228; setup +4.9 ps, hold +3.8 ps, 70.8 mW,
+                                                drop 0.34%, mutants 26 of 30 and 16 of 20, coverage
+                                                99.1% and 97.6%. Both figures then recorded with
+                                                ``--record --only size,structure`` and ``--only
+                                                placement``
 =====  =======================================  ==========================================================
 
 3 Run records

@@ -737,3 +737,15 @@ On that RTL the testbench passes all eleven runs with every figure at
 128.0 and 8.00 (run S70), the lane input bench passes its 203 runs and the
 lane restart bench its three. The utilization at the floorplan is 0.2
 points inside the target of 53% +/- 2.
+
+The whole sign-off of the lane on L22's working build (run S71) passed 28
+checks and failed ``record`` only, since the input change moved two of the
+figures that ``runs/signoff.csv`` holds by more than 2%::
+
+    fail cell_area_um2: 8458.8, recorded as 8269.5 (within 165)
+    fail synth_cells: 58186, recorded as 56228 (within 1.12e+03)
+
+Both were then written to ``runs/signoff.csv`` with the command's
+``--record`` option on the same build. The run read setup +4.9 ps and hold
++3.8 ps, 70.8 mW and a static drop of 0.34%, mutants 26 of 30 and 16 of 20
+and coverage 99.1% and 97.6%.

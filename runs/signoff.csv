@@ -40,7 +40,7 @@ dcmp_lane,bench_page_cycles,128
 dcmp_lane,bench_short_token_bytes_per_cycle,8
 dcmp_lane,bench_sparse_page_cycles,128
 dcmp_lane,bench_stalled_lane_bytes_per_cycle,8
-dcmp_lane,cell_area_um2,8269.47
+dcmp_lane,cell_area_um2,8458.82
 dcmp_lane,core_area_um2,16857.2
 dcmp_lane,die_area_um2,17454.5
 dcmp_lane,excepted_endpoints,0
@@ -49,6 +49,6 @@ dcmp_lane,hold_slack_ns,0.001756
 dcmp_lane,period_ns,1
 dcmp_lane,power_mw,70.4602
 dcmp_lane,setup_slack_ns,0.005664
-dcmp_lane,synth_cells,56228
+dcmp_lane,synth_cells,58186
 dcmp_lane,timed_endpoints,33242
 dcmp_lane,wire_length_um,456463
