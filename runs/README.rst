@@ -180,8 +180,11 @@ L21    dcmp_lane    GDS, threshold ECO   -10.5       --          +6.7        0  
                                                                                                from the parser;
                                                                                                37 swaps changed
                                                                                                nothing
-T30    dcmp         placement            +0.5        0.0         --          --          --     on L21's views
+T30    dcmp         clock tree           +0.5        0.0         +9.1        --          --     on L21's views
                     (fresh clone)
+T30    dcmp         global route         +1.3        --          +7.8        0           --
+T30    dcmp         final (routed)       +3.7        --          +6.6        0           0      -15.5 ps before
+                                                                                               110 swaps
 L22    dcmp_lane    placement            -3.0        -33.4       --          --          --     RTL of 4370eae,
                     (working build)                                                            54.5% (54.8% with
                                                                                                taps)
