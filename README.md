@@ -12,7 +12,7 @@ cache shapes, since the memory release withdrew the 128x64 two-port shape.
 
 ![Routed top level of release 1.1's candidate d0165a1 with the four lanes, drawn without fill (run T25 after its ECO stage, run E15, from the fresh-clone run of section "Status"); the header cache macros sit at the spine's east end, east of the return buffer's eight register files](doc/images/dcmp_routed.png)
 
-The routed lane (runs L15 to L18, identical) is in `doc/images/dcmp_lane_routed.png`.
+The routed lane of candidate 4370eae (run L22, working build, drawn by `scripts/layout_picture.py` as `make pictures` does) is in `doc/images/dcmp_lane_routed.png`.
 
 ## Status
 
