@@ -746,6 +746,8 @@ figures that ``runs/signoff.csv`` holds by more than 2%::
     fail synth_cells: 58186, recorded as 56228 (within 1.12e+03)
 
 Both were then written to ``runs/signoff.csv`` with the command's
-``--record`` option on the same build. The run read setup +4.9 ps and hold
+``--record`` option on the same build. The whole sign-off run again on that build
+(run S72) read ``SIGNOFF PASS dcmp_lane: 29 passed``, with the lock compared.
+It is a working build, not a release build. The run read setup +4.9 ps and hold
 +3.8 ps, 70.8 mW and a static drop of 0.34%, mutants 26 of 30 and 16 of 20
 and coverage 99.1% and 97.6%.

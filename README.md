@@ -62,8 +62,9 @@ RTL adds to the earlier candidate d0165a1 the changes below (run record
 every goal of both levels' testbench is met (run S70), and its lane, built
 on a working build at 8 threads, routes with no violation at +4.9 ps setup
 and +3.8 ps hold in the flow (run L22). The whole sign-off of that lane
-(run S71) passed every check but `record`, whose area and cell figures the
-input change had moved by more than 2% and which were then recorded. No
+read SIGNOFF PASS with 29 checks and the lock (run S72, after run S71 had
+failed only `record`, whose area and cell figures the input change had
+moved by more than 2%, and they were recorded). That is a working build. No
 fresh clone of 4370eae has been built, and the top has not been built on
 L22's views. A fresh clone of 31f38e1
 (runs L21 and T30), whose lane missed setup by 10.5 ps, was built as a
