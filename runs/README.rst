@@ -185,6 +185,9 @@ T30    dcmp         clock tree           +0.5        0.0         +9.1        -- 
 T30    dcmp         global route         +1.3        --          +7.8        0           --
 T30    dcmp         final (routed)       +3.7        --          +6.6        0           0      -15.5 ps before
                                                                                                110 swaps
+E18    dcmp         ECO on T30           +19.4       --          +5.9        --          0      83 placed or
+                    (fresh clone)                                                              resized, 400
+                                                                                               swapped; one pass
 L22    dcmp_lane    placement            -3.0        -33.4       --          --          --     RTL of 4370eae,
                     (working build)                                                            54.5% (54.8% with
                                                                                                taps)

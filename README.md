@@ -66,9 +66,8 @@ read SIGNOFF PASS with 29 checks and the lock (run S72, after run S71 had
 failed only `record`, whose area and cell figures the input change had
 moved by more than 2%, and they were recorded). That is a working build. No
 fresh clone of 4370eae has been built, and the top has not been built on
-L22's views. A fresh clone of 31f38e1
-(runs L21 and T30), whose lane missed setup by 10.5 ps, was built as a
-trial of the layout (below).
+L22's views. A fresh clone of 31f38e1 (runs L21, T30 and E18), whose lane
+missed setup by 10.5 ps, was built as a trial of the layout (below).
 - The lane's input buffer never reads the chunks between sub-blocks and
   queues three chunks behind the parser's window, so a sub-block that opens
   with tokens spanning two chunks finds both there (design specification,
@@ -111,6 +110,12 @@ trial of the layout (below).
   by the locked testbench alone (86.7%, the release count) and 17 of 20 in
   control logic, coverage 99.2% and 98.2% (S69); lane mutants 26 of 30 and
   16 of 20, coverage 99.1% and 97.5% (S68).
+- The fresh-clone trial of 31f38e1: the top on L21's views (run T30)
+  routed with no violation and no overflow, and its ECO stage (E18) closed
+  it in one pass at +19.4 ps setup and +5.9 ps hold in the stage's own
+  timing, with no router violation. The trial's sign-off runs were not
+  reached before this landing, and its lane (L21) fails setup by 10.5 ps,
+  so that build cannot sign off.
 - Layout on working builds only: the lane of b92753c (run L19) routed with
   no violation at +7.7 ps setup and +7.9 ps hold in the flow, and the top on
   its views (run T29) routed with no violation. Its ECO stage (E17) closed
