@@ -361,6 +361,8 @@ S71    dcmp_lane, whole, on L22 (RTL of         FAIL, 28 passed and ``record``: 
 S72    dcmp_lane, whole, on L22 (RTL of         SIGNOFF PASS, 29 checks with the lock: setup +4.9 ps,
        4370eae, working build), after the       hold +3.8 ps, 70.8 mW, drop 0.34%, mutants 26 of 30 and
        figures were recorded                    16 of 20, coverage 99.1% and 97.6%, every goal met
+S73    dcmp_lane, whole, on L21 (fresh clone    FAIL, 27 passed: ``slack`` (setup -10.5 ps) and
+       of 31f38e1, trial)                       ``record`` failed
 =====  =======================================  ==========================================================
 
 3 Run records

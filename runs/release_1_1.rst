@@ -689,8 +689,9 @@ A fresh clone of 31f38e1 was built with ``make signoff THREADS=8`` as a
 trial of the layout (runs L21, T30, E18). Its top, on L21's views, routed
 with no violation and no overflow (+3.7 ps after 110 threshold swaps), and
 its ECO stage closed it in one pass at +19.4 ps setup and +5.9 ps hold in
-the stage's timing. The run's sign-off steps had not been reached when it
-was stopped for this landing. Its lane placed as the working build's
+the stage's timing. Its lane's whole sign-off (run S73) failed ``slack`` and
+``record``, and the run was stopped for this landing while it wrote the
+top's views, before the top's sign-off. Its lane placed as the working build's
 L20 did, to the picosecond, then reached -2.7 ps after its clock tree,
 -12.7 ps after global route and, routed with no violation, -10.5 ps setup
 and +6.7 ps hold at SS in the final stage, whose threshold swaps changed

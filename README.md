@@ -113,9 +113,9 @@ missed setup by 10.5 ps, was built as a trial of the layout (below).
 - The fresh-clone trial of 31f38e1: the top on L21's views (run T30)
   routed with no violation and no overflow, and its ECO stage (E18) closed
   it in one pass at +19.4 ps setup and +5.9 ps hold in the stage's own
-  timing, with no router violation. The trial's sign-off runs were not
-  reached before this landing, and its lane (L21) fails setup by 10.5 ps,
-  so that build cannot sign off.
+  timing, with no router violation. Its lane's sign-off failed setup by
+  10.5 ps (run S73), and the run was stopped for this landing before the
+  top's sign-off.
 - Layout on working builds only: the lane of b92753c (run L19) routed with
   no violation at +7.7 ps setup and +7.9 ps hold in the flow, and the top on
   its views (run T29) routed with no violation. Its ECO stage (E17) closed
