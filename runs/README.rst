@@ -195,6 +195,23 @@ L22    dcmp_lane    clock tree           +10.1       0.0         --          -- 
 L22    dcmp_lane    global route         +23.4       0           +11.6       0           --
 L22    dcmp_lane    GDS, threshold ECO   +4.9        0           +3.8        0           0      -13.3 ps before 8
                                                                                                swaps
+L23    dcmp_lane    placement            -3.0        -33.4       --          --          --     fresh clone of
+                    (release build)                                                            095e333; placement
+                                                                                               equal to L22's
+L23    dcmp_lane    clock tree           +10.1       0.0         --          --          --
+L23    dcmp_lane    global route         +18.3       0           +11.6       0           --     repair differs
+                                                                                               from L22's
+L23    dcmp_lane    GDS, threshold ECO   +0.3        0           +3.4        0           0      -1.8 ps before 13
+                                                                                               swaps
+T31    dcmp         placement            -1.2        -2.1        --          --          --     on L23's views,
+                    (release build)                                                            76.5%
+T31    dcmp         clock tree           +5.7        0.0         +8.8        --          --
+T31    dcmp         global route         +4.4        --          +9.3        0           --
+T31    dcmp         final (routed)       +3.6        --          +2.9        0           0      -3.1 ps before 29
+                                                                                               swaps
+E19    dcmp         ECO on T31           +27.4       --          +5.2        --          0      28 placed or
+                    (release build)                                                            resized, 196
+                                                                                               swapped; one pass
 =====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
 
 2 Sign-off command runs

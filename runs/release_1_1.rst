@@ -114,19 +114,22 @@ specification, section 12). FL2 and the gate test stay failing at 129 and
 5 Top cells by unit
 ===================
 
-The units of the top at release 1.0.2 and at commit 8e55945 are listed below
-(``scripts/unit_cells``, hierarchy kept).
+The units of the top at release 1.0.2, at commit 8e55945 and at release
+1.1 (commit 095e333, the release build's synthesis) are listed below
+(``scripts/unit_cells``, hierarchy kept). The command gate grew with its
+stagger (design specification, section 12.2) and the return ordering by
+101 cells; the other units are unchanged.
 
-===================  =================  =================
-Unit                 1.0.2 cells/flops  1.1 cells/flops
-===================  =================  =================
-dispatch             1,140 / 253        1,171 / 255
-command gate         --                 480 / 104
-return buffer        2,193 / 556        30,568 / 5,713
-return ordering      2,186 / 337        13,206 / 1,677
-other units          39,006 / 7,930     39,013 / 7,930
-flat netlist         44,366 / 9,075     85,415 / 15,673
-===================  =================  =================
+===================  =================  =================  =================
+Unit                 1.0.2 cells/flops  8e55945            1.1 (095e333)
+===================  =================  =================  =================
+dispatch             1,140 / 253        1,171 / 255        1,171 / 255
+command gate         --                 480 / 104          1,191 / 136
+return buffer        2,193 / 556        30,568 / 5,713     30,568 / 5,713
+return ordering      2,186 / 337        13,206 / 1,677     13,307 / 1,677
+other units          39,006 / 7,930     39,013 / 7,930     39,013 / 7,930
+flat netlist         44,366 / 9,075     85,415 / 15,673    85,852 / 15,705
+===================  =================  =================  =================
 
 6 Placement of the top
 ======================

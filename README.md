@@ -10,9 +10,9 @@ level `dcmp` with four instances of the hardened partition `dcmp_lane` and 34
 SRAM macros, all on the 64x64 two-port shape and the two single-port header
 cache shapes, since the memory release withdrew the 128x64 two-port shape.
 
-![Routed top level of release 1.1's candidate d0165a1 with the four lanes, drawn without fill (run T25 after its ECO stage, run E15, from the fresh-clone run of section "Status"); the header cache macros sit at the spine's east end, east of the return buffer's eight register files](doc/images/dcmp_routed.png)
+![Routed top level of release 1.1, commit 095e333, with the four lanes, drawn without fill (run T31 after its ECO stage, run E19, from the release build of section "Status"); the header cache macros sit at the spine's east end, east of the return buffer's eight register files](doc/images/dcmp_routed.png)
 
-The routed lane of candidate 4370eae (run L22, working build, drawn by `scripts/layout_picture.py` as `make pictures` does) is in `doc/images/dcmp_lane_routed.png`.
+The routed lane of release 1.1 (run L23 of the same build, drawn by `scripts/layout_picture.py` as `make pictures` does) is in `doc/images/dcmp_lane_routed.png`.
 
 ## Status
 
