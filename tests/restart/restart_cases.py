@@ -15,6 +15,18 @@ from compressor import MAX_OFFSET, TokenWriter, build_image, check_image, encode
 from dcmp_model import PAGE_LINES, SUB_BLOCKS, SUB_BLOCK_BYTES  # noqa: E402
 from make_cases import Case, Slots, ordinary_sub_block  # noqa: E402
 
+
+def inside_sources(path):
+    """True for a folder inside the checkout but outside its build folder,
+    which may be a link to another disk."""
+    build = os.path.join(ROOT, "build")
+    for form in (os.path.abspath(path), os.path.realpath(path)):
+        if form == build or form.startswith(build + os.sep):
+            return False
+    real = os.path.realpath(path)
+    return real == ROOT or real.startswith(ROOT + os.sep)
+
+
 # Case number 15 keeps the tags apart from those of the locked cases
 CASE_NUMBER = 15
 
@@ -141,8 +153,8 @@ def main():
     options = parser.parse_args()
 
     out = os.path.realpath(options.out)
-    if out == ROOT or out.startswith(ROOT + os.sep):
-        print(f"restart_cases.py: {options.out} is inside the checkout, give a build folder", file=sys.stderr)
+    if inside_sources(options.out):
+        print(f"restart_cases.py: {options.out} is inside the checkout and not in its build folder", file=sys.stderr)
         return 1
     if not 1 <= options.pages <= 64 or not 1 <= options.pages * options.asks <= 384:
         print("restart_cases.py: the testbench holds 1 to 64 pages and 1 to 384 requests", file=sys.stderr)
