@@ -648,3 +648,66 @@ findings are listed below.
      - low
      - The restart bench asserts that at most one credit is owed.
      - ``tests/restart`` check ``credits owed``, seen to fail with fault 5
+
+7 Findings of the release build of release 1.1
+==============================================
+
+The release build of commit 095e333 (Kington-DCMP runs L23, T31, E19 and
+S74 to S77; run record "Free-list return path and command gate", section
+16) showed four weaknesses. They were found in its results and reports,
+not by a separate reviewer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R15-1
+     - The top's flow and sign-off time the host inputs from a register at
+       the mean clock arrival of the top's own registers (414.1 ps); flat
+       timing from the mean of every register, the lanes' included
+       (441.6 ps), since the lanes' clock pins pass one BUFx2 (section
+       8.1 of the design specification). The 27.5 ps between them exceeds
+       what the ECO stage reaches of its 35 ps margin, and
+       ``host_rsp_ready`` into ``u_host_return.host_rsp_data`` misses by
+       3.8 ps in flat timing.
+     - high (blocks the release)
+     - Open. Either the top's budgets count from the flat reference, or the
+       ECO stage reaches its margin on that input's cone (its threshold
+       swap did not take SLVT cells when they were given, run E20).
+     - ``make check-flat-timing``, failing on E19
+   * - R15-2
+     - ``tests/restart/run_restart``, ``tests/lane_input/run_lane_input``
+       and the restart case generator refused any work folder inside the
+       checkout, and the make rules give ``build/checks``, so ``make
+       check-restart`` and ``make check-lane-input`` ran nothing and failed
+       in every checkout.
+     - high (blocks the release)
+     - Fixed in commit c6a607f: only a folder inside the checkout but
+       outside its build folder is refused.
+     - Both benches pass by hand into the build folder on 095e333's RTL; a
+       folder under ``tests/`` is refused
+   * - R15-3
+     - The lane's clock tree stage depends on the checkout's folder, as the
+       top's does: one cell's orientation differed between the working
+       build's L22 and the release build's L23, and global route's repair
+       then diverged. The lane closed at +4.9 ps on L22 and at +0.3 ps on
+       L23, on the literal FIFO's push, whose cells were all SLVT already on
+       L21.
+     - medium
+     - Open. Another checkout can give a lane that misses setup; the path
+       can be given a register stage or its compare split further.
+     - Lane sign-off ``slack`` (S74)
+   * - R15-4
+     - The four-state simulation of the top's RTL with the lane's final
+       netlist did not end within 1,800 s (94 s on d0165a1's lane): the
+       lane's netlist most likely never finished the bench's page with an
+       unknown value that the RTL resolves.
+     - high (blocks the release)
+     - Open; cause not found. The bench waits for its returns with no
+       limit of its own.
+     - ``make check-four-state``, failing on L23's netlist

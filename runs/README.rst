@@ -212,6 +212,10 @@ T31    dcmp         final (routed)       +3.6        --          +2.9        0  
 E19    dcmp         ECO on T31           +27.4       --          +5.2        --          0      28 placed or
                     (release build)                                                            resized, 196
                                                                                                swapped; one pass
+E20    dcmp         ECO on T31 with      --          --          --          --          --     setup repair as
+                    SLVT libraries                                                             E19's to the cell;
+                    (trial)                                                                    stopped before
+                                                                                               routing
 =====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
 
 2 Sign-off command runs
@@ -380,6 +384,17 @@ S72    dcmp_lane, whole, on L22 (RTL of         SIGNOFF PASS, 29 checks with the
        figures were recorded                    16 of 20, coverage 99.1% and 97.6%, every goal met
 S73    dcmp_lane, whole, on L21 (fresh clone    FAIL, 27 passed: ``slack`` (setup -10.5 ps) and
        of 31f38e1, trial)                       ``record`` failed
+S74    dcmp_lane, whole run at 095e333 in       SIGNOFF PASS, 29 passed (lock included): setup +0.3 ps,
+       ``make signoff`` from a fresh clone      hold +3.4 ps, static drop 0.34%, 70.8 mW, mutants 26
+       (L23, release build)                     of 30 and 16 of 20, coverage 99.1% and 97.6%
+S75    dcmp, whole run at 095e333 in            SIGNOFF PASS, 30 passed (lock included): setup +23.7 ps,
+       ``make signoff`` from a fresh clone      hold +5.2 ps, static drop 0.95% and 1.16%, 392.7 mW with
+       (T31/E19, release build)                 the lanes, mutants 27 of 30 with the extra bench (26 of
+                                                30 by the locked testbench alone) and 17 of 20, coverage
+                                                99.2% and 98.2%, both bank-pair goals at 128
+S76    dcmp_lane, ``--release`` after S74       SIGNOFF PASS, 29 passed: figures as S74
+S77    dcmp, ``--release`` after S75            SIGNOFF PASS, 30 passed: figures as S75; mutants 26 of 30
+                                                by the locked testbench alone (86.7%) and 17 of 20
 =====  =======================================  ==========================================================
 
 3 Run records
