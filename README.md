@@ -210,10 +210,12 @@ Open:
   others are not studied further. Both bars are met.
 - The top's flow and its sign-off count the port budgets from the mean
   clock arrival of the top's own registers, with each lane as its view, and
-  so read the top's port paths up to about 15 ps easier than flat timing,
-  which counts the lanes' registers (run record "Top clock balance and
-  release 1.0.1", section 5). The ECO stage's 35 ps setup margin and the flat
-  timing check cover it; the budgets' reference itself is unchanged.
+  so read the top's port paths easier than flat timing, which counts the
+  lanes' registers: up to about 15 ps at release 1.0.2 (run record "Top
+  clock balance and release 1.0.1", section 5), 27.5 ps on E19 with the
+  lanes' clock pins taken later. The ECO stage's 35 ps setup margin was to
+  cover it and no longer does (design review, R15-1); the budgets'
+  reference itself is unchanged.
 
 ## Targets against measured results
 
