@@ -705,9 +705,14 @@ not by a separate reviewer.
    * - R15-4
      - The four-state simulation of the top's RTL with the lane's final
        netlist did not end within 1,800 s (94 s on d0165a1's lane): the
-       lane's netlist most likely never finished the bench's page with an
-       unknown value that the RTL resolves.
+       lane's netlist never finished the bench's page.
      - high (blocks the release)
-     - Open; cause not found. The bench waits for its returns with no
-       limit of its own.
-     - ``make check-four-state``, failing on L23's netlist
+     - Open. At 173.5 ns lane 2's planner position and window register
+       take an unknown value while 6 of its 8 entries and half the token
+       FIFO, both without reset, still hold their power-up unknown; with
+       every scan flop shifted to 0, or to 1, before reset the run passes
+       as the RTL does. A reset on those entries is the planned fix. The
+       bench waits for its returns with no limit of its own.
+     - ``make check-four-state``, failing on L23's netlist; runs by hand
+       with the scan flops loaded (run record "Free-list return path and
+       command gate", section 16)

@@ -60,10 +60,12 @@ commit a46b6ba, release 1.0 commit dccb388).
   - **Four-state simulation** with the lane's final netlist in place of
     its RTL did not end within its 1,800 s limit (94 s on the earlier
     candidate d0165a1's lane); the bench waits for the 64 returns of its
-    one request without a limit of its own, so the lane's netlist most
-    likely never finished the page with unknown values in it. The cause
-    is not yet found, and the top's netlist was not simulated. The RTL
-    passes.
+    one request without a limit of its own. The lanes' planners take an
+    unknown value from entries without reset that still hold their
+    power-up unknown, and `drain_valid` goes unknown; with every scan flop
+    shifted to 0, or to 1, before reset the same run passes as the RTL
+    does (runs by hand after the release run; design review, R15-4). The
+    top's netlist was not simulated. The RTL passes.
 
 Only `SIGNOFF PASS` from the `signoff` command at every level, with the
 project checks passing in the same run, is sign-off.
@@ -148,7 +150,8 @@ Closed:
 Open:
 - Release 1.1 is not signed off: flat timing fails by 3.8 ps on the host
   return registers behind `host_rsp_ready`, and the four-state simulation
-  with the lane's netlist does not end (above). The way out planned is
+  with the lane's netlist does not end (above). A reset on the lane
+  planner's and token FIFO's entries is the planned fix of the latter. The way out planned is
   to let the top's ECO stage reach its margin (faster cells on that path,
   SLVT not yet allowed in the top, or splitting the input's load), or to
   count the top's port budgets from the same reference as flat timing;
@@ -266,7 +269,7 @@ run E19): `11 passed, 4 failed` with the two whole sign-off runs.
 | Check | Command | Result |
 |---|---|---|
 | Scan shift through every chain | `make check-scan-lane check-scan-top` | lane pass: 2 chains, 8,017 scan flops, 5,011 cycles, 690 s; top pass: 16 chains, 47,763 scan flops, only the 10 reset synchronizer flops off the chains, 5,011 cycles, 4,772 s |
-| Four-state simulation | `make check-four-state` | FAIL: passes on the RTL (5 s); with the lane's final netlist in place of its RTL the run did not end within its 1,800 s limit (it took 94 s on d0165a1's lane), so the top's netlist was not simulated; the cause is not yet found |
+| Four-state simulation | `make check-four-state` | FAIL: passes on the RTL (5 s); with the lane's final netlist in place of its RTL the run did not end within its 1,800 s limit (it took 94 s on d0165a1's lane), so the top's netlist was not simulated; the planners' entries without reset keep their power-up unknown and stop the lanes (design review, R15-4) |
 | Bench against macros that lose read data | `make check-read-hold` | pass, all 11 runs (459 s) |
 | Directed tests of the return path | `make check-directed` | pass: 9 passed, 0 failed, D3 and D4 stimuli unreached (105 s); FL2 and the gate test with no batch above 128.5 cycles a page |
 | Lane restart bench | `make check-restart` | FAIL: ran nothing, the script refused the build folder (0 runs, a defect of the script, fixed after the run in c6a607f; then 3 runs passed, 356 s) |
