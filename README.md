@@ -291,7 +291,7 @@ the flow; it may be a link to a larger disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 21 minutes from a fresh clone with 4 threads a step, ending with `5 passed, 0 failed`): the reference and cycle models' self-tests and the four-state simulation, then side by side the sign-off of the top's RTL and testbench (lock, design, bench, coverage, mutants), that of the lane (lock, design, bench), and the lane through placement with its checks and the early constraint checks of both levels. The top's mutants take 1,273 of its 1,274 s and set the time |
+| `make ci` | the test command, ending with `5 passed, 0 failed`: the reference and cycle models' self-tests and the four-state simulation, then side by side the sign-off of the top's RTL and testbench (lock, design, bench, coverage, mutants), that of the lane (lock, design, bench), and the lane through placement with its checks and the early constraint checks of both levels. From a fresh clone of commit 0258f2b with 4 threads a step it took 26 minutes 13 seconds (models 27 s, four-state 4 s, top 1,573 s, flow 1,329 s, lane 349 s), on a machine that also ran two single-thread simulations; release 1.0.2's measurement was 21 minutes. The top's step sets the time: its checks run side by side and the last to end is the sign-off command's mutant check (at 1,571 s; coverage at 1,249 s, the bench at 516 s), which the project does not change. The aim of 20 minutes is not met; more threads for that step are the way left untried |
 | `make` | both levels to GDS with the hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC) in `build/dcmp_lane/views` and `build/dcmp/views` |
 | `make signoff THREADS=8` | both levels to GDS and views, a whole `signoff run` of each level and the project checks; the lane's sign-off runs beside the top's flow. From an empty build folder it took 2 hours 41 minutes on 15 cores for release 1.0.2 and 5 hours 15 minutes for release 1.1's build; the flows repeat exactly only at the same thread count, and the releases were built with 8. The clock tree stages of both levels also depend on the checkout's folder (run record "Divergence at the tree stage and release 1.0.2", section 2, and "Free-list return path and command gate", section 16) |
 | `make top-eco` | the ECO stage on the routed top: slew, capacitance, setup (35 ps margin, by threshold swaps, sizing and load splitting only) and hold repair on the extracted parasitics, then up to three passes of the detailed router, which routes every signal net again from its guide (since release 1.1's runs E11 to E13); its database `6_eco` is the top's final one |
