@@ -711,8 +711,12 @@ not by a separate reviewer.
        take an unknown value while 6 of its 8 entries and half the token
        FIFO, both without reset, still hold their power-up unknown; with
        every scan flop shifted to 0, or to 1, before reset the run passes
-       as the RTL does. A reset on those entries is the planned fix. The
-       bench waits for its returns with no limit of its own.
+       as the RTL does. The synthesized netlist passes; from the
+       floorplan stage on, where every flop becomes a scan flop and
+       nothing else changes, the run hangs. The cause inside the scan
+       flop's four-state behaviour is not found; a reset on the planner's
+       entries is one way out, to be tried through the floorplan stage.
+       The bench waits for its returns with no limit of its own.
      - ``make check-four-state``, failing on L23's netlist; runs by hand
        with the scan flops loaded (run record "Free-list return path and
        command gate", section 16)

@@ -64,8 +64,10 @@ commit a46b6ba, release 1.0 commit dccb388).
     unknown value from entries without reset that still hold their
     power-up unknown, and `drain_valid` goes unknown; with every scan flop
     shifted to 0, or to 1, before reset the same run passes as the RTL
-    does (runs by hand after the release run; design review, R15-4). The
-    top's netlist was not simulated. The RTL passes.
+    does, and the lane's synthesized netlist passes while every netlist
+    from the floorplan stage on, where the flops become scan flops, hangs
+    (runs by hand after the release run; design review, R15-4). The top's
+    netlist was not simulated. The RTL passes.
 
 Only `SIGNOFF PASS` from the `signoff` command at every level, with the
 project checks passing in the same run, is sign-off.
@@ -150,8 +152,13 @@ Closed:
 Open:
 - Release 1.1 is not signed off: flat timing fails by 3.8 ps on the host
   return registers behind `host_rsp_ready`, and the four-state simulation
-  with the lane's netlist does not end (above). A reset on the lane
-  planner's and token FIFO's entries is the planned fix of the latter. The way out planned is
+  with the lane's netlist does not end (above). For the former, a
+  flow-only setup margin on the host and memory inputs, as the constraints
+  already give the flow for their hold (`FLOW_PORT_HOLD_MARGIN`), of about
+  the 27.5 ps by which flat timing's reference is later, would let the
+  flow's earlier stages, where buffering is allowed, build for it; for the
+  latter the cause inside the scan flops' four-state behaviour is still to
+  be found. The way out planned is
   to let the top's ECO stage reach its margin (faster cells on that path,
   SLVT not yet allowed in the top, or splitting the input's load), or to
   count the top's port budgets from the same reference as flat timing;
