@@ -158,12 +158,8 @@ Open:
   the 27.5 ps by which flat timing's reference is later, would let the
   flow's earlier stages, where buffering is allowed, build for it; for the
   latter the cause inside the scan flops' four-state behaviour is still to
-  be found. The way out planned is
-  to let the top's ECO stage reach its margin (faster cells on that path,
-  SLVT not yet allowed in the top, or splitting the input's load), or to
-  count the top's port budgets from the same reference as flat timing;
-  then a new fresh-clone `make signoff THREADS=8` (about 4.5 hours) and the
-  release runs (about 45 minutes) decide it again.
+  be found. Then a new fresh-clone `make signoff THREADS=8` (about 5
+  hours) and the release runs (about 50 minutes) decide it again.
 - The lane closes with 0.3 ps of setup (S74). Its clock tree stage now
   depends on the checkout's folder as the top's does (one cell's
   orientation), and the same RTL built in a working build closed with
