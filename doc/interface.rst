@@ -173,8 +173,9 @@ their valid is low, also after reset.
 Every data interface is valid/ready. A transfer happens on a rising edge of its
 clock when valid and ready are both high. A valid output is held, with its data
 unchanged, until the transfer, except when its domain's reset is asserted
-(section 2.1). The ports are listed below with the clock that they are timed
-against.
+(section 2.1). ``host_req_valid`` and ``host_req_data`` may change before the
+transfer, and only a transferred request is taken. The ports are listed below
+with the clock that they are timed against.
 
 ===========================  =====  =====  ============  ===================================================
 Port                         Dir    Width  Clock         Description
@@ -253,7 +254,8 @@ Requests with the same id are answered in the order they were issued. Beats of
 requests with different ids may interleave in any way. A header request (id 4)
 is one beat at the page slot address. The block issues a request of id 0 to 3
 only when lane ``k``'s input buffer has space reserved for every beat of it, so
-``mem_rsp_ready`` falls only while a beat waits a few cycles for a lane.
+``mem_rsp_ready`` falls only while a beat waits for a lane, for at most 2
+cycles in a row.
 
 4 Register port
 ===============
@@ -305,8 +307,8 @@ Offset   Name                  Type  Reset        Contents
 0x014    ``MISSES``            WC    0            header cache misses, wraps at 2^32
 0x018    ``ERRORS``            WC    0            pages with at least one error return, wraps at 2^32
 0x01C    ``ERROR_INFO``        RW1C  0            first error since cleared
-0x020    ``COPY_WINDOW``       WC    0            largest history round trip of each lane since
-                                                  cleared
+0x020    ``COPY_WINDOW``       WC    0            largest history round trip taken from each lane
+                                                  since cleared
 0x024    ``LANE_CYCLES_01``    WC    0            largest decode time of one sub-block since
                                                   cleared, lanes 0 and 1
 0x028    ``LANE_CYCLES_23``    WC    0            the same for lanes 2 and 3
@@ -318,7 +320,8 @@ RW1C: a write with bit 31 set clears the whole register, and any other write
 is ignored. Because no read has a side effect and every write either clears
 or invalidates, an access performed twice (section 2.1) gives the same result.
 
-The fields of the registers are given below. Bits not listed read 0.
+The fields of the registers are given below. Bits not listed read 0 and are
+ignored when written.
 
 ==================  ==========  =======================================================================
 Register            Bits        Field
@@ -331,13 +334,14 @@ Register            Bits        Field
 ``ERROR_INFO``      27:24       lanes in error, bit ``24+k`` for lane ``k``; zero for kind 1
 ``ERROR_INFO``      30:28       kind (table below)
 ``ERROR_INFO``      31          valid
-``COPY_WINDOW``     4k+3:4k     lane ``k``: 0 until a far copy of the lane is seen, then 4 or 5 cycles
-                                (design specification, section 5.1); only bits 2 and 0 of a lane's
-                                figure are sampled
-``LANE_CYCLES_01``  10:0        lane 0
-``LANE_CYCLES_01``  26:16       lane 1
-``LANE_CYCLES_23``  10:0        lane 2
-``LANE_CYCLES_23``  26:16       lane 3
+``COPY_WINDOW``     4k+3:4k     lane ``k``: the largest figure taken since cleared. A lane's figure is
+                                the round trip of its latest far copy since reset, 4 or 5 cycles
+                                (design specification, section 5.1), and 0 before the first. Only
+                                bits 2 and 0 of a lane's figure are sampled.
+``LANE_CYCLES_01``  10:0        lane 0, held at 2047
+``LANE_CYCLES_01``  26:16       lane 1, held at 2047
+``LANE_CYCLES_23``  10:0        lane 2, held at 2047
+``LANE_CYCLES_23``  26:16       lane 3, held at 2047
 ==================  ==========  =======================================================================
 
 A request counts in ``STATUS`` from the cycle after its transfer at the host
@@ -353,7 +357,7 @@ The decode time of a sub-block is the number of cycles from its first decoded
 write into the history buffer to its last, both included. A lane that decodes
 8 bytes in every cycle takes 128 cycles. A lane's round trip is taken when it
 changes and at the end of each of its sub-blocks, and a decode time at the end
-of each sub-block.
+of each sub-block that ends without a decode error.
 
 The error kinds in ``ERROR_INFO`` are listed below.
 
@@ -469,7 +473,9 @@ so the order is fully defined for every page and every requested line.
 ====================
 
 Software that rewrites a compressed page in memory must complete the
-rewrite before it writes ``INVALIDATE`` for the page's set. The tables below
+rewrite before it writes ``INVALIDATE`` for the page's set. A request for the
+page from the start of its rewrite until ``reg_ack`` of that write rises
+returns its 64 lines with undefined data and error flags. The tables below
 give the outcome wherever two requests can meet on one address or resource,
 and say where the order is free.
 

@@ -1097,8 +1097,11 @@ Each lane writes 8 decoded bytes a cycle on tokens of 8 bytes or more, so a
 parallel, and the block sustains 32 bytes a cycle. The largest image of 4095
 bytes is 128 beats, which the memory channel delivers in 128 cycles at one
 beat a cycle, so on such pages memory back-pressure or a header miss lengthens
-the page. Each line leaves its lane as soon as it is decoded, or is read back
-from the history while the lane goes on decoding (section 4.5).
+the page. The lane rates hold when the memory returns beats in the order of
+the fetches. Beats of other ids served first can delay a lane's input, and its
+decode time, by a few cycles. Each line leaves its lane as soon as it is
+decoded, or is read back from the history while the lane goes on decoding
+(section 4.5).
 
 The testbench measures the figures below on the RTL of section 15 (all eleven
 runs pass). The rates are the slowest lane's.

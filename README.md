@@ -139,8 +139,7 @@ Closed:
   and its last misses were closed by the final stage's threshold ECO; the
   top's by its ECO stage.
 - The lane's Liberty views carry the derates, the input edge and the
-  registers' clock tree path (run record "Lane views and top closure"), and flat timing
-  across both levels passes.
+  registers' clock tree path (run record "Lane views and top closure").
 - Hand-off views of both levels (section 5 of the integration notes).
 - 128 cycles a page on both bank-pair streams, in the locked testbench and
   on long runs of the directed bench (FL2 and the gate test), and the
