@@ -721,7 +721,8 @@ module dcmp #(
     .returned           (request_returned),
     .stat_copy_window   (stat_copy_window),
     .stat_decode_cycles (stat_decode_cycles),
-    .stat_done          (stat_done)
+    .stat_done          (stat_done),
+    .stat_error         (stat_error)
   );
 
 endmodule

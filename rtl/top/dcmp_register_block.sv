@@ -34,7 +34,8 @@ module dcmp_register_block (
   // Lane statistics
   input  logic [3:0]  stat_copy_window [4],
   input  logic [10:0] stat_decode_cycles [4],
-  input  logic        stat_done [4]
+  input  logic        stat_done [4],
+  input  logic        stat_error [4]
 );
 
   // ------------------------------------------------------------------
@@ -288,6 +289,7 @@ module dcmp_register_block (
   logic [3:0]  window_sample [4];
   logic [10:0] cycles_sample [4];
   logic        done_sample [4];
+  logic        end_sample [4];
   logic [3:0]  window_previous [4];
   logic        window_update [4];
   logic [3:0]  window_max [4];
@@ -313,10 +315,11 @@ module dcmp_register_block (
 
   // A lane holds the round trip of its latest far match and gives no
   // strobe with it. The value is taken when it changes and at the end of
-  // every sub-block, so a clear is not undone by a value held from before.
+  // every sub-block, with or without a decode error, so a clear is not
+  // undone by a value held from before.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      window_update[lane] = (window_sample[lane] != window_previous[lane]) | done_sample[lane];
+      window_update[lane] = (window_sample[lane] != window_previous[lane]) | end_sample[lane];
     end
   end
 
@@ -324,13 +327,15 @@ module dcmp_register_block (
     if (!rst_n) begin
       for (int lane = 0; lane < 4; lane++) begin
         done_sample[lane]     <= 1'b0;
+        end_sample[lane]      <= 1'b0;
         window_previous[lane] <= 4'd0;
         window_max[lane]      <= 4'd0;
-        cycles_max[lane]  <= 11'd0;
+        cycles_max[lane]      <= 11'd0;
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         done_sample[lane]     <= stat_done[lane];
+        end_sample[lane]      <= stat_done[lane] | stat_error[lane];
         window_previous[lane] <= window_sample[lane];
         if (clear_window) begin
           window_max[lane] <= 4'd0;

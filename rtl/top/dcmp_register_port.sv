@@ -33,6 +33,7 @@ module dcmp_register_port (
 
   state_t state;
   logic   ack_sync;
+  logic   core_ready_q;
 
   dcmp_sync u_ack_sync (
     .clk      (reg_clk),
@@ -40,6 +41,14 @@ module dcmp_register_port (
     .data_in  (core_ack),
     .data_out (ack_sync)
   );
+
+  // core_ready falls asynchronously with rst_n. The handshake takes it
+  // through this one flop, so that its flops never split between two next
+  // states on the edge of the fall. It has no reset, so the port's own
+  // reset does not move the first request after reg_rst_n.
+  always_ff @(posedge reg_clk) begin
+    core_ready_q <= core_ready;
+  end
 
   // ------------------------------------------------------------------
   // Request capture
@@ -64,43 +73,42 @@ module dcmp_register_port (
   // of the previous one, which also covers the cycles after this port
   // leaves reset while the core still holds an old acknowledge.
   //
-  // core_ready falls as soon as rst_n is asserted. A transfer waiting for
-  // the core then withdraws its request, because an acknowledge already
-  // on its way through the synchronizer would carry data read before the
-  // reset. The request is raised again once the core has left reset and
-  // its acknowledge is seen low.
+  // A transfer waiting for the core withdraws its request once core_ready_q
+  // is low, because an acknowledge already on its way through the
+  // synchronizer would carry data read before the reset. The request is
+  // raised again once the core has left reset and its acknowledge is seen
+  // low.
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       state         <= IDLE;
       request_level <= 1'b0;
-      ack_q         <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          if (reg_req & ~ack_sync & core_ready) begin
+          if (reg_req & ~ack_sync & core_ready_q) begin
             request_level <= 1'b1;
             state         <= WAIT;
           end
         end
         WAIT: begin
-          if (~core_ready) begin
+          if (~core_ready_q) begin
             request_level <= 1'b0;
             state         <= RETRY;
           end else if (ack_sync) begin
             request_level <= 1'b0;
-            ack_q         <= 1'b1;
             state         <= ACK;
           end
         end
         RETRY: begin
-          if (core_ready & ~ack_sync) begin
+          if (core_ready_q & ~ack_sync) begin
             request_level <= 1'b1;
             state         <= WAIT;
           end
         end
         ACK: begin
-          if (~reg_req) begin
-            ack_q <= 1'b0;
+          if (~ack_q) begin
+            state <= RETRY;
+          end else if (~reg_req) begin
             state <= IDLE;
           end
         end
@@ -111,12 +119,28 @@ module dcmp_register_port (
     end
   end
 
+  // reg_ack never rises while the core is in reset, so the acknowledge
+  // also takes core_ready itself on the edge that enters ACK. It is the
+  // only other flop that sees the fall. When it stays low, ACK passes on
+  // to RETRY and the access is performed again after the reset. When it
+  // rises with core_ready_q already low, the data was taken before the
+  // reset and the transfer completes.
+  always_ff @(posedge reg_clk) begin
+    if (!rst_n) begin
+      ack_q <= 1'b0;
+    end else if ((state == WAIT) & core_ready_q & ack_sync) begin
+      ack_q <= core_ready;
+    end else if ((state == ACK) & ~reg_req) begin
+      ack_q <= 1'b0;
+    end
+  end
+
   // Core read data is held while the acknowledge crosses, so it is taken
   // only on the synchronized acknowledge.
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       rdata_q <= 32'd0;
-    end else if ((state == WAIT) & ack_sync & core_ready) begin
+    end else if ((state == WAIT) & ack_sync & core_ready_q) begin
       rdata_q <= core_rdata;
     end
   end
