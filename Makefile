@@ -74,6 +74,8 @@ ci:
 # RTL checks of the project that take seconds
 ci-checks:
 	scripts/four_state_sim --work $(BUILD)/checks/four_state_rtl
+	tests/register_reset/run_register_reset --work $(BUILD)/checks/register_reset_ci --jobs $(THREADS)
+	tests/copy_window/run_copy_window --work $(BUILD)/checks/copy_window_ci --jobs $(THREADS)
 
 ci-signoff: ci-signoff-top ci-signoff-lane
 
@@ -154,6 +156,7 @@ ALL_CHAINS  = $(foreach chain,0 1 2 3 4 5 6 7,clk scan_in[$(chain)] scan_out[$(c
               reg_clk scan_in[15] scan_out[15]
 
 CHECK_STEPS = check-shapes check-scan-lane check-scan-top check-four-state check-read-hold check-directed check-restart check-lane-input \
+              check-register-reset check-copy-window \
               check-flat-timing check-slvt check-clocks-lane check-clocks-top check-channels
 
 .PHONY: signoff-lane signoff-top $(CHECK_STEPS)
@@ -186,6 +189,17 @@ check-read-hold:
 .PHONY: check-directed
 check-directed:
 	tests/directed/run_directed --work $(CHECKS)/directed --jobs $(THREADS)
+
+# Register port with the core reset falling at a reg_clk edge, every flop
+# of the port taking its old or new value at random
+.PHONY: check-register-reset
+check-register-reset:
+	tests/register_reset/run_register_reset --work $(CHECKS)/register_reset --jobs $(THREADS)
+
+# COPY_WINDOW after sub-blocks that end in a decode error, about two minutes
+.PHONY: check-copy-window
+check-copy-window:
+	tests/copy_window/run_copy_window --work $(CHECKS)/copy_window --jobs $(THREADS)
 
 # Lane restart checks on the locked testbench, about five minutes
 .PHONY: check-restart

@@ -720,3 +720,73 @@ not by a separate reviewer.
      - ``make check-four-state``, failing on L23's netlist; runs by hand
        with the scan flops loaded (run record "Free-list return path and
        command gate", section 16)
+
+8 Findings in the register path
+===============================
+
+Two defects of the top's register path were found after the release build
+of release 1.1, both by reasoning on the RTL and then shown in simulation.
+A third weakness, of the memory skid, was found by reasoning while the
+interface specification's bound on ``mem_rsp_ready`` was checked. The
+lane's RTL is not affected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R16-1
+     - The register port used the output of the ``rst_n`` synchronizer on
+       ``reg_clk``, which is cleared asynchronously, as data of its two
+       state bits, the request level, the acknowledge and the 32 read data
+       enables. When ``rst_n`` falls close to a ``reg_clk`` edge in
+       ``WAIT``, the flops can take different values, and one outcome is
+       ``ACK`` with the acknowledge low and the request level high, in
+       which the port waits for ``reg_req`` to fall and the requester for
+       ``reg_ack``. With the acknowledge synchronized high, ``reg_ack`` can
+       rise with read data part old and part new. The port's flops are not
+       reset by ``rst_n``, so the split outlives the core's reset.
+     - high
+     - Fixed. The handshake takes the synchronizer's output through one
+       ``reg_clk`` flop (``core_ready_q``). The acknowledge flop alone also
+       takes the output itself, on the edge that enters ``ACK``, because
+       ``reg_ack`` must never rise while ``rst_n`` is low; when it stays
+       low, ``ACK`` passes to ``RETRY``. Every combination of the two
+       flops' values ends in a completed transfer (design specification,
+       section 8.2). The port withdraws a waiting request one edge later
+       than before, and passes a held transfer to the core on the fourth
+       ``reg_clk`` edge after release (interface specification, sections
+       2.1 and 2.3). Every other asynchronously cleared synchronizer
+       output that is used as data (the core reset into the register
+       block's capture, and the four port gates into the request queue,
+       fetch, memory skid and host return stage) feeds only ``clk`` flops
+       that the same reset clears on the third ``clk`` edge after it
+       falls, so a split there does not outlive the reset.
+     - ``tests/register_reset`` (``make check-register-reset``), fails on
+       the RTL of commit 9b18788
+   * - R16-2
+     - ``COPY_WINDOW`` took a lane's figure when it changed or on the
+       lane's ``stat_done``, which pulses only for a sub-block that ends
+       without a decode error. After a clear, far copies in a sub-block
+       that ends in a decode error, with the lane's figure equal to the one
+       from before the clear, left the lane's nibble at 0.
+     - medium
+     - Fixed. The figure is also taken on the lane's ``stat_error``. The
+       decode times are still taken on ``stat_done`` alone (interface
+       specification, section 4.2).
+     - ``tests/copy_window`` (``make check-copy-window``), fails in 24 of
+       24 error trials on the RTL of commit 9b18788
+   * - R16-3
+     - The memory skid raises its ready flop while its spare entry is full
+       and its head is held, and a beat accepted in that cycle would be
+       lost. It cannot happen in this design, because a lane takes a beat
+       every other cycle while its landing FIFO holds one, so the head is
+       never held two cycles in a row.
+     - low
+     - None. A change to the landing FIFO or to a lane's input ready must
+       keep that bound.
+     - none

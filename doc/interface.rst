@@ -102,14 +102,19 @@ earlier fetch arrives after ``rst_n`` is released.
 
 The register port keeps running on ``reg_clk``. Its copy of the core reset
 falls at once and stays low until the second ``reg_clk`` edge after
-``rst_n`` is released. A transfer waiting for the core withdraws its request
-to the core on the next ``reg_clk`` edge, and a transfer that starts while the
-core is in reset is not passed to it. Both are passed to the core once its
-copy of the reset is high, and ``reg_ack`` then rises with data read after the
-reset. An access that the core performed before the reset, but whose
-``reg_ack`` had not risen, is therefore performed a second time, which gives
-the same result for every register (section 4.2). A transfer whose
-``reg_ack`` had already risen is not affected.
+``rst_n`` is released. The port's handshake takes the copy through one more
+``reg_clk`` flop, so that its flops never split between two next states when
+``rst_n`` falls close to an edge. ``reg_ack`` does not rise on an edge at
+which the copy is low. A transfer waiting for the core withdraws its request
+to the core on the second ``reg_clk`` edge after ``rst_n`` falls, and a
+transfer that starts while the core is in reset is not passed to it. Both are
+passed to the core once the port sees the core out of reset, and ``reg_ack``
+then rises with data read after the reset. An access that the core performed
+before the reset, but whose ``reg_ack`` had not risen, is therefore performed
+a second time, which gives the same result for every register (section 4.2).
+A transfer whose ``reg_ack`` had already risen is not affected, and neither is
+one whose ``reg_ack`` rises on a ``reg_clk`` edge within 1 ns of the
+assertion, which counts as made before the reset.
 
 2.2 Register-port reset alone
 -----------------------------
@@ -131,7 +136,7 @@ goes on.
 the latest 8 ``clk`` cycles after it. They stay high while there is space. A
 request offered in the first cycle after release is accepted once
 ``host_req_ready`` is high. A register transfer held by the core reset is
-passed to the core on the third ``reg_clk`` edge after release, and
+passed to the core on the fourth ``reg_clk`` edge after release, and
 ``reg_ack`` rises three edges later.
 
 After ``reg_rst_n`` is released, the register port takes its first request on
@@ -157,8 +162,13 @@ Port                          Gate                                         Logic
 ``mem_req_valid``             ``rst_n`` synchronizer at the east edge      fetch
 ``mem_rsp_ready``             ``rst_n`` synchronizer at the east edge      memory skid and landing FIFOs
 ``reg_ack``, ``reg_rdata``    ``reg_rst_n`` synchronizer on ``reg_clk``    register port
-``reg_req`` taken             ``rst_n`` synchronizer on ``reg_clk``        register block
+``reg_req`` taken             ``rst_n`` synchronizer on ``reg_clk``,       register block
+                              one ``reg_clk`` flop later
 ============================  ===========================================  ===============================
+
+The register port's gate for ``reg_req`` is the flop behind the synchronizer,
+so it closes on the first ``reg_clk`` edge after the assertion and opens on
+the third after release (section 2.1).
 
 The fields of the host return and of the fetch request have a meaning only
 while their valid is high. ``host_rsp_last`` and ``host_rsp_error`` are 0

@@ -993,8 +993,14 @@ follows. When ``rst_n`` is asserted alone, the core's request synchronizer and
 acknowledge flop are cleared, and the ``reg_clk`` side sees the core's ready
 fall, withdraws a waiting request and raises it again once the core has left
 reset and its acknowledge is seen low, so the core performs the access after
-its reset. When
-``reg_rst_n`` is asserted alone, the ``reg_clk`` side drops its request and the
+its reset. The core's ready is the output of a synchronizer that is cleared
+asynchronously, so the register port takes it through one ``reg_clk`` flop
+(``core_ready_q``) before its state, request level and read data capture use
+it. Only the acknowledge flop also takes the synchronizer's output, on the
+edge that enters ``ACK``, so that ``reg_ack`` never rises while the core is in
+reset. When that flop stays low, the port passes from ``ACK`` to ``RETRY``.
+Every combination of the values that these two flops take on the edge of the
+fall ends in a completed transfer. When ``reg_rst_n`` is asserted alone, the ``reg_clk`` side drops its request and the
 core closes its side of the handshake when it sees the request low. A new
 request after ``reg_rst_n`` is passed to the core only once the synchronized
 acknowledge of the core is low, so it cannot be taken as acknowledged by the
