@@ -614,6 +614,7 @@ host request offered as ``rst_n`` is asserted     not accepted
                                                   arrives after reset
 ``rst_n`` during a register transfer              the access is performed after reset, again if it was
                                                   performed before, unless ``reg_ack`` had already risen
+                                                  or rises on an edge within 1 ns of the assertion
 ``reg_rst_n`` during a register transfer          the transfer is abandoned; an access that the core had
                                                   taken is still performed
 ================================================  ======================================================
