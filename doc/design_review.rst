@@ -707,16 +707,23 @@ not by a separate reviewer.
        netlist did not end within 1,800 s (94 s on d0165a1's lane): the
        lane's netlist never finished the bench's page.
      - high (blocks the release)
-     - Open. At 173.5 ns lane 2's planner position and window register
-       take an unknown value while 6 of its 8 entries and half the token
-       FIFO, both without reset, still hold their power-up unknown; with
-       every scan flop shifted to 0, or to 1, before reset the run passes
-       as the RTL does. The synthesized netlist passes; from the
-       floorplan stage on, where every flop becomes a scan flop and
-       nothing else changes, the run hangs. The cause inside the scan
-       flop's four-state behaviour is not found; a reset on the planner's
-       entries is one way out, to be tried through the floorplan stage.
-       The bench waits for its returns with no limit of its own.
+     - Open. The cause is the pessimism of a gate netlist with unknown
+       inputs, not a state that a chip can reach. At 173.5 ns the D input
+       of lane 2's planner position bit 1 reads unknown from 16 flops of
+       two planner entries that have no reset and were never written. Its
+       cone of 683 nets, evaluated over all 65,536 values of those 16
+       flops, is constant 0, and the unknown comes from five gates where it
+       splits and meets again (an OA211x2 with two unknown inputs that are
+       never both 1, for example). The planner uses an entry only below its
+       count, which is reset. The synthesized and the scan-swapped netlists
+       of the current build behave identically, net for net, and both
+       hang, so the scan swap is not the cause, and the earlier pass of a
+       synthesized netlist is unexplained. Loading every flop that is still
+       unknown with 0, with 1 or with random values during reset makes the
+       run pass on the floorplan and final netlists, and it still fails
+       with ``scan_en`` unknown and with the reset of the planner's entry
+       count removed. That load, run with each fill, is the planned change
+       to the check.
      - ``make check-four-state``, failing on L23's netlist; runs by hand
        with the scan flops loaded (run record "Free-list return path and
        command gate", section 16)
