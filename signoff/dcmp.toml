@@ -171,3 +171,9 @@ max    = 128
 top      = "critical_line_tb"
 files    = ["tb/dcmp_tb_memory.sv", "tests/critical_line/critical_line_tb.sv"]
 plusargs = ["+test=critical_line"]
+
+# Register transfers held or withdrawn by the core reset, edge counts
+[[extra_bench]]
+top      = "reset_timing_tb"
+files    = ["tests/register_reset/reset_timing_tb.sv"]
+plusargs = ["+test=reset_timing"]
