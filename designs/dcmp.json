@@ -12,7 +12,7 @@
     "top": "dcmp_tb",
     "files": ["tb/*.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases", "tests/copy_window/cases"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

@@ -177,3 +177,9 @@ plusargs = ["+test=critical_line"]
 top      = "reset_timing_tb"
 files    = ["tests/register_reset/reset_timing_tb.sv"]
 plusargs = ["+test=reset_timing"]
+
+# COPY_WINDOW after sub-blocks that end in a decode error
+[[extra_bench]]
+top      = "copy_window_tb"
+files    = ["tests/directed/directed_memory.sv", "tests/copy_window/copy_window_tb.sv"]
+plusargs = ["+cases=tests/copy_window/cases"]

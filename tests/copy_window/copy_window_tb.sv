@@ -24,13 +24,21 @@ module copy_window_tb #(
 
   localparam int KIND_ERROR = 0;
 
+  localparam string DEFAULT_CASES = "tests/copy_window/cases";
+  localparam real   TRIAL_LIMIT_NS = 10000.0;
+
   // +fault=N gives the bench a wrong view, which named checks must
   // report: 1 one byte of the copies' line in trial 0's expected data,
   // 2 the error one line later, 3 COPY_WINDOW read at LANE_CYCLES_01,
-  // 4 no clear, 5 the lanes watched from the primer page on, 6 reg_ack
-  // awaited for one reg_clk cycle only
+  // 4 no clear before the page, 5 the lanes watched from the primer page
+  // on, 6 reg_ack awaited for one reg_clk cycle only, 7 no clear after
+  // the page
   int fault;
   int register_timeout;
+
+  // Without +name the bench runs as an extra bench of the sign-off, on
+  // the committed cases, and ends with BENCH PASS or BENCH FAIL
+  bit signoff_mode;
 
   // ------------------------------------------------------------------
   // Clocks and design
@@ -41,9 +49,13 @@ module copy_window_tb #(
   logic rst_n;
   logic reg_rst_n;
 
+  real period_ns;
+
   initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
-    forever #0.5 clk = ~clk;
+    forever #(period_ns / 2.0) clk = ~clk;
   end
 
   initial begin
@@ -319,9 +331,9 @@ module copy_window_tb #(
     register_access(1'b0, (fault == 3) ? REG_LANE_CYCLES_01 : REG_COPY_WINDOW, 32'h0, value);
   endtask
 
-  task automatic clear_copy_window();
+  task automatic clear_copy_window(input bit skip);
     logic [31:0] ignored;
-    if (fault != 4) begin
+    if (!skip) begin
       register_access(1'b1, REG_COPY_WINDOW, 32'h0, ignored);
     end
   endtask
@@ -330,6 +342,10 @@ module copy_window_tb #(
   // Lane statistics at the partition ports
   // ------------------------------------------------------------------
 
+  // The sign-off builds its benches against the netlist as well, where
+  // the partitions are not visible, so these probes and the stimulus
+  // check are built only with COPY_WINDOW_PROBES (set by run_copy_window)
+`ifdef COPY_WINDOW_PROBES
   logic [3:0] lane_window [4];
   logic       lane_error [4];
   logic       lane_done [4];
@@ -340,6 +356,15 @@ module copy_window_tb #(
                          dut.u_lane3.stat_error};
   assign lane_done   = '{dut.u_lane0.stat_done, dut.u_lane1.stat_done, dut.u_lane2.stat_done,
                          dut.u_lane3.stat_done};
+`else
+  logic [3:0] lane_window [4];
+  logic       lane_error [4];
+  logic       lane_done [4];
+
+  assign lane_window = '{4'd0, 4'd0, 4'd0, 4'd0};
+  assign lane_error  = '{1'b0, 1'b0, 1'b0, 1'b0};
+  assign lane_done   = '{1'b0, 1'b0, 1'b0, 1'b0};
+`endif
 
   bit         watching;
   logic [3:0] watch_first [4];
@@ -374,6 +399,7 @@ module copy_window_tb #(
 
   int primer_misses;
   int clear_misses;
+  int reclear_misses;
   int error_misses;
   int clean_misses;
   int error_trials;
@@ -419,6 +445,7 @@ module copy_window_tb #(
     logic [31:0] primed;
     logic [31:0] cleared;
     logic [31:0] after;
+    logic [31:0] recleared;
     string       copy_noun;
     string       ending;
 
@@ -445,7 +472,7 @@ module copy_window_tb #(
     read_copy_window(primed);
     primer_misses += every_lane_round_trip(primed) ? 0 : 1;
 
-    clear_copy_window();
+    clear_copy_window(fault == 4);
     read_copy_window(cleared);
     clear_misses += (cleared == 32'h0) ? 0 : 1;
 
@@ -456,6 +483,12 @@ module copy_window_tb #(
     hung_trials += done ? 0 : 1;
     watching = 0;
     read_copy_window(after);
+
+    // Nothing is taken while idle, so a lane whose sub-block ended in
+    // error must not keep loading the register after this clear
+    clear_copy_window(fault == 7);
+    read_copy_window(recleared);
+    reclear_misses += (recleared == 32'h0) ? 0 : 1;
 
     wrong_flags = flag_errors(lane, first_error);
     flag_misses += (wrong_flags == 0) ? 0 : 1;
@@ -484,12 +517,14 @@ module copy_window_tb #(
     if (kind == KIND_ERROR) begin
       ending = $sformatf("offset 0 at byte %0d (line %0d)", trial(index, 6), trial(index, 3));
     end
-    $display("%s trial %0d: lane %0d, %0d far %s, %s; COPY_WINDOW %h after the primer, %h after the clear, %h after the page (lane %0d reads %0d)",
+    $display("%s trial %0d: lane %0d, %0d far %s, %s; COPY_WINDOW %h after the primer, %h after the clear, %h after the page (lane %0d reads %0d), %h after the second clear",
              test_name, index, lane, copies, copy_noun, ending, primed[15:0], cleared[15:0], after[15:0], lane,
-             after[4*lane +: 4]);
+             after[4*lane +: 4], recleared[15:0]);
+`ifdef COPY_WINDOW_PROBES
     $display("%s trial %0d: lane %0d stat_copy_window %0d at the clear, %0d cycles different since, %0d stat_error and %0d stat_done pulses; %0d lines with the wrong error flag",
              test_name, index, lane, watch_first[lane], window_changes[lane], error_pulses[lane], done_pulses[lane],
              wrong_flags);
+`endif
   endtask
 
   // ------------------------------------------------------------------
@@ -504,6 +539,7 @@ module copy_window_tb #(
     bench_errors    = 0;
     primer_misses   = 0;
     clear_misses    = 0;
+    reclear_misses  = 0;
     error_misses    = 0;
     clean_misses    = 0;
     error_trials    = 0;
@@ -517,16 +553,21 @@ module copy_window_tb #(
     reg_write       = 1'b0;
     reg_addr        = '0;
     reg_wdata       = '0;
-    if (!$value$plusargs("name=%s", test_name) || !$value$plusargs("cases=%s", folder)) begin
-      $fatal(1, "usage: +name=NAME +cases=FOLDER [+fault=N]");
+    signoff_mode = !$value$plusargs("name=%s", test_name);
+    if (signoff_mode) begin
+      test_name = "copy_window";
     end
-    if (!$value$plusargs("fault=%d", fault)) begin
+    if (!$value$plusargs("cases=%s", folder)) begin
+      folder = DEFAULT_CASES;
+    end
+    if (signoff_mode || !$value$plusargs("fault=%d", fault)) begin
       fault = 0;
     end
     register_timeout = (fault == 6) ? 1 : REGISTER_TIMEOUT;
     load_case(folder);
-    $display("%s: GATE_LINES %0d STORE_LINES %0d, %0d requests in %0d trials%s", test_name, GATE_LINES, STORE_LINES,
-             request_count, trial_count, (fault != 0) ? $sformatf(", fault %0d", fault) : "");
+    $display("%s: GATE_LINES %0d STORE_LINES %0d, %0d requests in %0d trials from %s%s", test_name, GATE_LINES,
+             STORE_LINES, request_count, trial_count, folder, (fault != 0) ? $sformatf(", fault %0d", fault) : "");
+    start_watchdog();
 
     rst_n     = 1'b0;
     reg_rst_n = 1'b0;
@@ -559,9 +600,16 @@ module copy_window_tb #(
     report(clear_misses == 0, "cleared",
            $sformatf("COPY_WINDOW 0 after its write with the block idle: %0d of %0d trials missed", clear_misses,
                      trial_count));
+    report(reclear_misses == 0, "cleared after the page",
+           $sformatf("COPY_WINDOW 0 after a second write with the block idle after the test page: %0d of %0d trials missed",
+                     reclear_misses, trial_count));
+`ifdef COPY_WINDOW_PROBES
     report(stimulus_misses == 0, "stimulus",
            $sformatf("lane's stat_copy_window nonzero and unchanged from the clear to the end of the test page, one stat_error and no stat_done (error) or the reverse (clean end): %0d of %0d trials missed",
                      stimulus_misses, trial_count));
+`else
+    $display("%s stimulus not run: lane ports are probed only with COPY_WINDOW_PROBES", test_name);
+`endif
     report(error_trials > 0 && error_misses == 0, "copy window after an error",
            $sformatf("lane's nibble 4 or 5 after far copies in a sub-block that ends in a decode error: %0d of %0d trials read otherwise",
                      error_misses, error_trials));
@@ -576,16 +624,29 @@ module copy_window_tb #(
                      bench_errors - return_errors));
 
     $display("%s: %0d passed, %0d failed", test_name, checks_passed, checks_failed);
-    if (checks_failed != 0) begin
+    finish_run(checks_failed == 0);
+  end
+
+  task automatic finish_run(input bit passed);
+    if (passed) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    if (!passed && !signoff_mode) begin
       $fatal(1, "%s failed", test_name);
     end
     $finish;
-  end
+  endtask
 
-  initial begin
-    #(2.0e6);
-    $display("%s FAIL watchdog: still running after 2,000,000 cycles", test_name);
-    $fatal(1, "watchdog");
-  end
+  task automatic start_watchdog();
+    fork
+      begin
+        #(TRIAL_LIMIT_NS * trial_count * period_ns);
+        $display("%s FAIL watchdog: still running after %0.0f ns", test_name, TRIAL_LIMIT_NS * trial_count * period_ns);
+        finish_run(1'b0);
+      end
+    join_none
+  endtask
 
 endmodule
