@@ -216,6 +216,24 @@ E20    dcmp         ECO on T31 with      --          --          --          -- 
                     SLVT libraries                                                             E19's to the cell;
                     (trial)                                                                    stopped before
                                                                                                routing
+L24    dcmp_lane    placement            -3.0        -33.4       --          --          --     working build of
+                    (working build)                                                            20a68c1, RTL as
+                                                                                               L23
+L24    dcmp_lane    clock tree           +10.1       0.0         --          --          --
+L24    dcmp_lane    global route         +18.3       0           +11.6       0           --
+L24    dcmp_lane    GDS, threshold ECO   +0.3        0           +3.4        0           0      as L23: -1.8 ps
+                                                                                               before 13 swaps
+T32    dcmp         placement            -23.4       -117.8      --          --          --     register path
+                    (working build)                                                            mends (601fc28),
+                                                                                               on L24's views,
+                                                                                               76%
+T32    dcmp         clock tree           -2.2        -3.3        +10.5       --          --
+T32    dcmp         global route         +9.8        0           +12.0       0           --
+T32    dcmp         final (routed)       +0.4        --          +4.8        0           0      -6.5 ps before 8
+                                                                                               swaps
+E21    dcmp         ECO on T32           +19.3       --          +5.1        --          0      73 placed or
+                    (working build)                                                            resized, 186
+                                                                                               swapped; one pass
 =====  ===========  ===================  ==========  ==========  =========  ==========  =====  ===================
 
 2 Sign-off command runs
