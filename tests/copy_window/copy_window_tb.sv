@@ -91,10 +91,16 @@ module copy_window_tb #(
   logic [31:0]  reg_rdata;
   logic [15:0]  scan_out;
 
+  // The sign-off command's mutant runs build a netlist of dcmp with its
+  // parameters already applied, so only the runner's builds pass them.
+`ifdef COPY_WINDOW_PROBES
   dcmp #(
     .GATE_LINES  (GATE_LINES),
     .STORE_LINES (STORE_LINES)
   ) dut (
+`else
+  dcmp dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .reg_clk        (reg_clk),
