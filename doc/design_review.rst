@@ -679,7 +679,8 @@ not by a separate reviewer.
      - Open. Either the top's budgets count from the flat reference, or the
        ECO stage reaches its margin on that input's cone (its threshold
        swap did not take SLVT cells when they were given, run E20).
-     - ``make check-flat-timing``, failing on E19
+     - ``make check-flat-timing``, failing on E19 (-3.8 ps) and passing
+       on E21 (+0.2 ps), where the ECO stage reached its whole margin
    * - R15-2
      - ``tests/restart/run_restart``, ``tests/lane_input/run_lane_input``
        and the restart case generator refused any work folder inside the
@@ -689,8 +690,9 @@ not by a separate reviewer.
      - high (blocks the release)
      - Fixed in commit c6a607f: only a folder inside the checkout but
        outside its build folder is refused.
-     - Both benches pass by hand into the build folder on 095e333's RTL; a
-       folder under ``tests/`` is refused
+     - Both benches pass by hand into the build folder on 095e333's RTL,
+       and in ``make signoff`` on the build of 20a68c1; a folder under
+       ``tests/`` is refused
    * - R15-3
      - The lane's clock tree stage depends on the checkout's folder, as the
        top's does: one cell's orientation differed between the working
@@ -774,7 +776,8 @@ lane's RTL is not affected.
        that the same reset clears on the third ``clk`` edge after it
        falls, so a split there does not outlive the reset.
      - ``tests/register_reset`` (``make check-register-reset``), fails on
-       the RTL of commit 9b18788
+       the RTL of commit 9b18788; its extra bench ``reset_timing_tb.sv``
+       counts the edges to the acknowledge after the reset
    * - R16-2
      - ``COPY_WINDOW`` took a lane's figure when it changed or on the
        lane's ``stat_done``, which pulses only for a sub-block that ends
@@ -785,8 +788,9 @@ lane's RTL is not affected.
      - Fixed. The figure is also taken on the lane's ``stat_error``. The
        decode times are still taken on ``stat_done`` alone (interface
        specification, section 4.2).
-     - ``tests/copy_window`` (``make check-copy-window``), fails in 24 of
-       24 error trials on the RTL of commit 9b18788
+     - ``tests/copy_window`` (``make check-copy-window``, and an extra
+       bench of the top's sign-off), fails in 24 of 24 error trials on the
+       RTL of commit 9b18788
    * - R16-3
      - The memory skid raises its ready flop while its spare entry is full
        and its head is held, and a beat accepted in that cycle would be

@@ -413,6 +413,18 @@ S75    dcmp, whole run at 095e333 in            SIGNOFF PASS, 30 passed (lock in
 S76    dcmp_lane, ``--release`` after S74       SIGNOFF PASS, 29 passed: figures as S74
 S77    dcmp, ``--release`` after S75            SIGNOFF PASS, 30 passed: figures as S75; mutants 26 of 30
                                                 by the locked testbench alone (86.7%) and 17 of 20
+S78    dcmp_lane, whole run in ``make           SIGNOFF PASS, 29 passed (lock included): figures as S74
+       signoff`` at 20a68c1, working build
+       (L24)
+S79    dcmp, whole run in ``make signoff`` at   FAIL, 29 passed: setup +19.3 ps, hold +5.1 ps, drop 0.95%
+       20a68c1, working build (T32/E21)         and 1.16%, 392.6 mW, coverage 99.2% and 98.2%; mutants
+                                                24 of 30 (80%) with the extra bench, 17 of 20
+S80    dcmp, whole run at a339cc3 on the       FAIL, 29 passed: the mutant check could not build the
+       build of 20a68c1, with two more          copy window bench, which passed parameters to ``dcmp``
+       extra benches
+S81    dcmp, whole run at 317cbe1 on the       SIGNOFF PASS, 30 passed (lock included): figures as
+       build of 20a68c1                         S79; mutants 26 of 30 with the three extra benches (23
+                                                of 30 by the locked testbench alone) and 17 of 20
 =====  =======================================  ==========================================================
 
 3 Run records
@@ -434,5 +446,7 @@ top's clock balance, its ECO database and release 1.0.1 (runs L16, T13,
 S32 to S40, ``release_1_0_1.rst``), and the tree stage's divergence, the
 ECO stage's move set and release 1.0.2 (runs D1 to D6, T14, E4 on, S41 on,
 ``release_1_0_2.rst``), and the free-list return path and command gate of
-release 1.1 (runs T16 on, S47 on, ``release_1_1.rst``).
+release 1.1 (runs T16 on, S47 on, ``release_1_1.rst``), and the register
+path mends after release 1.1's build (runs L24, T32, E21, S78 on,
+``register_path.rst``).
 ``signoff.csv`` is written by the sign-off command's ``--record`` option.

@@ -112,3 +112,71 @@ global route                           +4.4 / +9.3     +9.8 / +12.0
 final (routed, after swaps)            +3.6 / +2.9     +0.4 / +4.8
 ECO stage                              +27.4 / +5.2    +19.3 / +5.1
 =====================================  ==============  ==============
+
+5 Sign-off and project checks (S78 to S81)
+==========================================
+
+``make signoff`` ran the lane's whole sign-off beside the top's flow and
+the top's after it. The lane read ``SIGNOFF PASS dcmp_lane: 29 passed``
+(S78) with every figure as S74. The top's run S79 passed 29 checks and
+failed the mutant check, whose draw had moved with the changed RTL::
+
+    FAIL  mutants      1 of 2 items passed, 2523 s
+            fail all: 80 % (at least 85), 24 of 30 caught (4 others proved equivalent)
+            note: survivor 12 (all): rtl/top/dcmp_register_port.sv:49: u_register_port.core_ready_q stuck at 1
+            note: survivor 29 (all): rtl/lane/dcmp_lane_status.sv:72: 'write_valid && write_end' stuck at 1, in the logic of u_lane1.u_status.stat_error
+
+Survivor 12 moves a held transfer's acknowledge to the fourth or fifth
+``reg_clk`` edge after release, where section 2.3 of the interface
+specification gives the seventh, and no bench counted the edges. Survivor
+29 holds lane 1's ``stat_error`` with the error flag of its last write, so
+after a sub-block that ends in a decode error the top takes lane 1's figure
+in every cycle and a clear of ``COPY_WINDOW`` while idle reads the old
+figure back. Two extra benches of the top's configuration answer them:
+``tests/register_reset/reset_timing_tb.sv`` counts the edges to the
+acknowledge in eight reset cases, and ``tests/copy_window`` clears the
+register a second time after each page and reads 0. Each prints ``BENCH
+FAIL`` on its mutant in the mutant check's own build and ``BENCH PASS``
+without it. The other survivors (15, 18, 25 and 33) are not answered. By
+reading of the RTL, 18 and 33 change only a macro's read or chip enable
+while its data is not used, which is not a proof, and 15 and 25 were not
+studied.
+
+S80, the top's whole run again, failed because the mutant check could not
+build the copy window bench, which passed ``GATE_LINES`` and
+``STORE_LINES`` to ``dcmp``; the mutated design has its parameters applied.
+The bench now passes them only in its own runner's builds, and S81 ran
+again on the same build.
+
+S81 read ``SIGNOFF PASS dcmp: 30 passed`` with the lock compared::
+
+    PASS  mutants      2 of 2 items passed, 2938 s
+            note: all: 76.7% by the design's own bench alone, which is what binds at a release
+
+So the top is signed off by the sign-off command on this working build,
+with 26 of 30 mutants and 17 of 20 in control logic caught by the locked
+testbench and the three extra benches together. By the locked testbench
+alone it catches 23 of 30, below the bar of a release run, which was not
+made. The project checks of ``make signoff`` gave ``15 passed, 2 failed``:
+the top's sign-off S79 and the four-state simulation with the lane's
+netlist, which did not end within its 1,800 s limit (design review,
+R15-4). Flat timing passed at SS in ``func`` by 0.2 ps, where release
+1.1's build had missed by 3.8 ps, because the ECO stage reached its whole
+35 ps margin on E21. The top's clocks read skew 63.5 ps and insertion
+425.8 ps at SS.
+
+=====================================  ================  ================
+Figure                                 T31/E19           T32/E21
+=====================================  ================  ================
+top setup / hold (sign-off)            +23.7 / +5.2 ps   +19.3 / +5.1 ps
+flat setup at SS, ``func``             -3.8 ps           +0.2 ps
+top clock skew / insertion at SS       79.1 / 446.5 ps   63.5 / 425.8 ps
+static drop, top (VDD / VSS)           0.95% / 1.16%     0.95% / 1.16%
+power, sustained workload at TT        392.7 mW          392.6 mW
+top synthesized / placed cells         85,852 / 94,091   86,167 / 93,778
+mutants, locked bench and extras       27 of 30          26 of 30
+mutants, locked testbench alone        26 of 30          23 of 30
+=====================================  ================  ================
+
+Not run: a fresh clone, the release runs, and the four-state simulation
+of the top's netlist (the lane's netlist run before it did not end).
